@@ -1,0 +1,472 @@
+Reduction engine specification
+==============================
+
+The reduction engine sums gradient blocks from up to 64 workers of a
+machine-learning training switch. Workers send packets for a slot (0 to
+127). When every expected worker has contributed once, the engine sends the
+rounded sum of the slot's eight blocks back out. The switch carries eight
+engines, one per pipeline quad, so the block is hardened once and placed
+eight times. It is built on ASAP7 without the SLVT implant and runs at
+900 MHz.
+
+The engine is a strip with a 5:1 aspect ratio between the packet buffer to
+the north and the egress scheduler to the south. It has two levels: the top
+``reduction_engine`` and four copies of the hardened partition
+``reduction_slice``. The ports, flit formats and registers are given in the
+interface specification (``interface.rst``); this document describes how the
+engine works inside, and derives its sizes.
+
+Levels and memories
+-------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - module
+     - instances
+     - own cells (estimate)
+     - SRAMs
+   * - top
+     - ``reduction_engine``
+     - 1
+     - 12,000
+     - ``fakeram7_128x64`` (worker bitmaps), 2 x ``fakeram7_64x256`` (result FIFO)
+   * - partition
+     - ``reduction_slice``
+     - 4 (``u_slice0`` to ``u_slice3``)
+     - 24,000
+     - 4 x ``fakeram_256x128`` (mantissas), ``fakeram7_256x32`` (exponent and entry state)
+
+That is 23 SRAMs in all. Every SRAM is single-port, with a registered read:
+the address is sampled at a rising edge and the data is valid in the
+following cycle. Every SRAM sits behind a wrapper in ``rtl/``.
+
+The lanes per slice are the package parameter ``LANES``. A slice holds
+``LANES / 8`` mantissa SRAMs, one for each group of eight lanes. ``LANES`` is
+32, which is the planned size and the only value that the RTL builds; the
+first synthesis (see the run records) put a slice nearest its 24,000-cell
+estimate at that value.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - clock
+     - port
+     - period
+     - mode
+   * - ``clk``
+     - ``clk``
+     - 1.111 ns
+     - ``func``
+   * - ``scan_clk``
+     - ``scan_clk`` at the top, ``clk`` at a slice
+     - 10 ns
+     - ``shift``
+
+In ``func``, ``test_mode`` and ``scan_en`` are held at 0 by case analysis. In
+``shift``, ``test_mode`` is 1 and ``scan_en`` is left free, so that shift and
+slow capture are both timed at 10 ns. A clock multiplexer at the top's clock
+root, behind the wrapper ``clock_mux``, selects ``scan_clk`` while
+``test_mode`` is 1. Only one clock is live in each mode, so the engine has one
+clock domain and no crossing.
+
+``test_mode`` and ``scan_en`` drive the multiplexer select and the scan-enable
+network straight from their pins and are in no scan chain. A register on
+``test_mode`` could power up at 1 and select an idle ``scan_clk``, and case
+analysis does not pass through a register. ``test_mode`` changes only while
+both clocks are stopped, and a reset follows.
+
+Data flow
+---------
+
+A data packet is a header flit and four payload flits, and carries blocks 0 to
+7 of one slot. A block is 32 INT8 mantissas with an 8-bit shared exponent.
+The engine keeps a partial sum of each block of each open slot in the slices,
+and a 64-bit bitmap of the workers that have contributed to each slot in the
+top.
+
+.. code-block:: text
+
+   in_* --> input register --> packet buffer --> deal register --+--> slice 0 --> round 0 --+
+                    |               |                            +--> slice 2 --> round 2 --+--> half A --+
+                    |         slot controller                    +--> slice 1 --> round 1 --+            |
+                    |         (bitmap SRAM)                      +--> slice 3 --> round 3 --+--> half B --+
+                    |               |                                                                    v
+                    +----------- release slots --> header delay line ---------------------------> merge --> result FIFO --> output register --> out_*
+
+Ingress
+~~~~~~~
+
+Every flit is captured at the pins by the input register before any logic.
+Ingress parses the header and keeps the four payload flits of a data packet in
+the packet buffer until the fourth one has arrived. Only a complete packet
+changes any state. A packet that is cut short by a flit with ``in_sop``
+therefore changes no round; it is dropped whole and counted as a framing
+error. This costs four cycles of latency and 2,112 bits of buffer, and avoids
+sending a result that was already partly on its way out when its packet
+broke.
+
+Block ``b`` of a packet (``b = 2k`` for block A of payload flit ``k``,
+``b = 2k + 1`` for block B) goes to slice ``b mod 4``, entry
+``2 * slot + b / 4``. Block A therefore always goes to slice 0 or 2, and
+block B to slice 1 or 3.
+
+Framing follows a small state machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - state
+     - flit without ``in_sop``
+     - flit with ``in_sop``
+   * - skip (after reset, after an unknown type)
+     - dropped
+     - parsed as a header
+   * - header
+     - dropped, framing error, go to skip
+     - parsed as a header
+   * - payload ``k`` (0 to 3)
+     - stored as payload flit ``k``
+     - buffered packet dropped, framing error, flit parsed as a header
+
+A header of an unknown type is counted and sends ingress to the skip state.
+A configuration write or a read is a single flit, and ingress then expects a
+header again.
+
+Slot controller
+~~~~~~~~~~~~~~~
+
+The slot controller keeps each slot's worker bitmap in the 128x64 SRAM, and
+each slot's last completed round (a round bit and a valid bit) in registers.
+It reads the slot's bitmap when payload flit 0 of a data packet is in the
+input register, and registers its decision one cycle later. The decision is
+held until the packet completes or breaks. Nothing else can change that
+bitmap in between, because packets arrive one after another and a sweep runs
+only between packets.
+
+The decision, in this order of priority:
+
+.. list-table::
+   :header-rows: 1
+
+   * - outcome
+     - condition
+     - action
+   * - stale
+     - the slot's last completed round is valid and equals the header's round bit
+     - dropped, stale counter
+   * - out of range
+     - worker ``>=`` worker count
+     - dropped, out-of-range counter
+   * - duplicate
+     - the worker's bit is already set
+     - dropped, duplicate counter
+   * - accepted
+     - otherwise
+     - dealt to the slices, accepted counter
+
+An accepted packet is ``first`` when the bitmap is empty, and ``last`` when
+the bitmap with the worker's bit set holds every worker below the worker
+count. The bitmap is written back in the cycle after the packet completes,
+cleared if the packet was ``last``. A ``last`` packet also records its round
+bit as the slot's last completed round, and counts one result.
+
+The round bit separates two uses of one slot. Without it, a retransmission
+that arrives after its round has completed would be taken as the first
+contribution to the next round, and the worker's real contribution would
+then be dropped as a duplicate. Workers toggle the bit each time a slot is
+reused.
+
+After reset, and after every accepted write of the worker count, the
+controller sweeps all 128 bitmaps to zero (128 cycles) and clears every
+slot's last completed round. ``in_ready`` is low during the sweep. A header
+accepted in the cycle after a worker-count write, before ``in_ready`` has
+fallen, waits in the packet buffer; its decision is made after the sweep,
+against the new count.
+
+Release
+~~~~~~~
+
+A complete packet leaves the packet buffer as release slots in consecutive
+cycles of the deal register: a data packet as a header slot and four payload
+slots, starting in the cycle after its last payload flit is in the input
+register; a configuration write or read as a single slot, five cycles after it
+is in the input register. With back-to-back input every flit therefore leaves exactly five
+cycles after the input register captured it, and two packets' slots never
+overlap. A data packet's payload slots of an accepted packet carry its blocks
+through the deal register to the slices; the other slots carry nothing to the
+slices.
+
+Every release slot yields at most one output flit, a fixed nine cycles after
+the slot is in the deal register, at the merge stage: the result header in the
+header slot of a ``last`` packet, the result payload flits in its payload
+slots, and a read response in a read's slot. The header and response fields
+travel down a header delay line of that depth beside the slices. Output flits
+are therefore in the order of their packets by construction, and never two in
+one cycle.
+
+Slice
+~~~~~
+
+A slice takes at most one block every two cycles, because the two blocks of
+a payload flit go to different slices and consecutive payload flits go to
+different slice pairs. No stage ever stalls, and flow control is only at
+ingress.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - work
+   * - S0
+     - input register at the slice pins; SRAM read of the entry (mantissa and state SRAMs together)
+   * - R1
+     - read data; forward select (SRAM, result register, write-hold register); zero-block detect; exponent compare and shift amounts, replicated for each group of 8 lanes
+   * - A1
+     - align shift of both operands
+   * - A2
+     - 17-bit add in each lane
+   * - N1
+     - sign-change vector of each lane (bit ``j`` is ``s[j+1] xor s[j]``), ORed over the lanes; one leading-one detect gives the block shift
+   * - N2
+     - renormalize shift, exponent and saturation; result register
+
+The result register feeds the SRAM write, the forward path and, for a
+``last`` block, the slice outputs.
+
+A read has priority at the single-port SRAMs. A write that meets a read waits
+one cycle in the write-hold register. It always drains in the next cycle,
+because reads are at least two cycles apart.
+
+An entry is visited again at least five cycles later (a data packet's five
+release slots). If the S0 of the later visit is at cycle ``t + 5`` or later
+for an earlier visit in S0 at cycle ``t``, the earlier result is in the result
+register in the later visit's R1, or in the write-hold register, or already in
+the SRAM. R1 takes the newest of these by comparing entry addresses (the
+result register first, then the write-hold register, then the SRAM). A
+``first`` block ignores all three and starts from zero.
+
+Egress
+~~~~~~
+
+A round stage under each slice rounds the 16-bit lanes of a ``last`` block to
+INT8 in two cycles. The results of slices 0 and 2 merge into half A of the
+output flit, and those of slices 1 and 3 into half B. A slice pair never
+emits in the same cycle. The merge stage joins the halves, or takes a header
+or response from the header delay line.
+
+The result FIFO holds 64 flits: each half's 256 mantissa bits (or header
+bits) in its own 64x256 SRAM, and the two exponents and ``out_sop`` in
+registers beside them. A flit passes straight from the merge stage to the
+output register when the FIFO is empty and the output register can advance
+(it is empty, or ``out_ready`` is high). Otherwise it is written to the
+FIFO. A write has priority over a read, since an arriving flit cannot wait.
+Reads land in a two-entry skid register ahead of the output register, so that
+the FIFO drains at one flit per cycle.
+
+Each flit uses both SRAMs, so the single-port SRAMs cannot take a write and a
+read in one cycle. Once anything has been written to the FIFO, ingress holds
+``in_ready`` low until the FIFO (SRAMs, skid register and reads in flight) is
+empty again, and the bypass then resumes at full rate. While ``in_ready`` is
+low, the flits already inside still arrive and are written. The worst case
+in flight, when the first write happens, is 19 flits (five in the packet
+buffer, four release slots still to come and ten between the deal register
+and the FIFO), so the 64 entries never fill. Every flit that still arrives
+takes one cycle of the SRAMs, so after ``out_ready`` returns high and stays
+high, ``in_ready`` rises again at most ``N + 24`` cycles later, where ``N`` is
+the number of flits in the FIFO.
+
+``out_ready`` drives the output register's enable and the FIFO's read
+advance directly. A registered ready could not hold a flit in the cycle in
+which the scheduler refuses it. After its 500 ps budget, 546 ps of the cycle
+remain.
+
+Configuration and counters
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The configuration registers and the eight 32-bit counters are listed in the
+interface specification. A write takes effect, and a read samples its value,
+in the cycle in which the packet is in the input register. Every counter is
+updated at that point in the stream, so a read response counts exactly the
+packets ahead of it, except the exponent saturations. Those are counted as
+each result block leaves its round stage, ten cycles or more after its
+packet completed.
+
+Arithmetic
+----------
+
+A stored partial is ``LANES`` signed 16-bit mantissas ``p`` and an 8-bit
+exponent ``e``, with a sticky saturation flag. Lane ``i`` stands for
+``p[i] * 2^(e - 8)``. An incoming block is ``m[i]`` (signed INT8) with
+exponent ``eb`` and stands for ``m[i] * 2^eb``. One accumulation step is:
+
+1. Zero. An incoming all-zero block is given exponent 0. A ``first`` block
+   starts from a partial of zeros at exponent 0, with the flag clear.
+2. Align. ``e_max = max(e, eb)``. The incoming block enters as
+   ``m[i] * 256``. Each operand is shifted right arithmetically by
+   ``e_max`` minus its exponent, truncating. A difference of 15 or more leaves
+   only sign bits.
+3. Add. ``s[i]`` is the 17-bit sum.
+4. Renormalize, one shift for the whole block:
+
+   - If any lane needs 17 bits and ``e_max`` is below 255, every lane is
+     shifted right by one (arithmetic, truncating) and the exponent is
+     ``e_max + 1``.
+   - If any lane needs 17 bits and ``e_max`` is 255, each lane is clamped to
+     -32768..32767, the exponent stays 255 and the saturation flag is set.
+   - If every lane is zero, the partial is zero with exponent 0.
+   - Otherwise ``r`` is the fewest redundant sign bits of any lane (15 when
+     every lane is 0 or -1). Every lane is shifted left by ``k = min(r, e_max)``
+     and the exponent is ``e_max - k``. A partial near exponent 0 stays
+     unnormalized rather than being scaled.
+
+A zero operand never sets the alignment, since zero has exponent 0 and
+``max`` ignores it. The saturation flag is sticky until the next ``first``.
+
+With equal exponents, 64 INT8 contributions need ``8 + log2(64) = 14`` bits,
+so the 16-bit lanes hold such a sum exactly with two bits of margin for
+alignment. That is the data range of fixed-point accumulation argued in
+"Ultra-Low Accumulation Precision Inference with Block Floating Point
+Arithmetic" (Section 4.1).
+
+Worked example: worker count 2; worker 0 sends 100 in every lane at exponent
+10, worker 1 sends 3 in lane 0 and 0 elsewhere at exponent 12. The first
+contribution loads 25,600 (``0x6400``) at exponent 10; it has no redundant
+sign bit and is stored as it is. The second aligns to exponent 12: the
+partial becomes 6,400 and the incoming lane 0 is 768. Lane 0 sums to 7,168
+(``0x1C00``) and the others to 6,400 (``0x1900``). Both have two redundant
+sign bits, so every lane is shifted left by two: 28,672 and 25,600 at exponent
+10.
+
+Rounding at egress, for each lane:
+
+- If ``e`` is 255, ``q[i]`` is ``p[i] / 256`` rounded to nearest even and
+  clamped to 127. The exponent stays 255.
+- Otherwise ``q[i]`` is ``p[i] / 256`` rounded to nearest even. If any lane's
+  ``q`` exceeds 127, every lane is rounded instead from ``p[i] / 512`` and the
+  exponent is ``e + 1``.
+
+Continuing the example, 28,672 / 256 = 112 and 25,600 / 256 = 100, at
+exponent 10: lane 0 stands for 112 * 2^10 = 100 * 2^10 + 3 * 2^12. The
+result is exact.
+
+Reset
+-----
+
+``rst_n`` is synchronous and active low. It is captured at the west edge by
+a pin register and pipelined one register deeper to the center column and to
+each slice, where a slice's own input register for it is a third stage. The
+engine has one clock domain, so its reset is the reset of that domain alone,
+while the packet buffer and the egress scheduler go on running.
+
+The reset takes effect in the center column two cycles after ``rst_n`` is
+first low at the pin, and in the slices one cycle later. From that cycle
+until the sweep has ended, ``in_ready`` is low. A flit accepted before the
+reset takes effect is lost with every other packet inside the engine.
+
+Reset clears only control registers: ingress goes to the skip state and drops
+the packet buffer, the slices' stage valid bits clear, the FIFO empties,
+``out_valid`` falls, the counters clear, the worker count returns to 64, and
+the sweep starts. The sweep takes 128 cycles, and ``in_ready`` rises at most
+140 cycles after ``rst_n`` rises at the pin. A result packet that was partly sent
+is cut short, and the next output flit carries ``out_sop``. A packet that the
+packet buffer was sending is dropped, and ingress waits for ``in_sop``.
+
+Latency
+-------
+
+From the cycle in which the last worker's last payload flit is accepted at the
+pins to the cycle in which the corresponding result flit is valid at
+``out_data``, without contention:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - cycles
+   * - input register
+     - 1
+   * - release of payload slot 3 into the deal register (four slots behind the header slot)
+     - 5
+   * - slice (S0 to the result register)
+     - 6
+   * - round stage
+     - 2
+   * - merge
+     - 1
+   * - output register, through the FIFO's bypass
+     - 1
+   * - total
+     - 16
+
+The limit is 18. The result header leaves four cycles before that flit.
+
+Floorplan
+---------
+
+The first outline is derived from the planned cell counts and is re-derived
+from the placed scan netlist, since utilization is judged on the final routed
+database.
+
+Slice: the five SRAMs take 4 x (16.72 x 84.0) + 8.36 x 42.0 = 5,969 um2. The
+planned 24,000 cells at about 0.15 um2 each are about 3,600 um2. At 53%
+utilization the core is (5,969 + 3,600) / 0.53 = 18,000 um2, about 161 x
+112 um. The SRAMs stand upright, pins facing the lanes they hold. Lane group
+``g`` (lanes ``8g`` to ``8g + 7``) is held in mantissa SRAM ``g``. SRAMs 0
+and 1 face each other around lanes 0 to 15, and SRAMs 2 and 3 around lanes 16
+to 31. The state SRAM, the exponent logic and the lane OR and leading-one
+detect sit in the middle. Inputs enter on the north edge; outputs, clock,
+reset and scan are on the south edge. Signals route on M1 to M6.
+
+Top: about 760 x 152 um. From west to east: a margin for the west-edge pins
+and the clock multiplexer, slice 0, a channel of at most 12 um, slice 2, the
+center column (about 90 um), slice 1, a channel, slice 3. Half A stays in the
+west half and half B in the east half. The center column holds ingress, the
+packet buffer, the slot controller and its SRAM in its north part, and the
+result FIFO SRAMs, the header delay line, the output register and the
+counters in its south part. A north band (about 16 um) carries the dealt
+blocks west and east; a south band (about 22 um) holds the round stages and
+carries the rounded halves back. ``in_*`` pins sit on the north edge over the
+center column and ``out_*`` pins on the south edge under it. Signals route on
+M1 to M7; M8 and M9 carry power.
+
+Clock, reset and scan
+---------------------
+
+The clock enters at the west edge, passes the clock multiplexer and runs east
+as a trunk in the south band, feeding each slice's clock pin and the center
+column. Each slice builds its own tree. The top balances the slices' clock
+pin latency against its own registers. SRAM clock pins hang on the register
+tree, not on a separate macro tree.
+
+Clock gates (ICG cells behind the wrapper ``clock_gate``) enable each slice
+stage on its valid bit, and the wide registers of the top on their load
+enables, with ``scan_en`` on the test enable. Full scan uses SDFH flops. The
+top has eight chains; chain ``k`` runs through the top's segment ``k`` and
+segment ``k`` of each slice in placement order, with a lockup latch at each
+slice exit. Chains begin and end at the west edge, and each ends in a top
+register beside its ``scan_out`` pin.
+
+Power
+-----
+
+Slices: M1 and M2 rails, M5 straps across the SRAMs' M4 supply pins, and M6
+straps that are the slice's supply pins. Top: M7 straps onto the slice M6
+straps, and an M8 and M9 mesh fed from the chip's bumps. The static IR-drop
+limit of 2.5% per rail is shared: 2.0% in the top's grid and 0.5% inside a
+slice. The analysis takes each rail's bumps on a 50 um pitch, each as points
+on the M9 straps under its 16 um pad, and SRAM power of 3 mW for each 256x128
+and 64x256, and 1 mW for each 256x32 and 128x64 (estimates).
+
+Cells
+-----
+
+The allowed cell list is written at build time by ``scripts/cell_list.tcl``
+from the installed ASAP7 Liberty files. It keeps the LVT and RVT cells and
+drops every SLVT cell. Synthesis, the clock tree, repair, fill and ECO steps
+all take their cells from it. ``scripts/vt_mix.tcl`` counts SLVT instances
+(none allowed) and reports the Vt mix of a netlist or a database.
