@@ -8,6 +8,8 @@
     "rtl/state_sram.sv",
     "rtl/bitmap_sram.sv",
     "rtl/fifo_sram.sv",
+    "rtl/slice_exponent_compare.sv",
+    "rtl/slice_block_shift.sv",
     "rtl/reduction_slice.sv",
     "rtl/reset_pipeline.sv",
     "rtl/ingress.sv",
@@ -20,23 +22,59 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "reduction_engine_tb",
-    "files": ["model/reduction_model.sv", "tb/reduction_engine_tb.sv"],
+    "files": [
+      "model/reduction_model.sv",
+      "tb/reduction_engine_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/reduction_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/reduction_engine.mk", "sdc": ["constraints/reduction_engine.func.sdc", "constraints/reduction_engine.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Ultra-Low Accumulation Precision Inference with Block Floating Point Arithmetic"]}
+  "flow": {
+    "config": "flow/reduction_engine.mk",
+    "sdc": [
+      "constraints/reduction_engine.func.sdc",
+      "constraints/reduction_engine.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Ultra-Low Accumulation Precision Inference with Block Floating Point Arithmetic"
+    ]
+  }
 }

@@ -5,13 +5,23 @@
     "rtl/clock_gate.sv",
     "rtl/mantissa_sram.sv",
     "rtl/state_sram.sv",
+    "rtl/slice_exponent_compare.sv",
+    "rtl/slice_block_shift.sv",
     "rtl/reduction_slice.sv"
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 1.111, "target_ns": 1.111}
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": true},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": true
+  },
   "bench": {
     "top": "reduction_engine_tb",
     "files": [
@@ -30,13 +40,34 @@
       "tb/reduction_engine_tb.sv"
     ],
     "instance": "dut.u_slice0",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/reduction_model.sv",
-  "macros": ["fakeram_256x128", "fakeram7_256x32", "fakeram7_128x64", "fakeram7_64x256"],
+  "macros": [
+    "fakeram_256x128",
+    "fakeram7_256x32",
+    "fakeram7_128x64",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/reduction_slice.mk", "sdc": ["constraints/reduction_slice.func.sdc", "constraints/reduction_slice.shift.sdc"]},
-  "goal": {"figure": null, "claimed": null},
-  "lineage": {"kind": "own", "documents": ["Ultra-Low Accumulation Precision Inference with Block Floating Point Arithmetic"]}
+  "flow": {
+    "config": "flow/reduction_slice.mk",
+    "sdc": [
+      "constraints/reduction_slice.func.sdc",
+      "constraints/reduction_slice.shift.sdc"
+    ]
+  },
+  "goal": {
+    "figure": null,
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Ultra-Low Accumulation Precision Inference with Block Floating Point Arithmetic"
+    ]
+  }
 }
