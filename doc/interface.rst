@@ -225,6 +225,13 @@ When the accepted packet makes the set of contributors equal to workers 0 to
 the slot, the slot's round opens empty, and the round bit becomes the slot's
 last completed round. Counter 0x11 counts the result.
 
+The round bit tells a round only from the one before it. Workers must
+therefore make sure that a retransmission reaches the engine before the next
+round of its slot completes, and that no data packet of a round completed
+before a ``WORKER_COUNT`` write or a reset arrives after it. Either would be
+taken as the first contribution to a new round (see the model-checking cases
+in ``tests/cases``).
+
 A configuration write sets a register. A read is answered by one response
 flit that carries the address and the value. A packet of an unknown type is
 dropped, and so are the flits after it up to the next ``in_sop``.
@@ -259,7 +266,7 @@ read stood. Nothing else is sent. A result packet is five consecutive flits
 whenever ``out_ready`` stays high.
 
 Without back-pressure, the last payload flit of the result leaves at most 18
-cycles after the last payload flit of the completing packet was accepted (16
+cycles after the last payload flit of the completing packet was accepted (17
 by design), and the engine takes one flit per cycle for as long as
 ``out_ready`` stays high, including back-to-back packets for the same slot.
 

@@ -12,9 +12,9 @@ eight times. It is built on ASAP7 without the SLVT implant and runs at
 The engine is a strip with a 5:1 aspect ratio between the packet buffer to
 the north and the egress scheduler to the south. It has two levels: the top
 ``reduction_engine`` and four copies of the hardened partition
-``reduction_slice``. The ports, flit formats and registers are given in the
-interface specification (``interface.rst``); this document describes how the
-engine works inside, and derives its sizes.
+``reduction_slice``. The ports, flit formats and registers are given in
+"Reduction engine interface"; this document describes how the engine works
+inside, and derives its sizes.
 
 Levels and memories
 -------------------
@@ -201,7 +201,7 @@ overlap. A data packet's payload slots of an accepted packet carry its blocks
 through the deal register to the slices; the other slots carry nothing to the
 slices.
 
-Every release slot yields at most one output flit, a fixed nine cycles after
+Every release slot yields at most one output flit, a fixed ten cycles after
 the slot is in the deal register, at the merge stage: the result header in the
 header slot of a ``last`` packet, the result payload flits in its payload
 slots, and a read response in a read's slot. The header and response fields
@@ -225,7 +225,7 @@ ingress.
    * - S0
      - input register at the slice pins; SRAM read of the entry (mantissa and state SRAMs together)
    * - R1
-     - read data; forward select (SRAM, result register, write-hold register); zero-block detect; exponent compare and shift amounts, replicated for each group of 8 lanes
+     - read data; forward select (result register or SRAM); zero-block detect; exponent compare and shift amounts, replicated for each group of 8 lanes
    * - A1
      - align shift of both operands
    * - A2
@@ -245,10 +245,15 @@ because reads are at least two cycles apart.
 An entry is visited again at least five cycles later (a data packet's five
 release slots). If the S0 of the later visit is at cycle ``t + 5`` or later
 for an earlier visit in S0 at cycle ``t``, the earlier result is in the result
-register in the later visit's R1, or in the write-hold register, or already in
-the SRAM. R1 takes the newest of these by comparing entry addresses (the
-result register first, then the write-hold register, then the SRAM). A
-``first`` block ignores all three and starts from zero.
+register in the later visit's R1, or already in the SRAM. R1 takes the result
+register when its entry address matches, and the SRAM data otherwise. A
+``first`` block ignores both and starts from zero.
+
+The write-hold register needs no forward path. It is full only in the cycle
+after a collision, and in that cycle the result register still holds the same
+partial, because the next result is at least two cycles behind. The Murphi
+model of the pipeline (see Model checking) shows this in every reachable
+state.
 
 Egress
 ~~~~~~
@@ -262,8 +267,10 @@ or response from the header delay line.
 The result FIFO holds 64 flits: each half's 256 mantissa bits (or header
 bits) in its own 64x256 SRAM, and the two exponents and ``out_sop`` in
 registers beside them. A flit passes straight from the merge stage to the
-output register when the FIFO is empty and the output register can advance
-(it is empty, or ``out_ready`` is high). Otherwise it is written to the
+output register when the FIFO is empty (its SRAMs, the skid register and
+reads in flight) and the output register can advance (it is empty, or
+``out_ready`` is high). A flit must never pass one that is still in the skid
+register. Otherwise it is written to the
 FIFO. A write has priority over a read, since an arriving flit cannot wait.
 Reads land in a two-entry skid register ahead of the output register, so that
 the FIFO drains at one flit per cycle.
@@ -273,8 +280,8 @@ read in one cycle. Once anything has been written to the FIFO, ingress holds
 ``in_ready`` low until the FIFO (SRAMs, skid register and reads in flight) is
 empty again, and the bypass then resumes at full rate. While ``in_ready`` is
 low, the flits already inside still arrive and are written. The worst case
-in flight, when the first write happens, is 19 flits (five in the packet
-buffer, four release slots still to come and ten between the deal register
+in flight, when the first write happens, is 20 flits (five in the packet
+buffer, four release slots still to come and eleven between the deal register
 and the FIFO), so the 64 entries never fill. Every flit that still arrives
 takes one cycle of the SRAMs, so after ``out_ready`` returns high and stays
 high, ``in_ready`` rises again at most ``N + 24`` cycles later, where ``N`` is
@@ -392,8 +399,8 @@ pins to the cycle in which the corresponding result flit is valid at
      - 1
    * - release of payload slot 3 into the deal register (four slots behind the header slot)
      - 5
-   * - slice (S0 to the result register)
-     - 6
+   * - slice (S0 to N2, the result register holding the sum)
+     - 7
    * - round stage
      - 2
    * - merge
@@ -401,7 +408,7 @@ pins to the cycle in which the corresponding result flit is valid at
    * - output register, through the FIFO's bypass
      - 1
    * - total
-     - 16
+     - 17
 
 The limit is 18. The result header leaves four cycles before that flit.
 
@@ -470,3 +477,6 @@ from the installed ASAP7 Liberty files. It keeps the LVT and RVT cells and
 drops every SLVT cell. Synthesis, the clock tree, repair, fill and ECO steps
 all take their cells from it. ``scripts/vt_mix.tcl`` counts SLVT instances
 (none allowed) and reports the Vt mix of a netlist or a database.
+
+.. include:: model_checking.rst
+   :start-line: 0

@@ -1,0 +1,103 @@
+Design review
+=============
+
+The plan was reviewed before any design work, by reviewers who had no part in
+it and had only the requirements and the plan. Each finding below is a case
+that failed on the plan as it stood, with its fix and the test or run that
+covers it. A second set of cases (S1 to S4) was worked through the plan later
+and changed the architecture; the changed plan is the specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R1
+     - Worker count 1, back-to-back packets for one slot: every packet completes, so each FIFO SRAM needs four writes and four reads in five cycles through one port, and egress runs at 5/8 of the rate.
+     - serious
+     - A flit bypasses the SRAMs when the FIFO is empty and the output can advance; the SRAMs hold flits only under back-pressure.
+     - bench runs ``workload`` and ``workers1`` (one flit per cycle), ``backpressure``
+   * - R2
+     - Worker count 2, two consecutive completions: the second result header, queued at its header, leaves inside the first result's payload, and a read response can do the same.
+     - serious
+     - Every release slot yields at most one output flit a fixed number of cycles later; header and response fields travel a delay line of that depth.
+     - bench runs ``control`` and ``random`` (framing and order of every output flit)
+   * - R3
+     - Exponent 0, lane 0 = 1: the renormalize shift scales the sum to 16,384 and clamps the exponent at 0, so egress sends 64 for 1.
+     - serious
+     - The left shift is limited to the current exponent.
+     - bench run ``exponents`` (exponents 0 to 8); the reference model follows the rule
+   * - R4
+     - An all-zero block at exponent 200 after 100 in every lane at exponent 10 aligns the partial away and leaves zero at exponent 200.
+     - serious
+     - Zero has exponent 0: an incoming all-zero block and an all-zero sum take exponent 0.
+     - bench run ``exponents`` (zero blocks in both orders, exact cancellation)
+   * - R5
+     - A reset of the engine alone in mid-packet: after the sweep the rest of the packet is parsed as headers and every later packet is out of phase.
+     - serious
+     - ``in_sop`` and ``out_sop`` frame packets; after reset ingress drops flits until ``in_sop``; a flit with ``in_sop`` where a payload was expected ends the broken packet.
+     - bench runs ``reset`` and ``framing``
+   * - R6
+     - Worker count 3, a write of count 2 followed at once by a header for slot 9: its bitmap write lands before the sweep, and two rounds mix.
+     - serious
+     - A header accepted after a worker-count write waits and is decided after the sweep, against the new count.
+     - bench run ``sweep``; Murphi slot protocol model
+   * - R7
+     - A register on ``test_mode`` can power up at 1 and select an idle ``scan_clk``; case analysis does not pass a register.
+     - serious
+     - ``test_mode`` and ``scan_en`` drive their networks straight from the pins and are in no chain; ``test_mode`` changes only with both clocks stopped.
+     - scan shift simulation through every chain; ``signoff`` timing in both modes
+   * - R8
+     - With a registered ``out_ready`` the output register overwrites a refused flit, or sends every other cycle.
+     - serious
+     - ``out_ready`` drives the output enable and the FIFO's read advance directly.
+     - bench run ``backpressure`` (random ``out_ready``); output port paths in ``signoff`` timing
+   * - R9
+     - Per-lane redundant-bit counts followed by a 32-lane minimum take about 1,185 ps at SS against 956 ps available.
+     - serious
+     - The lanes' sign-change vectors are ORed and one leading-one detect gives the block shift.
+     - placed slice timing at SS (run records)
+   * - R10
+     - An IR split of 1.7% top and 0.8% slice: with one source point a bump, the top alone reaches 1.7% at about 1.0 W/mm2, below the slices' density.
+     - serious
+     - 2.0% for the top's grid and 0.5% inside a slice; each bump is modelled as points on the M9 straps under its 16 um pad.
+     - ``signoff`` ir at both levels, with the sources in the integration notes
+   * - R11
+     - 4 x 161 + 90 + 2 x 12 = 758 um leaves nothing west of slice 0, whose clock, reset and scan pins faced the die edge.
+     - minor
+     - Slice clock, reset and scan pins on the south edge, and a west margin for the top's pins and clock multiplexer.
+     - floorplan check in CI (pin sides, channel widths)
+   * - R12
+     - 53% utilization computed on synthesis area grows to 55 to 58% by routing.
+     - minor
+     - Utilization is judged on the final routed database; the outline is derived from the placed scan netlist.
+     - utilization script on the routed slice
+   * - R13
+     - p = 32,700 is 127.73 output steps; saturating at 127 loses 0.73 step where the next exponent is 0.27 away.
+     - minor
+     - If any lane would round past 127, every lane is rounded from ``p / 512`` and the exponent is raised by one.
+     - bench run ``exponents`` (near-full-scale blocks)
+   * - S1
+     - One cycle of back-pressure with every input flit yielding an output: the stored flit must be read while the next is written, through the same single port, so the FIFO never empties and the rate halves.
+     - serious
+     - Writes have priority; after any SRAM write, ``in_ready`` stays low until the FIFO is empty, and the bypass then resumes at full rate. Reads land in a two-entry skid register so the FIFO drains at one flit per cycle.
+     - bench run ``backpressure`` (recovery within ``N + 24`` cycles, full rate after); Murphi slot protocol model
+   * - S2
+     - Worker count 2: a retransmission of worker 0 that arrives after the round completed is taken as the first contribution of the next round, and worker 0's real contribution is then dropped as a duplicate.
+     - serious
+     - A round bit in the header; each slot keeps its last completed round bit with a valid bit, and a packet that carries it is dropped and counted as stale.
+     - bench run ``random`` (stale retransmissions); Murphi slot protocol model
+   * - S3
+     - The last worker's packet breaks after its first payload flit: the result header and first result flit have already left, and the scheduler holds a truncated result. A broken duplicate also dropped an open round of valid contributions.
+     - serious
+     - Ingress holds each data packet until its fourth payload flit, and only then decides and deals it; a broken packet changes nothing. Latency becomes 17 cycles.
+     - bench run ``framing``; workload latency figure
+   * - S4
+     - Two workers at exponent 255 with lane 0 = 127 and lane 1 = 10: the sum saturates, egress rounds 32,767 past 127, halves every lane and cannot raise the exponent, giving 64 and 10 instead of 127 and 20.
+     - serious
+     - At exponent 255 every lane is rounded from ``p / 256`` and clamped to 127.
+     - bench run ``exponents`` (this case exactly)
