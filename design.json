@@ -45,10 +45,23 @@
       "tb/reduction_engine_tb.sv"
     ],
     "inc": [],
-    "data": [],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=workers1",
+      "+test=gaps",
+      "+test=random +seed=1",
+      "+test=control",
+      "+test=backpressure",
+      "+test=exponents",
+      "+test=reset",
+      "+test=count_write",
+      "+test=framing",
+      "+test=cases",
+      "+test=mixed +seed=2"
     ]
   },
   "spec": "doc/specification.rst",
@@ -57,11 +70,12 @@
     "fakeram_256x128",
     "fakeram7_256x32",
     "fakeram7_128x64",
-    "fakeram7_64x256"
+    "fakeram7_64x256",
+    "reduction_slice"
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/reduction_engine.mk",
+    "config": "flow/reduction_engine/settings.tcl",
     "sdc": [
       "constraints/reduction_engine.func.sdc",
       "constraints/reduction_engine.shift.sdc"

@@ -54,7 +54,7 @@
   ],
   "platform": "asap7",
   "flow": {
-    "config": "flow/reduction_slice.mk",
+    "config": "flow/reduction_slice/settings.tcl",
     "sdc": [
       "constraints/reduction_slice.func.sdc",
       "constraints/reduction_slice.shift.sdc"

@@ -262,8 +262,10 @@ Results out
 
 Output flits leave in the order of the input packets that caused them: a
 result packet where its round's last packet stood, and a response where its
-read stood. Nothing else is sent. A result packet is five consecutive flits
-whenever ``out_ready`` stays high.
+read stood. Nothing else is sent. Without back-pressure a result packet is
+five consecutive flits. While the FIFO drains after back-pressure, gaps can
+appear between any two flits, because every flit still arriving from the
+pipeline takes a cycle of the FIFO's SRAMs.
 
 Without back-pressure, the last payload flit of the result leaves at most 18
 cycles after the last payload flit of the completing packet was accepted (17
@@ -285,7 +287,7 @@ Registers
      - ``WORKER_COUNT``
      - read, write
      - 64
-     - workers in every round, 1 to 64, in bits [6:0] of the value
+     - workers in every round, 1 to 64, in bits [6:0] of the value; bits [31:7] are ignored
    * - 0x01
      - ``COUNTER_CLEAR``
      - write
@@ -337,8 +339,9 @@ to a read-only or unused address changes nothing. A write of
 ``WORKER_COUNT`` outside 1 to 64 is ignored.
 
 An accepted write of ``WORKER_COUNT`` ends every open round without a
-result, forgets every slot's last completed round, and holds ``in_ready`` low
-for about 130 cycles. Contributions received before it are lost.
+result, forgets every slot's last completed round, and holds ``in_ready``
+low while the bitmaps are swept. ``in_ready`` falls at most two cycles after
+the write is accepted and rises again at most 140 cycles after it. Contributions received before it are lost.
 
 Where requests meet
 -------------------
@@ -356,8 +359,12 @@ Where requests meet
      - decided after the sweep, against the new count
    * - a read among data packets
      - the response counts exactly the packets ahead of the read (counters 0x10 to 0x15 and 0x17)
+   * - a read that breaks a data packet
+     - the framing error of the broken packet is ahead of the read and is counted in the response
+   * - a ``COUNTER_CLEAR`` that breaks a data packet
+     - the framing error of the broken packet is cleared with the rest
    * - a read and the saturations of a result still in the slices
-     - the order is free for counter 0x16 within 20 cycles of the completing packet; later saturations are counted
+     - the order is free for counter 0x16 within 20 cycles of the acceptance of the completing packet's last flit; later saturations are counted
    * - a ``COUNTER_CLEAR`` and a saturation in the same cycle
      - the saturation is lost
    * - a result and a response due in the same cycle

@@ -273,7 +273,7 @@ reads in flight) and the output register can advance (it is empty, or
 register. Otherwise it is written to the
 FIFO. A write has priority over a read, since an arriving flit cannot wait.
 Reads land in a two-entry skid register ahead of the output register, so that
-the FIFO drains at one flit per cycle.
+the FIFO drains at one flit per cycle in every cycle without a write.
 
 Each flit uses both SRAMs, so the single-port SRAMs cannot take a write and a
 read in one cycle. Once anything has been written to the FIFO, ingress holds

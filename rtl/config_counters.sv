@@ -94,6 +94,10 @@ module config_counters
   end
 
   // Read value
+  //
+  // A read that breaks a data packet counts that framing error in the same
+  // cycle, and the broken packet is ahead of the read in the stream, so the
+  // read returns the count with this cycle's increment added.
   logic [31:0] read_value;
 
   always_comb begin
@@ -101,7 +105,7 @@ module config_counters
     if (register_address == REG_WORKER_COUNT) begin
       read_value = {25'd0, worker_count};
     end else if (register_address[7:3] == REG_DATA_ACCEPTED[7:3]) begin
-      read_value = counter[register_address[2:0]];
+      read_value = counter[register_address[2:0]] + 32'(increment[register_address[2:0]]);
     end
   end
 
