@@ -7,13 +7,41 @@ export THREADS
 
 LEVELS := reduction_slice reduction_engine
 
-.PHONY: all cells synth floorplan place test model signoff clean
+CI_CORES ?= 8
+
+.PHONY: all cells synth floorplan place test model signoff clean ci ci-function ci-flow check-vt
 
 all: place
 
 include flow/synth.mk
 include flow/physical.mk
 -include murphi/model.mk
+
+# Vt mix of every netlist and placed database
+check-vt: synth place-reduction_slice
+	tclsh scripts/vt_mix.tcl $(BUILD)/reduction_slice/synth/synth.v
+	tclsh scripts/vt_mix.tcl $(BUILD)/reduction_engine/synth/synth.v
+	printf 'read_db %s\nsource scripts/vt_mix.tcl\n' $(BUILD)/reduction_slice/place/place.odb \
+		| openroad -threads $(THREADS) -no_init -no_splash
+
+# Continuous integration: function of the RTL, then the slice through
+# placement with the early sign-off of both levels
+ci: ci-function ci-flow
+
+ci-function:
+	signoff run signoff/reduction_engine.toml --only lock,design,bench,coverage,mutants \
+		-j $(CI_CORES) --out $(BUILD)/ci/reduction_engine.function
+	signoff run signoff/reduction_slice.toml --only lock,design \
+		-j $(CI_CORES) --out $(BUILD)/ci/reduction_slice.function
+
+ci-flow: check-vt check-vt-fault check-cells-fault views
+	LEVEL=reduction_slice ODB=$(BUILD)/reduction_slice/place/place.odb \
+		openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
+	$(MAKE) check-floorplan-fault
+	signoff run signoff/reduction_slice.toml --early $(BUILD)/reduction_slice/place/place.odb \
+		-j $(CI_CORES) --out $(BUILD)/ci/reduction_slice.early
+	signoff run signoff/reduction_engine.toml --early $(BUILD)/reduction_engine/synth/synth.v \
+		-j $(CI_CORES) --out $(BUILD)/ci/reduction_engine.early
 
 clean:
 	rm -rf $(BUILD)/*

@@ -45,7 +45,7 @@ and changed the architecture; the changed plan is the specification.
      - Worker count 3, a write of count 2 followed at once by a header for slot 9: its bitmap write lands before the sweep, and two rounds mix.
      - serious
      - A header accepted after a worker-count write waits and is decided after the sweep, against the new count.
-     - bench run ``sweep``; Murphi slot protocol model
+     - bench run ``count_write`` and case ``count_write_race``; Murphi slot protocol model
    * - R7
      - A register on ``test_mode`` can power up at 1 and select an idle ``scan_clk``; case analysis does not pass a register.
      - serious

@@ -223,9 +223,9 @@ ingress.
    * - stage
      - work
    * - S0
-     - input register at the slice pins; SRAM read of the entry (mantissa and state SRAMs together)
+     - input register at the slice pins; SRAM read of the entry (mantissa and state SRAMs together); zero-block detect, with the block's exponent registered for R1
    * - R1
-     - read data; forward select (result register or SRAM); zero-block detect; exponent compare and shift amounts, replicated for each group of 8 lanes
+     - read data; forward select (result register or SRAM); exponent compare and shift amounts, replicated for each group of 8 lanes
    * - A1
      - align shift of both operands
    * - A2

@@ -185,12 +185,21 @@ module reduction_slice
     end
   end
 
-  // R1: an all-zero block has exponent 0
+  // S0: an all-zero block has exponent 0
+  //
+  // The zero detect over all mantissa bits runs while the block waits in S0 for
+  // its read data, and its exponent is registered for R1, to keep the wide AND
+  // out of R1's compare path.
   logic       block_zero;
   logic [7:0] block_exponent;
 
   assign block_zero = s0_block[MANTISSA_BITS-1:0] == '0;
-  assign block_exponent = block_zero ? 8'd0 : s0_block[BLOCK_BITS-1:MANTISSA_BITS];
+
+  always_ff @(posedge clk) begin
+    if (s0_valid) begin
+      block_exponent <= block_zero ? 8'd0 : s0_block[BLOCK_BITS-1:MANTISSA_BITS];
+    end
+  end
 
   // R1: exponent compare
   logic [7:0] max_exponent;

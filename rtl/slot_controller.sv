@@ -105,12 +105,16 @@ module slot_controller
     end
   end
 
-  // Workers below the count, as a thermometer code rather than a prefix OR
+  // Workers below the count, as a thermometer code
+  //
+  // The mask is registered to keep the 64 compares out of the decision path. It
+  // lags a count write by one cycle, and the sweep that follows every write
+  // holds off decisions for much longer.
   logic [WORKERS-1:0] count_mask;
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int worker = 0; worker < WORKERS; worker++) begin
-      count_mask[worker] = worker_count > 7'(worker);
+      count_mask[worker] <= worker_count > 7'(worker);
     end
   end
 
