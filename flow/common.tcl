@@ -1,0 +1,83 @@
+# Settings, libraries and parasitics of one level and corner
+
+set level $::env(LEVEL)
+set build [expr {[info exists ::env(BUILD)] ? $::env(BUILD) : "build"}]
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : "slow"}]
+set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : "constraints"}]
+set platform $::env(FLOW_HOME)/platforms/asap7
+set_thread_count $::env(THREADS)
+suppress_message STA 1212
+
+source flow/$level/settings.tcl
+source $build/cells/cells.tcl
+if {![info exists lib_files($corner)]} {
+    error "no Liberty files for corner $corner in $build/cells/cells.tcl"
+}
+
+# Physical views
+# A stage reads its predecessor's database, and the first stage the LEF views
+# and the netlist. Only the LVT and RVT cell views are read, so an SLVT cell
+# cannot even be linked.
+if {[info exists stage_input]} {
+    read_db $build/$level/$stage_input
+} else {
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach file $lef_files {
+        read_lef $file
+    }
+    foreach master $sram_masters {
+        read_lef $platform/lef/$master.lef
+    }
+    if {$level eq "reduction_engine"} {
+        read_lef $build/reduction_slice/views/reduction_slice.lef
+    }
+}
+
+# Timing views
+# The SRAMs have a typical view only, and it serves every corner.
+foreach file $lib_files($corner) {
+    read_liberty $file
+}
+foreach master $sram_masters {
+    read_liberty $platform/lib/NLDM/$master.lib
+}
+if {$level eq "reduction_engine"} {
+    read_liberty $build/reduction_slice/views/reduction_slice_$corner.lib
+}
+
+# Netlist
+if {![info exists stage_input]} {
+    read_verilog $build/$level/synth/synth.v
+    link_design $level
+}
+set_dont_use $dont_use_cells
+
+# Parasitics
+# Clock nets are estimated on M5, where the tree is routed, instead of the
+# platform's blend of layers (51 ohm/um against 19 on M5). M8 and M9 get the
+# extraction rules' resistance, which the platform leaves out.
+source $platform/setRC.tcl
+set_wire_rc -clock -layer M5
+set_layer_rc -layer M8 -resistance 8.4e-3
+set_layer_rc -layer M9 -resistance 8.9e-3
+
+# Constraints
+# An SDC name that matches nothing is only a warning in OpenSTA, so the
+# output of read_sdc is held and any such warning stops the run, as does
+# anything that check_setup finds (an unconstrained endpoint above all).
+proc read_constraints {mode} {
+    global constraints level
+    set file $constraints/$level.$mode.sdc
+    tee -variable messages -quiet [list read_sdc $file]
+    set unmatched [regexp -all -inline -line {^.*(?:not found|no valid objects).*$} $messages]
+    if {[llength $unmatched] > 0} {
+        error "$file names objects that do not exist:\n[join $unmatched \n]"
+    }
+    tee -variable findings -quiet {
+        check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
+            -loops -generated_clocks
+    }
+    if {[string trim $findings] ne ""} {
+        error "$file leaves timing open:\n$findings"
+    }
+}

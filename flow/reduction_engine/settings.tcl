@@ -1,0 +1,44 @@
+# Reduction engine: flow settings by stage
+
+# Libraries
+set sram_masters {fakeram7_128x64 fakeram7_64x256}
+
+# Floorplan
+# The strip is measured between die edges. The slice outline is solved for
+# these numbers, so the center column comes out near its nominal width.
+set strip_aspect 5.0
+set west_margin 18.0
+set channel_width 8.0
+set max_channel_width 12.0
+set center_width 90.0
+set min_center_width 84.0
+set north_band 16.0
+set south_band 22.0
+set core_margin_x 0.864
+set core_margin_y 1.08
+set macro_halo 2.0
+set fifo_orientation {0 MY 1 R0}
+set bitmap_orientation R0
+set pin_layers {M4 M5}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_row_width 14.0
+
+# Grid
+set supply_pin_layer M9
+
+# Placement
+set place_density 0.60
+# The abstract blocks M1 to M6 over the slices, so the placer's congestion
+# estimate counts most of the strip as overflowed whatever it does. The
+# bands are judged by the global router instead.
+set place_routability 0
+set picture_width 1600
+
+# Routing
+set min_routing_layer M2
+set min_clock_layer M4
+set route_adjustment 0.25
+set max_routing_layer M7

@@ -1,0 +1,39 @@
+# Reduction slice: flow settings by stage
+
+# Libraries
+set sram_masters {fakeram_256x128 fakeram7_256x32}
+
+# Floorplan
+# The outline is sized so that the routed database lands at the target.
+# Cell area grows from the scan netlist to routing by the clock tree,
+# repair and hold buffers (8 to 24% on this kit), and we allow the middle
+# of that. Taps and end caps take about half a point of the core.
+set target_utilization 53.0
+set cell_growth 0.16
+set tap_allowance 0.005
+set core_margin_x 0.864
+set core_margin_y 1.08
+set macro_halo 2.0
+set middle_logic_width 20.0
+set sram_orientation {0 MY 1 R0 2 MY 3 R0}
+set state_sram_orientation MY
+set pin_layers {M4 M5}
+
+# Taps
+set tap_master TAPCELL_ASAP7_75t_R
+set tap_distance 25
+set min_row_width 14.0
+
+# Grid
+set supply_pin_layer M6
+
+# Placement
+set place_density 0.62
+set place_routability 1
+set picture_width 900
+
+# Routing
+set min_routing_layer M2
+set min_clock_layer M4
+set route_adjustment 0.25
+set max_routing_layer M6
