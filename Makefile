@@ -15,6 +15,7 @@ all: place
 
 include flow/synth.mk
 include flow/physical.mk
+-include flow/scan.mk
 -include murphi/model.mk
 
 # Vt mix of every netlist and placed database
