@@ -160,9 +160,18 @@ module egress
     end
   end
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  bit checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
   // Round stage outputs arrive exactly with the payload slots of the line
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checks_enabled && core_rst_n) begin
       assert (last_payload ? round_valid == 4'b0011 || round_valid == 4'b1100 :
                              round_valid == 4'b0000);
     end

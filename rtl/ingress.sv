@@ -306,9 +306,18 @@ module ingress
     end
   end
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  bit checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
   // Release slots never overlap
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checks_enabled && core_rst_n) begin
       assert (!(packet_complete && release_active));
       assert (!(response_line_valid[2] && (packet_complete || release_active)));
     end

@@ -461,9 +461,18 @@ module reduction_slice
     hold_entry <= result_entry;
   end
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  bit checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
   // Blocks at least two cycles apart, so the write-hold register always drains
   always @(posedge clk) begin
-    if (reset_n) begin
+    if (checks_enabled && reset_n) begin
       assert (!(s0_valid && read_valid));
       assert (!(hold_valid && (s0_valid || result_valid)));
     end

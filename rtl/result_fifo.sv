@@ -234,9 +234,18 @@ module result_fifo
     out_data <= next_data;
   end
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  bit checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
   // Capacity
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checks_enabled && core_rst_n) begin
       assert (!(sram_write && stored_count == 7'(DEPTH)));
       assert (!(skid_push && skid_count == 2'd2));
       assert (skid_count != 2'd3);

@@ -160,9 +160,18 @@ module slot_controller
     next_bitmap <= last ? '0 : bitmap | worker_bit;
   end
 
+  // Checks start with the first reset, since the state before it is arbitrary
+  bit checks_enabled = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      checks_enabled <= 1'b1;
+    end
+  end
+
   // SRAM port never sees two users at once
   always_ff @(posedge clk) begin
-    if (core_rst_n) begin
+    if (checks_enabled && core_rst_n) begin
       assert (!(bitmap_read && bitmap_write));
       assert (!(write_back && sweep_busy));
     end
