@@ -9,7 +9,7 @@ LEVELS := reduction_slice reduction_engine
 
 CI_CORES ?= 8
 
-.PHONY: all cells synth floorplan place test model signoff clean ci ci-function ci-flow check-vt
+.PHONY: all cells synth floorplan place test model signoff clean ci ci-function ci-flow check-vt check-vt-final
 
 all: place
 
@@ -24,6 +24,28 @@ check-vt: synth place-reduction_slice
 	tclsh scripts/vt_mix.tcl $(BUILD)/reduction_engine/synth/synth.v
 	printf 'read_db %s\nsource scripts/vt_mix.tcl\n' $(BUILD)/reduction_slice/place/place.odb \
 		| openroad -threads $(THREADS) -no_init -no_splash
+
+# Full sign-off: every level from RTL to GDS and views, then signoff on the
+# slice and the top, and the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed.
+SIGNOFF_CORES ?= 8
+
+signoff: gds views
+	@failed=""; \
+	signoff run signoff/reduction_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_slice"; \
+	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_engine"; \
+	for check in check-vt-final check-floorplan scan-sim xcheck; do \
+		$(MAKE) $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
+	echo "make signoff: every level and check passed"
+
+# Vt mix of the routed databases
+check-vt-final: final
+	for level in $(LEVELS); do \
+		printf 'read_db %s\nsource scripts/vt_mix.tcl\n' $(BUILD)/$$level/final/final.odb \
+			| openroad -threads $(THREADS) -no_init -no_splash || exit 1; \
+	done
 
 # Continuous integration: function of the RTL, then the slice through
 # placement with the early sign-off of both levels

@@ -43,5 +43,5 @@ set_output_delay {*}$outside -min 0 [get_ports {out_valid out_lanes* out_exponen
 # Reset and scan
 set_input_delay {*}$outside -max 600 [get_ports {rst_n scan_en scan_in*}]
 set_input_delay {*}$outside -min 0 [get_ports {rst_n scan_en scan_in*}]
-set_output_delay {*}$outside -max 600 [get_ports scan_out*]
+set_output_delay {*}$outside -max 300 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]

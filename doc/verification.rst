@@ -13,7 +13,8 @@ Runs
 ----
 
 ``signoff`` builds the bench with Verilator and runs it once for each entry
-below, with ``+period_ns=1.111``.
+below, with ``+period_ns=1.111``. The slice's own sign-off runs only
+``workload``, so that run also carries the traffic aimed at the slices.
 
 .. list-table::
    :header-rows: 1
@@ -21,7 +22,7 @@ below, with ``+period_ns=1.111``.
    * - run
      - what it drives
    * - ``workload``
-     - worker count 64, back-to-back packets for one slot at one flit per cycle, ``out_ready`` high; prints the throughput, lanes and latency figures and gives the activity for power
+     - worker count 64, back-to-back packets for one slot at one flit per cycle, ``out_ready`` high; prints the throughput, lanes and latency figures and gives the activity for power. Then traffic for the slices: slots in random turn with gaps of 0 to 3 cycles and reads between packets, blocks with one mantissa bit set in every lane and bit, three-worker rounds whose sums are small enough for each lane and each sign-change bit in turn to set the block shift, zero sums, and saturation at 255 in some lanes
    * - ``workers1``
      - worker count 1, every packet completes a round, round bits toggled
    * - ``gaps``
@@ -48,9 +49,12 @@ below, with ``+period_ns=1.111``.
 Mutants
 -------
 
-Two drawn mutants survive the testbench. Both change behaviour only under
-inputs that the interface rules out, and no test was found that catches
-them:
+The top level draws its mutants from the whole engine, and the slice's
+sign-off draws its own from ``reduction_slice``. The mutants below survive the
+testbench. Each changes behaviour only under inputs that the interface rules
+out, and no test was found that catches it.
+
+At the top level:
 
 - ``we_in`` of the state SRAM stuck at 1. A read then also writes the state
   of another entry into the entry being read. That entry is always written
@@ -59,3 +63,34 @@ them:
 - The reset of ``merge_valid`` in egress removed. Its input comes from the
   header delay line, which is reset, so after one cycle of reset it is 0
   anyway. The interface requires ``rst_n`` low for at least four cycles.
+
+In the slice:
+
+- ``!s0_valid`` dropped from ``ram_write``. A result that meets a read is
+  then also written into the entry being read, while the read still returns
+  the old word. That entry's own result is written back six or seven cycles
+  later, and a revisit before then takes the result register, so the wrong
+  word is never read. This is the slice's form of the state SRAM mutant
+  above.
+- ``result_loaded`` stuck at 1, in its register or in the forward select.
+  After a reset every entry starts with a ``first`` block, which ignores the
+  partial. Its result is in the result register before any later visit to
+  the entry reaches R1, so the flag is already 1 wherever it decides
+  anything.
+- ``result_valid`` stuck at 1. The result register is then written to its
+  own entry in every idle cycle, and after every read through the write-hold
+  register. After a reset this rewrites a result from before it, which its
+  entry ignores at its next visit, a ``first`` one. The hold can write an entry's previous result one cycle after the
+  new one was computed, and the new one follows in the next free cycle. To
+  read the stale word, a slice would need a revisit seven cycles after the
+  previous visit with another entry's result in between, that is blocks at
+  ``t``, ``t + 2``, ``t + 5`` and ``t + 7`` with the first and last for one
+  entry. A slice's blocks come two cycles apart from one packet, for entries
+  ``2 * slot`` and ``2 * slot + 1`` in that order, so the blocks at ``t`` and
+  ``t + 7`` are for different entries.
+- The resets of ``r1_valid`` and ``n1_valid`` removed. Each is loaded from
+  the stage before it, which is reset, so it is 0 from the second cycle of
+  reset on. A block inside the slice at reset then only loads one more data
+  register, either one whose valid bit is 0 or the result register, which
+  is not forwarded before the next result replaces it and reaches the round
+  stage only with ``out_valid``.

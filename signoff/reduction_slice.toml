@@ -50,10 +50,17 @@ driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
 [[timing.port]]
-name = ["rst_n", "scan_*"]
+name = ["rst_n", "scan_en", "scan_in*"]
 modes = ["func", "shift"]
 input_ns = [0.0, 0.600]
-output_ns = [0.0, 0.600]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 4.0
+
+# Scan outputs leave through lockup latches that open on the falling edge.
+[[timing.port]]
+name = ["scan_out*"]
+modes = ["func", "shift"]
+output_ns = [0.0, 0.300]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 4.0
 
@@ -61,6 +68,11 @@ load_ff = 4.0
 name = ["clk"]
 modes = ["func", "shift"]
 driver = "BUFx4_ASAP7_75t_R"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches at the chain ends, so that the top's next scan flop, on another branch of the clock tree, takes the data a half cycle later"
 
 [[inserted]]
 hold = { scan_en = 0 }

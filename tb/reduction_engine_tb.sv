@@ -405,6 +405,108 @@ package reduction_bench;
       send_round(slot, rounds);
     endfunction
 
+    // A few slots in random turn, with gaps of 0 to 3 cycles and reads
+    // between packets. After an odd gap or a read, a slice's result write
+    // meets the read of another slot's entry and waits in the write-hold
+    // register. That entry is read back from the SRAM at its next visit,
+    // because other results have replaced the result register by then.
+    function void send_interleaved(int packets, int first_slot, int slots);
+      int gaps[6] = '{0, 1, 1, 2, 3, 3};
+      for (int index = 0; index < packets; index++) begin
+        int slot = first_slot + $urandom_range(slots - 1);
+        int gap = gaps[$urandom_range(5)];
+        if ($urandom_range(3) == 0) begin
+          send_read(8'(REG_DATA_ACCEPTED + $urandom_range(7)), gap);
+          gap = $urandom_range(1);
+        end
+        send_member(slot, random_blocks(20 + 45 * (slot % 5), 2), gap);
+      end
+    endfunction
+
+    // One mantissa bit set in each block. Block b of packet k holds bit
+    // 2k + b / 4 of the 256, so every slice sees every lane and bit once.
+    function void send_single_bits(int slot);
+      blocks_t blocks;
+      for (int packet = 0; packet < 4 * LANES; packet++) begin
+        for (int index = 0; index < BLOCKS; index++) begin
+          int position = 2 * packet + index / 4;
+          blocks[index] = '0;
+          blocks[index].exponent = 8'(1 + (7 * position + index) % 254);
+          blocks[index].mantissa[position / 8] = 8'(1 << (position % 8));
+        end
+        send_member(slot, blocks);
+      end
+    endfunction
+
+    // Three workers per round: 64 in every lane, a small block eight
+    // exponents lower, then -64. The large parts cancel, so the sum is the
+    // small block alone, aligned into the low bits. Each lane in turn holds a
+    // power of two (bit 0 to 7) or -1, so in each slice every lane sets the
+    // block shift from each of the low sign-change bits once. Single-bit
+    // blocks do the same for bits 8 to 14.
+    function void send_shift_sweep(int slot);
+      blocks_t rounds[$];
+      blocks_t base;
+      blocks_t probe;
+      blocks_t cancel;
+      for (int round = 0; round < LANES * 9 / 2; round++) begin
+        for (int index = 0; index < BLOCKS; index++) begin
+          int number = 2 * round + index / 4;
+          int lane = number % LANES;
+          int position = number / LANES;
+          int exponent = 16 + (29 * number + index) % 224;
+          base[index] = fill_block(exponent, 64);
+          cancel[index] = fill_block(exponent, -64);
+          probe[index] = '0;
+          if (position == 8) begin
+            probe[index].exponent = 8'(exponent - 8);
+            probe[index].mantissa[lane] = 8'hff;
+          end else if (position == 7) begin
+            probe[index].exponent = 8'(exponent - 7);
+            probe[index].mantissa[lane] = 8'd64;
+          end else begin
+            probe[index].exponent = 8'(exponent - 8);
+            probe[index].mantissa[lane] = 8'(1 << position);
+            probe[index].mantissa[(lane + 11) % LANES] = 8'hff;
+          end
+        end
+        rounds = '{base, probe, cancel};
+        send_round(slot, rounds);
+      end
+    endfunction
+
+    // Three-worker rounds that end in a zero sum, with a zero block at a high
+    // exponent, and rounds that saturate at exponent 255 in some lanes only
+    function void send_zero_and_saturation(int slot);
+      blocks_t rounds[$];
+      blocks_t positive;
+      blocks_t negative;
+      blocks_t zero;
+      blocks_t clamped;
+      blocks_t trailing;
+      for (int round = 0; round < 4; round++) begin
+        for (int index = 0; index < BLOCKS; index++) begin
+          positive[index] = random_block(30 + 20 * index + round, 100);
+          negative[index] = positive[index];
+          for (int lane = 0; lane < LANES; lane++) begin
+            if (positive[index].mantissa[lane] == 8'h80)
+              positive[index].mantissa[lane] = 8'd100;
+            negative[index].mantissa[lane] = -positive[index].mantissa[lane];
+          end
+          zero[index] = fill_block(200 + round, 0);
+          clamped[index].exponent = 8'd255;
+          for (int lane = 0; lane < LANES; lane++)
+            clamped[index].mantissa[lane] = 8'((lane + index + round) % 3 == 0 ? 127 :
+                                               (lane + index + round) % 3 == 1 ? -128 : lane - 16);
+          trailing[index] = lane_block(255 - round, 1, -1);
+        end
+        rounds = '{positive, negative, zero};
+        send_round(slot, rounds);
+        rounds = '{clamped, clamped, trailing};
+        send_round(slot + 1, rounds);
+      end
+    endfunction
+
     function void control_packet(traffic_t traffic);
       int pick = $urandom_range(99);
       int gap = random_gap(traffic.gap_percent, traffic.longest_gap);
@@ -1104,6 +1206,20 @@ module reduction_engine_tb;
     source.send_rounds(37, 12, 100);
     measured_window();
     drain();
+    source.read_counters();
+    drain();
+
+    // Slices: write-hold register, zero detect and block shift
+    source.set_count(4);
+    source.send_interleaved(160, 70, 6);
+    source.read_counters();
+    drain();
+    source.set_count(1);
+    source.send_single_bits(80);
+    drain();
+    source.set_count(3);
+    source.send_shift_sweep(81);
+    source.send_zero_and_saturation(82);
     source.read_counters();
     drain();
     print_figures();
