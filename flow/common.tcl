@@ -10,9 +10,17 @@ suppress_message STA 1212
 
 source flow/$level/settings.tcl
 source $build/cells/cells.tcl
-if {![info exists lib_files($corner)]} {
-    error "no Liberty files for corner $corner in $build/cells/cells.tcl"
+
+# Corners
+# A stage that repairs or reports at several corners names them in CORNERS,
+# and the first of them is the one that reports without -corner take.
+set corners [expr {[info exists ::env(CORNERS)] ? $::env(CORNERS) : $corner}]
+foreach view_corner $corners {
+    if {![info exists lib_files($view_corner)]} {
+        error "no Liberty files for corner $view_corner in $build/cells/cells.tcl"
+    }
 }
+set corner [lindex $corners 0]
 
 # Physical views
 # A stage reads its predecessor's database, and the first stage the LEF views
@@ -35,14 +43,20 @@ if {[info exists stage_input]} {
 
 # Timing views
 # The SRAMs have a typical view only, and it serves every corner.
-foreach file $lib_files($corner) {
-    read_liberty $file
+if {[llength $corners] > 1} {
+    define_corners {*}$corners
 }
-foreach master $sram_masters {
-    read_liberty $platform/lib/NLDM/$master.lib
-}
-if {$level eq "reduction_engine"} {
-    read_liberty $build/reduction_slice/views/reduction_slice_$corner.lib
+foreach view_corner $corners {
+    set corner_option [expr {[llength $corners] > 1 ? [list -corner $view_corner] : {}}]
+    foreach file $lib_files($view_corner) {
+        read_liberty {*}$corner_option $file
+    }
+    foreach master $sram_masters {
+        read_liberty {*}$corner_option $platform/lib/NLDM/$master.lib
+    }
+    if {$level eq "reduction_engine"} {
+        read_liberty {*}$corner_option $build/reduction_slice/views/reduction_slice_$view_corner.lib
+    }
 }
 
 # Netlist
@@ -80,4 +94,24 @@ proc read_constraints {mode} {
     if {[string trim $findings] ne ""} {
         error "$file leaves timing open:\n$findings"
     }
+}
+
+# Timing at every corner of the session
+# Setup and hold reports go to files, and the worst slack of each corner and
+# the total negative slack to the log.
+proc report_corners {reports stage} {
+    global corners
+    foreach view_corner $corners {
+        set scene [expr {[llength $corners] > 1 ? [list -scenes $view_corner] : {}}]
+        report_checks {*}$scene -path_delay max -group_path_count 10 -fields {slew cap fanout} \
+            -digits 1 > $reports/setup_$view_corner.rpt
+        report_checks {*}$scene -path_delay min -group_path_count 10 -fields {slew cap} \
+            -digits 1 > $reports/hold_$view_corner.rpt
+        foreach {check delay} {setup max hold min} {
+            tee -variable slack -quiet [list report_checks {*}$scene -path_delay $delay -format slack_only -digits 1]
+            puts "$stage $view_corner $check: [join [string trim $slack] { }]"
+        }
+    }
+    report_tns -digits 1
+    report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/electrical_$stage.rpt
 }

@@ -1,68 +1,162 @@
-# Floorplan, grid, scan swap and placement of each level
+# Physical stages of each level, from floorplan to the hand-off views
+# Every stage depends on a content stamp of its inputs (update_stamp in
+# flow/synth.mk), never on their dates.
 
 OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
 PHYSICAL_COMMON = flow/common.tcl $(BUILD)/cells/cells.tcl
-SLICE_VIEWS = $(BUILD)/reduction_slice/views/reduction_slice.lef \
-	$(foreach corner,slow typical fast,$(BUILD)/reduction_slice/views/reduction_slice_$(corner).lib)
+CORNER_NAMES := slow typical fast
+MODES := func shift
 
-.PHONY: views check-floorplan check-floorplan-fault images
+# The clock tree takes the stitched database once the scan chains have a
+# rule of their own, and the placed one until then.
+CTS_INPUT ?= $(if $(wildcard flow/scan.mk),stitch/stitch.odb,place/place.odb)
+
+# Hand-off views of a level
+level_views = $(BUILD)/$(1)/views/$(1).lef \
+	$(foreach corner,$(CORNER_NAMES),$(BUILD)/$(1)/views/$(1)_$(corner).lib $(BUILD)/$(1)/views/$(1)_$(corner).spef) \
+	$(BUILD)/$(1)/views/$(1).v $(BUILD)/$(1)/views/$(1).gds \
+	$(foreach mode,$(MODES),$(BUILD)/$(1)/views/$(1).$(mode).sdc)
+
+# What the top reads of the slice
+SLICE_VIEWS = $(BUILD)/reduction_slice/views/reduction_slice.lef \
+	$(foreach corner,$(CORNER_NAMES),$(BUILD)/reduction_slice/views/reduction_slice_$(corner).lib)
+SLICE_GDS = $(BUILD)/reduction_slice/final/final.gds
+
+.PHONY: floorplan cts route final gds views check-floorplan check-floorplan-fault images
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pdn/pdn.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/place.odb)
-views: $(SLICE_VIEWS)
+cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts/cts.odb)
+route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/route.odb)
+final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.odb)
+gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
+views: $(foreach level,$(LEVELS),$(call level_views,$(level)))
 
 # Stages of one level
 # The slice's outline is solved for the top's strip, so it reads the top's
-# settings too. The top reads the slice's abstract and slow timing model.
+# settings too. The top reads the slice's abstract, timing models and GDS.
 define physical_stages
-.PHONY: floorplan-$(1) place-$(1) check-floorplan-$(1)
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) \
+	check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pdn/pdn.odb
 place-$(1): $(BUILD)/$(1)/place/place.odb
+cts-$(1): $(BUILD)/$(1)/cts/cts.odb
+grt-$(1): $(BUILD)/$(1)/grt/grt.odb
+route-$(1): $(BUILD)/$(1)/route/route.odb
+final-$(1): $(BUILD)/$(1)/final/final.odb
+gds-$(1): $(BUILD)/$(1)/final/final.gds
+views-$(1): $(call level_views,$(1))
 
-$(BUILD)/$(1)/floorplan/floorplan.odb: flow/floorplan.tcl flow/$(1)/floorplan.tcl \
+# Floorplan
+$(BUILD)/$(1)/floorplan/inputs.sha: FORCE flow/floorplan.tcl flow/$(1)/floorplan.tcl \
 		flow/$(1)/settings.tcl flow/reduction_engine/settings.tcl $(PHYSICAL_COMMON) \
 		$(BUILD)/$(1)/synth/synth.v $(2)
-	mkdir -p $$(@D)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/floorplan/floorplan.odb: $(BUILD)/$(1)/floorplan/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/floorplan.log flow/floorplan.tcl
 
-$(BUILD)/$(1)/pdn/pdn.odb: flow/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
-		$(BUILD)/$(1)/floorplan/floorplan.odb
-	mkdir -p $$(@D)
+# Grid
+$(BUILD)/$(1)/pdn/inputs.sha: FORCE flow/pdn.tcl flow/$(1)/pdn.tcl flow/$(1)/settings.tcl \
+		$(PHYSICAL_COMMON) $(BUILD)/$(1)/floorplan/floorplan.odb
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/pdn/pdn.odb: $(BUILD)/$(1)/pdn/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/pdn.log flow/pdn.tcl
 
-$(BUILD)/$(1)/scan/scan.odb: flow/scan_swap.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+# Scan flops
+$(BUILD)/$(1)/scan/inputs.sha: FORCE flow/scan_swap.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
 		$(BUILD)/$(1)/pdn/pdn.odb
-	mkdir -p $$(@D)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/scan/scan.odb: $(BUILD)/$(1)/scan/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/scan.log flow/scan_swap.tcl
 
-$(BUILD)/$(1)/place/place.odb: flow/place.tcl flow/constraints.tcl flow/$(1)/settings.tcl \
+# Placement
+$(BUILD)/$(1)/place/inputs.sha: FORCE flow/place.tcl flow/constraints.tcl flow/$(1)/settings.tcl \
 		$(PHYSICAL_COMMON) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
 		$(BUILD)/$(1)/scan/scan.odb
-	mkdir -p $$(@D)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) MODE=shift $(OPENROAD) -log $$(@D)/shift.log flow/constraints.tcl
 	LEVEL=$(1) BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) -log $$(@D)/place.log flow/place.tcl
 	LEVEL=$(1) BUILD=$(BUILD) MODE=shift STAGE_INPUT=place/place.odb $(OPENROAD) \
 		-log $$(@D)/shift_timing.log flow/constraints.tcl || { rm -f $$@; exit 1; }
 
+# Clock tree, then repair with the tree's latencies
+$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/fanout_tree.tcl \
+		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc \
+		$(BUILD)/$(1)/$(CTS_INPUT) $(2)
+	$$(call update_stamp,$(CTS_INPUT))
+
+$(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) STAGE_INPUT=$(CTS_INPUT) $(OPENROAD) \
+		-log $$(@D)/tree.log flow/cts.tcl
+	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/repair.log flow/cts_repair.tcl
+
+# Global route
+$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+		constraints/$(1).func.sdc $(BUILD)/$(1)/cts/cts.odb $(2)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/grt/grt.odb: $(BUILD)/$(1)/grt/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/grt.log flow/global_route.tcl
+
+# Detailed route
+$(BUILD)/$(1)/route/inputs.sha: FORCE flow/detail_route.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+		$(BUILD)/$(1)/grt/grt.odb $(2)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/route.log flow/detail_route.tcl
+
+# Fill and the final database, its DEF and netlist
+$(BUILD)/$(1)/final/inputs.sha: FORCE flow/final.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+		constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/final.log flow/final.tcl
+
+# Layout
+$(BUILD)/$(1)/gds/inputs.sha: FORCE flow/stream.py flow/stream.sh $(BUILD)/$(1)/final/final.odb $(3)
+	$$(call update_stamp,$(3))
+
+$(BUILD)/$(1)/final/final.gds: $(BUILD)/$(1)/gds/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) BLOCK_GDS="$(3)" flow/stream.sh
+
+# Views
+# Each corner's timing model is written in a session with that corner
+# alone, since a session with several gives every view the slow
+# clock-to-output. The same session extracts and writes the SPEF.
+$(BUILD)/$(1)/views/abstract.sha: FORCE flow/abstract.tcl $(PHYSICAL_COMMON) $(BUILD)/$(1)/final/final.odb $(2)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/views/$(1).lef $(BUILD)/$(1)/views/$(1).v &: $(BUILD)/$(1)/views/abstract.sha
+	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/abstract.log flow/abstract.tcl
+
+.SECONDARY: $(foreach corner,$(CORNER_NAMES),$(BUILD)/$(1)/views/timing_$(corner).sha)
+$(BUILD)/$(1)/views/timing_%.sha: FORCE flow/timing_model.tcl $(PHYSICAL_COMMON) \
+		constraints/$(1).func.sdc $(BUILD)/$(1)/final/final.odb $(2)
+	$$(call update_stamp,$$*)
+
+$(BUILD)/$(1)/views/$(1)_%.lib $(BUILD)/$(1)/views/$(1)_%.spef: $(BUILD)/$(1)/views/timing_%.sha
+	LEVEL=$(1) BUILD=$(BUILD) CORNER=$$* $(OPENROAD) -log $$(@D)/timing_model_$$*.log \
+		flow/timing_model.tcl
+
+$(BUILD)/$(1)/views/$(1).%.sdc: constraints/$(1).%.sdc
+	mkdir -p $$(@D)
+	cmp -s $$< $$@ || cp $$< $$@
+
+$(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
+	cmp -s $$< $$@ || cp $$< $$@
+
 check-floorplan-$(1): $(BUILD)/$(1)/place/place.odb
 	LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
 endef
-$(eval $(call physical_stages,reduction_slice,))
-$(eval $(call physical_stages,reduction_engine,$(SLICE_VIEWS)))
-
-# Slice views for the top
-# Each timing model is written in a session with its corner alone, since a
-# session with several corners gives every view the slow clock-to-output.
-$(BUILD)/reduction_slice/views/reduction_slice.lef: flow/abstract.tcl $(PHYSICAL_COMMON) \
-		$(BUILD)/reduction_slice/place/place.odb
-	mkdir -p $(@D)
-	LEVEL=reduction_slice BUILD=$(BUILD) $(OPENROAD) -log $(@D)/abstract.log flow/abstract.tcl
-
-$(BUILD)/reduction_slice/views/reduction_slice_%.lib: flow/timing_model.tcl $(PHYSICAL_COMMON) \
-		constraints/reduction_slice.func.sdc $(BUILD)/reduction_slice/place/place.odb
-	mkdir -p $(@D)
-	LEVEL=reduction_slice BUILD=$(BUILD) CORNER=$* $(OPENROAD) -log $(@D)/timing_model_$*.log \
-		flow/timing_model.tcl
+$(eval $(call physical_stages,reduction_slice,,))
+$(eval $(call physical_stages,reduction_engine,$(SLICE_VIEWS),$(SLICE_GDS)))
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))

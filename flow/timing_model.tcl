@@ -1,6 +1,7 @@
-# Timing model of a hardened level at one corner
+# Parasitics and timing model of a level at one corner
 
-set stage_input place/place.odb
+set ::clock_tree_built 1
+set stage_input final/final.odb
 source flow/common.tcl
 file mkdir $build/$level/views
 
@@ -12,6 +13,12 @@ rename set_driving_cell {}
 proc set_driving_cell {args} {}
 read_constraints func
 
-estimate_parasitics -placement
+# Parasitics
+# The kit has one set of extraction rules, so every corner's SPEF holds the
+# same values.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $build/$level/views/${level}_$corner.spef
+read_spef $build/$level/views/${level}_$corner.spef
+
 write_timing_model -library_name ${level}_$corner -cell_name $level \
     $build/$level/views/${level}_$corner.lib

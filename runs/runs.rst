@@ -1,14 +1,15 @@
 Runs
 ====
 
-Each run that decided something has a record beside this table. Timing is
-at SS in func from the placed database, with estimated wires and ideal
-clocks, so hold is only indicative until the clock tree is built. The top's
-figures leave out the paths inside the slices. Area is OpenROAD's design
-area (cells, taps and macros, the slices counting as macros at the top), and
-utilization is that area over the core. Overflow is the global router's
-total after placement. No run has been routed yet, so there is no DRC
-count.
+Each run that decided something has a record beside this table. Setup
+(WNS, TNS) is at SS and hold at FF, in func, from the last stage that the
+run reached: placed runs with estimated wires and ideal clocks, so their
+hold (taken at SS) is only indicative, and routed runs on extracted
+parasitics. The top's figures leave out the paths inside the slices. Area
+is OpenROAD's design area (cells, taps and macros, the slices counting as
+macros at the top) before fill, and utilization is that area over the
+core. Overflow is the global router's total, and DRC the detailed
+router's markers.
 
 .. list-table::
    :header-rows: 1
@@ -73,3 +74,63 @@ count.
      -
      - 88,321
      - 73%
+   * - `006 <006-slice-placement-shorter-r1.rst>`_
+     - slice
+     - placement
+     - +134.2
+     - 0
+     - +20.6
+     - 0
+     -
+     - 9,664
+     - 51%
+   * - `007 <007-slice-clock-tree.rst>`_
+     - slice
+     - global route
+     - +2.2
+     - 0
+     - +2.6
+     - 0
+     -
+     - 10,154
+     - 53.6%
+   * - `008 <008-slice-first-signoff.rst>`_
+     - slice
+     - final
+     - +22.6
+     - 0
+     - +3.3
+     - 0
+     - 0
+     - 10,154
+     - 53.6%
+   * - `009 <009-scan-stitch.rst>`_
+     - slice
+     - scan stitching
+     - -163.8
+     - -1,306.7
+     - -2.4
+     -
+     -
+     - 9,475
+     - 50%
+   * - `009 <009-scan-stitch.rst>`_
+     - top
+     - scan stitching
+     - -142.1
+     - -610.4
+     - +18.8
+     -
+     -
+     - 87,883
+     - 72%
+   * - `010 <010-slice-stitched-signoff.rst>`_
+     - slice
+     - final, sign-off
+     - -2.3
+     - -2.3
+     - +1.1
+     - 0
+     - 0
+     - 9,877
+     - 52.0%

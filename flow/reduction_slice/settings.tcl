@@ -32,6 +32,24 @@ set place_density 0.62
 set place_routability 1
 set picture_width 900
 
+# Scan enable tree
+set fanout_buffer BUFx4_ASAP7_75t_R
+set fanout_limit 24
+
+# Clock tree
+# LVT buffers keep the insertion delay short. Clusters stay within one
+# lane's width, so a leaf buffer serves the flops of one lane.
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_cluster_size 20
+set clock_cluster_diameter 30
+
+# Repair after the tree
+# Hold is repaired with a margin for the block's own flat timing at the top
+# (4 to 6 ps worse than alone) and the extraction after routing.
+set setup_margin 10
+set hold_margin 15
+
 # Routing
 set min_routing_layer M2
 set min_clock_layer M4

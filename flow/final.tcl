@@ -1,0 +1,37 @@
+# Final stage: fill, supplies, the final database and its timing
+
+set ::clock_tree_built 1
+set stage_input route/route.odb
+source flow/common.tcl
+set reports $build/$level/final
+file mkdir $reports
+
+# Routed area
+# Utilization is read before fill, which would count as cells.
+report_design_area
+
+# Fill
+# Plain filler cells only, since a decap cell placed after routing can break
+# the spacing to the wires beside it. Both flavours are given, so that a gap
+# takes the implant of its neighbours.
+filler_placement [lsearch -all -inline -glob $fill_cells FILLER*]
+global_connect
+check_placement -verbose
+foreach net {VDD VSS} {
+    check_power_grid -net $net -error_file $reports/$net.rpt
+}
+
+write_db $build/$level/final/final.odb
+write_def $build/$level/final/final.def
+
+# Timing on extracted parasitics
+# The SPEF is read once for each corner: read once for both, it left hold
+# at the fast corner off sign-off's.
+read_constraints func
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/final.spef
+foreach view_corner $corners {
+    read_spef -corner $view_corner $reports/final.spef
+}
+report_corners $reports final
+report_clock_skew

@@ -1,0 +1,36 @@
+# Global route stage: guides, timing on routed parasitics and a round of repair
+
+set ::clock_tree_built 1
+set stage_input cts/cts.odb
+source flow/common.tcl
+set reports $build/$level/grt
+file mkdir $reports
+read_constraints func
+
+# Guides
+# Overflow stops the run here, ahead of detailed routing.
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+global_route -congestion_report_file $reports/congestion.rpt -verbose
+estimate_parasitics -global_routing
+report_corners $reports grt
+
+# Repair on routed parasitics
+# The moved and added cells are rerouted incrementally.
+global_route -start_incremental
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design
+set_case_analysis 0 [get_ports scan_en]
+repair_timing -setup -setup_margin $setup_margin -repair_tns 100
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
+check_placement -verbose
+report_design_area
+write_db $build/$level/grt/grt.odb
+
+estimate_parasitics -global_routing
+report_corners $reports repaired
+report_clock_skew

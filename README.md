@@ -12,42 +12,49 @@ hardened slices, and is placed eight times on the switch.
 
 ## Status
 
-The design is **not signed off**. Both levels are placed at full size; the
-clock tree, routing and the full `signoff` run are the next work. RTL and
-testbench pass the function checks of `signoff`.
+The design is **not signed off**. The slice is routed and passes every
+`signoff` check but three: one output path misses setup by 2.3 ps, the
+lockup latches at the scan-chain ends drive their ports without a buffer,
+and the clock arrival at those latches and the clock slew at one register
+miss their bars (`signoff/pending`, run 010). The top is placed with its
+scan chains stitched; its clock tree, routing and full `signoff` run are the
+next work.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C | 1.111 ns, WNS >= 0 | slice -6.1 ps, top +148.6 ps, placed with ideal clocks | runs 004, 005 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice -2.3 ps (one port path, routed); top +148.6 ps (placed, ideal clocks) | run 010; run 005 |
+| hold at FF | >= 0 | slice +1.1 ps (routed); top not yet timed | run 010 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
-| SLVT instances | 0 | 0 in both netlists and the placed slice | `make check-vt` |
+| SLVT instances | 0 | 0 in both netlists, both placed databases and the routed slice | `scripts/vt_mix.tcl` |
+| Vt mix, slice netlist | | LVT 9.7%, RVT 90.3% | synthesis |
 | lanes per slice | 16 to 32 | 32 | synthesis |
-| slice cells (estimate) | 24,000 | 24,193 | synthesis |
+| slice cells (estimate) | 24,000 | 24,224 | synthesis, run 010 |
 | top cells of its own (estimate) | 12,000 | 35,112 | synthesis |
 | SRAMs | 23 | 23 | synthesis |
 | top outline | 5:1 | 785.70 x 157.14 um | run 005 |
-| slice utilization (routed) | 53% +-1 | 51% placed, not yet routed | run 004 |
+| slice utilization (routed) | 53% +-1 | 52.0% | run 010 |
 | channels between slices | 12 um | 7.78 um | run 005 |
-| routing layers | slice M1-M6, top M1-M7 | configured, not yet routed | flow settings |
-| static IR drop | 2.0% top, 0.5% slice | not yet run | |
-| hold at FF | >= 0 | not yet run | |
+| routing layers | slice M1-M6, top M1-M7 | slice M2-M6 used; top not routed | run 010 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.34%; top not yet run | run 010 |
+| DRC and LVS, slice | clean | 0 markers, LVS clean | run 010 |
 
-Figures come from the RTL of commit 57dbbc4 and the flow of commit 3411281.
-Commit d61d427 shortened the slice's R1 path since; the placement has not
-been repeated on it yet.
+Figures come from the runs named, recorded in `runs/`; run 010 was made on
+the RTL of commit 6bb7aba, and the slice's `signoff` figures are in
+`runs/signoff.csv`.
 
 Open items:
 
-- Clock trees, routing, GDS, views and the full `signoff` run at both levels.
-- Scan chains are swapped in but not stitched; the scan shift and four-state
-  simulations wait for them.
+- The slice's three remaining sign-off misses (`signoff/pending`).
+- The top's clock tree, routing, GDS, views and full `signoff` run, and the
+  flat timing of both levels together.
 - The top's own cell count is three times the specification's estimate of
   12,000. The packet buffer that holds each packet until it is complete
   (2,112 bits), the 64-entry exponent store of the result FIFO and the
   round stages account for most of it; it stays within the sign-off size bar.
-- Two mutants survive the testbench; both change behaviour only under inputs
-  that the interface rules out (see doc/verification.rst).
+- Eight mutants survive the testbench at the two levels; each changes
+  behaviour only under inputs that the interface rules out (see
+  doc/verification.rst).
 
 ## Layout
 
@@ -81,5 +88,7 @@ It runs `signoff` on the RTL (lock, design, bench, coverage, mutants), takes
 the slice through placement with the Vt-mix and floorplan checks, and runs
 `signoff --early` on both levels.
 
-Other targets: `make synth`, `make place`, `make views`, `make model` (Murphi,
-outside CI), `make check-floorplan`.
+Other targets: `make synth`, `make place`, `make route`, `make gds`,
+`make views`, `make signoff` (every level to GDS, `signoff` on both and the
+project's own checks; hours), `make model` (Murphi, outside CI),
+`make check-floorplan`, `make scan-sim` and `make xcheck`.
