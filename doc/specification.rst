@@ -429,7 +429,12 @@ to 31. The state SRAM, the exponent logic and the lane OR and leading-one
 detect sit in the middle. Inputs enter on the north edge; outputs, clock,
 reset and scan are on the south edge. Signals route on M1 to M6.
 
-Top: about 760 x 152 um. From west to east: a margin for the west-edge pins
+The flow solves the outline from the scan netlist's cell area with 16% of
+growth to routing, for 53% and the top's 5:1 strip. It gives a slice die of
+about 164 x 119 um (run 010: 52.0% on the routed database) and a top die of
+785.70 x 157.14 um (run 005).
+
+Top: about 760 x 152 um in the first outline. From west to east: a margin for the west-edge pins
 and the clock multiplexer, slice 0, a channel of at most 12 um, slice 2, the
 center column (about 90 um), slice 1, a channel, slice 3. Half A stays in the
 west half and half B in the east half. The center column holds ingress, the

@@ -18,7 +18,11 @@ proc count {selection} {
 foreach path $lib_files(slow) {
     read_liberty -lib $path
 }
+# A hardened level among the macros is read as a black box below, not from the kit.
 foreach macro [dict get $design macros] {
+    if {$macro in $::env(BLACKBOXES)} {
+        continue
+    }
     read_liberty -lib [file join $::env(FLOW_HOME) platforms asap7 lib NLDM $macro.lib]
 }
 
