@@ -57,7 +57,7 @@ ci-function:
 	signoff run signoff/reduction_slice.toml --only lock,design \
 		-j $(CI_CORES) --out $(BUILD)/ci/reduction_slice.function
 
-ci-flow: check-vt check-vt-fault check-cells-fault views
+ci-flow: check-vt check-vt-fault check-cells-fault
 	LEVEL=reduction_slice ODB=$(BUILD)/reduction_slice/place/place.odb \
 		openroad -threads $(THREADS) -no_init -no_splash -exit scripts/check_floorplan.tcl
 	$(MAKE) check-floorplan-fault

@@ -134,3 +134,13 @@ router's markers.
      - 0
      - 9,877
      - 52.0%
+   * - `011 <011-slice-scan-out-buffers.rst>`_
+     - slice
+     - final, sign-off
+     - +13.8
+     - 0
+     - -7.5
+     - 0
+     - 0
+     - 9,872
+     - 52.0%
