@@ -13,17 +13,16 @@ hardened slices, and is placed eight times on the switch.
 ## Status
 
 The design is **not signed off**. The slice is routed and passes every
-`signoff` check but three: one output path misses setup by 2.3 ps, the
-lockup latches at the scan-chain ends drive their ports without a buffer,
-and the clock arrival at those latches and the clock slew at one register
-miss their bars (`signoff/pending`, run 010). The top is placed with its
-scan chains stitched; its clock tree, routing and full `signoff` run are the
-next work.
+`signoff` check but two: hold at FF misses by 7.5 ps on 16 scan-in
+endpoints, and the clock arrival at the scan-chain lockup latches and the
+clock slew at two registers miss their bars (`signoff/pending`, run 011).
+The top is placed with its scan chains stitched; its clock tree, routing and
+full `signoff` run are the next work.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice -2.3 ps (one port path, routed); top +148.6 ps (placed, ideal clocks) | run 010; run 005 |
-| hold at FF | >= 0 | slice +1.1 ps (routed); top not yet timed | run 010 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +20.3 ps (routed); top +148.6 ps (placed, ideal clocks) | run 011; run 005 |
+| hold at FF | >= 0 | slice -7.5 ps (routed, 16 endpoints); top not yet timed | run 011 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | SLVT instances | 0 | 0 in both netlists, both placed databases and the routed slice | `scripts/vt_mix.tcl` |
@@ -33,19 +32,22 @@ next work.
 | top cells of its own (estimate) | 12,000 | 35,112 | synthesis |
 | SRAMs | 23 | 23 | synthesis |
 | top outline | 5:1 | 785.70 x 157.14 um | run 005 |
-| slice utilization (routed) | 53% +-1 | 52.0% | run 010 |
+| slice utilization (routed) | 53% +-1 | 52.0% | run 011 |
 | channels between slices | 12 um | 7.78 um | run 005 |
 | routing layers | slice M1-M6, top M1-M7 | slice M2-M6 used; top not routed | run 010 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.34%; top not yet run | run 010 |
-| DRC and LVS, slice | clean | 0 markers, LVS clean | run 010 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.34%; top not yet run | run 011 |
+| DRC and LVS, slice | clean | 0 markers, LVS clean | run 011 |
 
-Figures come from the runs named, recorded in `runs/`; run 010 was made on
-the RTL of commit 6bb7aba, and the slice's `signoff` figures are in
+Figures come from the runs named, recorded in `runs/`. Run 011 was made on
+the RTL of commit 6bb7aba with the constraints of commit efaf786 and the
+flow of commit ecbc8c2; the slice's `signoff` figures of run 011 are in
 `runs/signoff.csv`.
 
 Open items:
 
-- The slice's three remaining sign-off misses (`signoff/pending`).
+- The slice's remaining sign-off misses (`signoff/pending`): a hold repair
+  after the incremental reroute, or a hold ECO on the routed database, and
+  the lockup latches' clock arrival.
 - The top's clock tree, routing, GDS, views and full `signoff` run, and the
   flat timing of both levels together.
 - The top's own cell count is three times the specification's estimate of
