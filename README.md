@@ -56,7 +56,7 @@ Open items:
   round stages account for most of it; it stays within the sign-off size bar.
 - Eight mutants survive the testbench at the two levels; each changes
   behaviour only under inputs that the interface rules out (see
-  doc/verification.rst).
+  Verification, section Mutants, in `doc/`).
 
 ## Layout
 
