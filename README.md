@@ -29,7 +29,7 @@ full `signoff` run are the next work.
 | Vt mix, slice netlist | | LVT 9.7%, RVT 90.3% | synthesis |
 | lanes per slice | 16 to 32 | 32 | synthesis |
 | slice cells (estimate) | 24,000 | 24,224 | synthesis, run 010 |
-| top cells of its own (estimate) | 12,000 | 35,112 | synthesis |
+| top cells of its own (estimate) | 12,000 | 35,275 | synthesis |
 | SRAMs | 23 | 23 | synthesis |
 | top outline | 5:1 | 785.70 x 157.14 um | run 005 |
 | slice utilization (routed) | 53% +-1 | 52.0% | run 011 |
