@@ -41,7 +41,8 @@
     ],
     "instance": "dut.u_slice0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=reset"
     ]
   },
   "spec": "doc/specification.rst",

@@ -13,8 +13,9 @@ Runs
 ----
 
 ``signoff`` builds the bench with Verilator and runs it once for each entry
-below, with ``+period_ns=1.111``. The slice's own sign-off runs only
-``workload``, so that run also carries the traffic aimed at the slices.
+below, with ``+period_ns=1.111``. The slice's own sign-off runs
+``workload``, which also carries the traffic aimed at the slices, and
+``reset``, which resets the slices in mid-traffic with blocks in flight.
 
 .. list-table::
    :header-rows: 1
@@ -69,8 +70,8 @@ In the slice:
 - ``!s0_valid`` dropped from ``ram_write``. A result that meets a read is
   then also written into the entry being read, while the read still returns
   the old word. That entry's own result is written back six or seven cycles
-  later, and a revisit before then takes the result register, so the wrong
-  word is never read. This is the slice's form of the state SRAM mutant
+  later. A revisit six cycles later reads the wrong word from the SRAM, but
+  R1 takes the result register in its place, so the word is never used. This is the slice's form of the state SRAM mutant
   above.
 - ``result_loaded`` stuck at 1, in its register or in the forward select.
   After a reset every entry starts with a ``first`` block, which ignores the
@@ -80,8 +81,9 @@ In the slice:
 - ``result_valid`` stuck at 1. The result register is then written to its
   own entry in every idle cycle, and after every read through the write-hold
   register. After a reset this rewrites a result from before it, which its
-  entry ignores at its next visit, a ``first`` one. The hold can write an entry's previous result one cycle after the
-  new one was computed, and the new one follows in the next free cycle. To
+  entry ignores at its next visit, a ``first`` one. The hold can write an
+  entry's previous result one cycle after the new one was computed, and the
+  new one follows in the next free cycle. To
   read the stale word, a slice would need a revisit seven cycles after the
   previous visit with another entry's result in between, that is blocks at
   ``t``, ``t + 2``, ``t + 5`` and ``t + 7`` with the first and last for one
