@@ -30,12 +30,16 @@ check-vt: synth place-reduction_slice
 # target fails at the end if any of them failed.
 SIGNOFF_CORES ?= 8
 
+# The scan and reset simulations take the routed netlists here.
+FINAL_NETLISTS = SLICE_NETLIST=$(BUILD)/reduction_slice/views/reduction_slice.v \
+	TOP_NETLIST=$(BUILD)/reduction_engine/views/reduction_engine.v
+
 signoff: gds views
 	@failed=""; \
 	signoff run signoff/reduction_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_slice"; \
 	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_engine"; \
 	for check in check-vt-final check-floorplan scan-sim xcheck; do \
-		$(MAKE) $$check || failed="$$failed $$check"; \
+		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
