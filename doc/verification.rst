@@ -96,3 +96,86 @@ In the slice:
   register, either one whose valid bit is 0 or the result register, which
   is not forwarded before the next result replaces it and reaches the round
   stage only with ``out_valid``.
+
+Routed levels
+-------------
+
+Two scripts of the project's own check what ``signoff`` does not measure on
+the routed levels. ``make flat-timing`` and ``make check-routed`` run them on
+the final views and databases, and each has a fault target that builds a bad
+input and passes only when the check refuses it for the expected reason.
+
+Flat timing (``scripts/flat_timing.tcl``, in OpenSTA) times the top and its
+four slices as one design, so that every path across a slice pin is timed
+through the cells on both sides, with both trees. It reads both levels' final
+netlists, the cell Liberty and SRAM views of the corner, the top's SPEF, the
+slice's SPEF at the path of each copy (``u_slice0`` to ``u_slice3``), and the
+top's SDC of the mode with the clock tree built. The slices' SRAMs take the
+same doubled derate as in the slice's own SDC. Setup is timed at SS and hold
+at FF, in ``func`` and in ``shift``, one corner and mode in a session. Each
+level is then timed alone from the same files (the top with the slice's
+timing model), so that the flat figures stand beside the level's own. Note
+that the port budgets count from the mean clock arrival over every register
+of the flat design, the slices' included, so the top's port paths differ a
+little from its own timing.
+
+The check fails on a missing or unreadable input, on a loaded driver that no
+SPEF annotates, on an unconstrained endpoint and on negative slack. The
+reports of each session and a short ``summary.txt`` are written to
+``build/flat_timing``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - what it covers
+   * - WNS, TNS, failing endpoints
+     - the flat design
+   * - endpoints in the top, in ``u_slice0`` to ``u_slice3``
+     - worst slack and failing endpoints among the endpoints inside each part
+   * - worst path across a slice pin
+     - the worst path that reaches a load on the far side of a slice pin
+   * - alone
+     - WNS, TNS and failing endpoints of each level with its own SDC
+
+The routed check (``scripts/check_routed.tcl``, in OpenROAD) holds each
+level's final database to the floorplan, routing and Vt targets. The layer
+limits come from the limits files, and the utilization target, aspect ratio
+and channel width from the flow settings.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - level
+     - rule
+   * - utilization
+     - slice
+     - cells with taps, and macros, over the core, fill left out, 53% within one point (reported at the top)
+   * - aspect
+     - top
+     - die width five times its height within 5 nm
+   * - channels
+     - top
+     - at most 12 um between slices 0 and 2 and between slices 1 and 3
+   * - pin sides
+     - both
+     - ``in_*`` north and ``out_*`` south; every other pin west at the top and south at the slice
+   * - signal layers
+     - both
+     - every signal wire and via, the clock's included, at or below M6 (slice) or M7 (top), no signal pin above, and no unrouted net
+   * - supply layers
+     - both
+     - supply wiring up to M6 (slice) or M9 (top)
+   * - Vt
+     - both
+     - ``scripts/vt_mix.tcl`` on the database, no SLVT instance
+
+The fault targets give each check these inputs:
+
+- ``flat-timing-fault``: views without the slice's SPEF at FF, a slice
+  netlist with a delay cell ahead of the ``in_valid`` input register, the
+  functional clock at 700 ps, and egress ports without output delays.
+- ``check-routed-fault``: the slice with a wire of ``in_valid`` on M7, the
+  slice with one buffer turned into its SLVT twin, and the top with slices 0
+  and 2 14 um apart.
