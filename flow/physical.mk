@@ -22,12 +22,13 @@ SLICE_VIEWS = $(BUILD)/reduction_slice/views/reduction_slice.lef \
 	$(foreach corner,$(CORNER_NAMES),$(BUILD)/reduction_slice/views/reduction_slice_$(corner).lib)
 SLICE_GDS = $(BUILD)/reduction_slice/final/final.gds
 
-.PHONY: floorplan cts route final gds views check-floorplan check-floorplan-fault images
+.PHONY: floorplan cts route eco final gds views check-floorplan check-floorplan-fault images
 
 floorplan: $(foreach level,$(LEVELS),$(BUILD)/$(level)/pdn/pdn.odb)
 place: $(foreach level,$(LEVELS),$(BUILD)/$(level)/place/place.odb)
 cts: $(foreach level,$(LEVELS),$(BUILD)/$(level)/cts/cts.odb)
 route: $(foreach level,$(LEVELS),$(BUILD)/$(level)/route/route.odb)
+eco: $(foreach level,$(LEVELS),$(BUILD)/$(level)/eco/eco.odb)
 final: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.odb)
 gds: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final/final.gds)
 views: $(foreach level,$(LEVELS),$(call level_views,$(level)))
@@ -36,13 +37,14 @@ views: $(foreach level,$(LEVELS),$(call level_views,$(level)))
 # The slice's outline is solved for the top's strip, so it reads the top's
 # settings too. The top reads the slice's abstract, timing models and GDS.
 define physical_stages
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) final-$(1) gds-$(1) views-$(1) \
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) \
 	check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pdn/pdn.odb
 place-$(1): $(BUILD)/$(1)/place/place.odb
 cts-$(1): $(BUILD)/$(1)/cts/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 route-$(1): $(BUILD)/$(1)/route/route.odb
+eco-$(1): $(BUILD)/$(1)/eco/eco.odb
 final-$(1): $(BUILD)/$(1)/final/final.odb
 gds-$(1): $(BUILD)/$(1)/final/final.gds
 views-$(1): $(call level_views,$(1))
@@ -111,9 +113,17 @@ $(BUILD)/$(1)/route/inputs.sha: FORCE flow/detail_route.tcl flow/$(1)/settings.t
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/route.log flow/detail_route.tcl
 
+# Timing repair on the routed database, rerouted incrementally
+$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+		constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/eco.log flow/eco.tcl
+
 # Fill and the final database, its DEF and netlist
 $(BUILD)/$(1)/final/inputs.sha: FORCE flow/final.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
-		constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
+		constraints/$(1).func.sdc $(BUILD)/$(1)/eco/eco.odb $(2)
 	$$(call update_stamp)
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sha
