@@ -56,6 +56,16 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Own clock trunk
+# A level with flow/LEVEL/clock_trunk.tcl takes its hardened blocks off the
+# clock net here, and joins them and the register tree to its own trunk once
+# the tree stands.
+set clock_trunk flow/$level/clock_trunk.tcl
+if {[file exists $clock_trunk]} {
+    source $clock_trunk
+    trunk_before_tree
+}
+
 # Tree
 # The tree is built in a session with the slow corner alone: with the fast
 # corner loaded too, the builder found no layout for its dummy load cell
@@ -138,6 +148,7 @@ while {[llength $nets] > 0} {
     }
     set nets $next
 }
+
 # A centre over a macro goes to the nearest side of it that lies in the
 # core, clear of the halo, since the legalizer searches only about 27 um
 # around a cell.
@@ -166,6 +177,13 @@ proc off_macros {x y} {
         }
     }
     return [list $x $y]
+}
+
+# A level with its own trunk keeps its branch buffers and registers where
+# the trunk script put them.
+if {[file exists $clock_trunk]} {
+    set branches {}
+    set strays {}
 }
 
 set longest 0.0
@@ -292,6 +310,9 @@ foreach entry $sram_clock_pins {
     } else {
         puts "SRAM clock: $placed"
     }
+}
+if {[file exists $clock_trunk]} {
+    trunk_after_tree
 }
 global_connect
 
