@@ -144,3 +144,33 @@ router's markers.
      - 0
      - 9,872
      - 52.0%
+   * - `012 <012-slice-clock-branches-eco.rst>`_
+     - slice
+     - final, sign-off
+     - +34.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,819
+     - 51.7%
+   * - `013 <013-slice-eco-slew-margin.rst>`_
+     - slice
+     - final, sign-off
+     - +39.0
+     - 0
+     - +6.4
+     - 0
+     - 0 (8 open nets)
+     - 9,819
+     - 51.7%
+   * - `014 <014-slice-eco-full-reroute.rst>`_
+     - slice
+     - final, sign-off
+     - +10.6
+     - 0
+     - -6.9
+     - 0
+     - 0
+     - 9,819
+     - 51.7%
