@@ -12,17 +12,26 @@ hardened slices, and is placed eight times on the switch.
 
 ## Status
 
-The design is **not signed off**. The slice is routed and passes every
-`signoff` check but two: hold at FF misses by 7.5 ps on 16 scan-in
-endpoints, and the clock arrival at the scan-chain lockup latches and the
-clock slew at two registers miss their bars (`signoff/pending`, run 011).
-The top is placed with its scan chains stitched; its clock tree, routing and
-full `signoff` run are the next work.
+The design is **not signed off**. The slice is routed, repaired by an ECO
+stage on its routed database and passes every `signoff` check but one: a
+single flop output sits exactly at the 320 ps slew limit at SS (run 012).
+Its routed utilization is 51.7%, outside 53% within one point, because the
+outline was sized for more cell growth than the flow now gives. The top is
+placed and stitched, and its own clock trunk is being brought up; it has no
+routed database, GDS or `signoff` run yet. Every miss is listed in
+`signoff/pending`.
+
+**RTL freeze** is declared at commit 6bb7aba, the last commit that changed
+`rtl/`. Later RTL changes need a reason from a report, a review or a
+failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +20.3 ps (routed); top +148.6 ps (placed, ideal clocks) | run 011; run 005 |
-| hold at FF | >= 0 | slice -7.5 ps (routed, 16 endpoints); top not yet timed | run 011 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +34.0 ps (routed, extracted); top not yet routed | run 012 |
+| hold at FF | >= 0 | slice +6.6 ps (routed, func and shift); top not yet routed | run 012 |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 39.6 ps | run 012 |
+| port registers from the mean clock arrival | 55.6 ps | slice 28.0 ps at SS | run 012 |
+| slew at SS | 320 ps | slice 320.0 ps at one pin (miss) | run 012 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | SLVT instances | 0 | 0 in both netlists, both placed databases and the routed slice | `scripts/vt_mix.tcl` |
@@ -32,31 +41,40 @@ full `signoff` run are the next work.
 | top cells of its own (estimate) | 12,000 | 35,275 | synthesis |
 | SRAMs | 23 | 23 | synthesis |
 | top outline | 5:1 | 785.70 x 157.14 um | run 005 |
-| slice utilization (routed) | 53% +-1 | 52.0% | run 011 |
+| slice utilization (routed) | 53% +-1 | 51.7% (miss) | run 012 |
 | channels between slices | 12 um | 7.78 um | run 005 |
-| routing layers | slice M1-M6, top M1-M7 | slice M2-M6 used; top not routed | run 010 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.34%; top not yet run | run 011 |
-| DRC and LVS, slice | clean | 0 markers, LVS clean | run 011 |
+| routing layers | slice M1-M6, top M1-M7 | slice within M6; top not routed | `scripts/check_routed.tcl` on run 011 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.33%; top not yet run | run 012 |
+| DRC and LVS, slice | clean | 0 markers, LVS clean | run 012 |
 
-Figures come from the runs named, recorded in `runs/`. Run 011 was made on
-the RTL of commit 6bb7aba with the constraints of commit efaf786 and the
-flow of commit ecbc8c2; the slice's `signoff` figures of run 011 are in
-`runs/signoff.csv`.
+Figures come from the runs named, recorded in `runs/`. Run 012 was made
+with the flow of commit 2548b06 on the RTL of commit 6bb7aba, with the
+slice's bench running `workload` only; the slice's `signoff` output of that
+run is summarized in its record.
 
 Open items:
 
-- The slice's remaining sign-off misses (`signoff/pending`): a hold repair
-  after the incremental reroute, or a hold ECO on the routed database, and
-  the lockup latches' clock arrival.
-- The top's clock tree, routing, GDS, views and full `signoff` run, and the
-  flat timing of both levels together.
+- The top's clock tree: the multiplexer at the west edge, a trunk in the
+  south band to the slice clock pins and the center column, and the slices'
+  insertion delay balanced against the top's registers. Trial trees so far
+  left 400 to 1,000 ps between the top's earliest and latest registers, and
+  hold repair then needed 2,600 to 8,700 buffers.
+- The top's routing, GDS, views and full `signoff` run, and the flat timing
+  of both levels together (`make flat-timing`, not yet run on routed
+  views).
+- The slice's one pin at the slew limit at SS, and its outline: at 53% the
+  routed cells and macros (9,819 um2) need a core of about 18,530 um2, 2.5%
+  smaller than today's.
 - The top's own cell count is three times the specification's estimate of
   12,000. The packet buffer that holds each packet until it is complete
   (2,112 bits), the 64-entry exponent store of the result FIFO and the
   round stages account for most of it; it stays within the sign-off size bar.
-- Eight mutants survive the testbench at the two levels; each changes
-  behaviour only under inputs that the interface rules out (see
+- Eight mutants survive the testbench at the two levels; each is
+  equivalent at the engine's ports under the interface rules (see
   Verification, section Mutants, in `doc/`).
+- `make signoff` has not yet been run to its end from a clean checkout.
+  Its one attempt in this state stopped at the top's repair after the
+  stock clock tree (RSZ-0060, the hold buffer limit).
 
 ## Layout
 
@@ -70,7 +88,7 @@ Open items:
 | `murphi/` | Murphi models of the slot protocol and the slice pipeline |
 | `constraints/` | SDC for each level and mode |
 | `flow/` | Yosys and OpenROAD scripts, one per stage, and their make rules |
-| `scripts/` | cell list, Vt mix and floorplan checks |
+| `scripts/` | cell list, Vt mix, floorplan and routed checks, flat timing, scan and reset simulations |
 | `signoff/` | `signoff` configurations and limits |
 | `runs/` | run table and records |
 | `doc/` | specification, interface, review, verification and integration notes |
@@ -91,6 +109,9 @@ the slice through placement with the Vt-mix and floorplan checks, and runs
 `signoff --early` on both levels.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
-`make views`, `make signoff` (every level to GDS, `signoff` on both and the
+`make views` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
+both levels), `make signoff` (every level to GDS, `signoff` on both and the
 project's own checks; hours), `make model` (Murphi, outside CI),
-`make check-floorplan`, `make scan-sim` and `make xcheck`.
+`make check-floorplan`, `make check-routed`, `make flat-timing`,
+`make scan-sim` and `make xcheck`, each of the last five with a `-fault`
+target that shows the check refusing a bad input.
