@@ -54,3 +54,15 @@ set_input_delay {*}$outside -max 555 [get_ports {rst_n test_mode scan_en scan_in
 set_input_delay {*}$outside -min 0 [get_ports {rst_n test_mode scan_en scan_in*}]
 set_output_delay {*}$outside -max 555 [get_ports scan_out*]
 set_output_delay {*}$outside -min 0 [get_ports scan_out*]
+
+# Scan connections of the slices
+# With scan_en held low no data crosses a slice's scan pins: its scan_in
+# reaches only the SI pin of the first flop of its segment, and its
+# scan_out comes from the segment's lockup latch and reaches only SI pins
+# and the chain's end flop, whose output goes only to the scan_out port.
+# The lockup latch launches on the falling edge, so a slice that follows
+# another in a chain would be held to half a cycle here. Setup on these
+# paths gets one more cycle and hold stays where it was; the shift mode
+# times them at 10 ns on the same clock tree.
+set_multicycle_path 2 -setup -through [get_pins {u_slice*/scan_in* u_slice*/scan_out*}]
+set_multicycle_path 1 -hold -through [get_pins {u_slice*/scan_in* u_slice*/scan_out*}]

@@ -56,6 +56,16 @@ foreach inst [$block getInsts] {
     $iterm disconnect
 }
 
+# Own clock trunk
+# A level with flow/LEVEL/clock_trunk.tcl takes its hardened blocks off the
+# clock net here, and joins them and the register tree to its own trunk once
+# the tree stands.
+set clock_trunk flow/$level/clock_trunk.tcl
+if {[file exists $clock_trunk]} {
+    source $clock_trunk
+    trunk_before_tree
+}
+
 # Tree
 # The tree is built in a session with the slow corner alone: with the fast
 # corner loaded too, the builder found no layout for its dummy load cell
@@ -147,6 +157,9 @@ foreach entry $sram_clock_pins {
     $buffer setPlacementStatus PLACED
     puts [format "SRAM clock: %s on %s, fed from %s beside leaf %s, %.1f um away" [$sram getName] \
         $name [$feed getName] [$leaf getName] [expr {double($best_distance) / $dbu}]]
+}
+if {[file exists $clock_trunk]} {
+    trunk_after_tree
 }
 global_connect
 
