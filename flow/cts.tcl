@@ -314,9 +314,6 @@ foreach entry $sram_clock_pins {
 if {[file exists $clock_trunk]} {
     trunk_after_tree
 }
-if {[file exists $clock_trunk]} {
-    trunk_after_tree
-}
 global_connect
 
 # Legalization
