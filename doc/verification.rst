@@ -179,3 +179,19 @@ The fault targets give each check these inputs:
 - ``check-routed-fault``: the slice with a wire of ``in_valid`` on M7, the
   slice with one buffer turned into its SLVT twin, and the top with slices 0
   and 2 14 um apart.
+
+Timing exceptions
+-----------------
+
+The only exception inside one clock is the multicycle path through the
+slices' scan pins in the top's ``func`` mode (two cycles for setup, hold
+unchanged). Its proof is structural. In ``func``, ``scan_en`` is held at 0,
+so every scan flop takes D and ignores SI. A slice's ``scan_in`` pin drives
+only the SI pin of the first flop of its chain segment, so no data that
+crosses it is ever captured. A slice's ``scan_out`` pin is driven by the
+segment's lockup latch and drives SI pins and, at the chain's end, the
+``scan_end`` flop beside the ``scan_out`` port, which drives nothing but
+that port. Its value has no meaning in ``func``. Both facts are read from the
+stitched netlist and its chain list (``build/*/stitch/chains.txt``), which
+the scan shift simulation walks from end to end. The ``shift`` mode times
+the same paths in full at 10 ns.
