@@ -174,3 +174,13 @@ router's markers.
      - 0
      - 9,819
      - 51.7%
+   * - `016 <016-top-clock-trunk.rst>`_
+     - top
+     - global route
+     - -26.5
+     - -160.5
+     - -26.0
+     - 0
+     -
+     - 89,247
+     - 73%

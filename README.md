@@ -16,10 +16,11 @@ The design is **not signed off**. The slice is routed, repaired by an ECO
 stage on its routed database and passes every `signoff` check but one: a
 single flop output sits exactly at the 320 ps slew limit at SS (run 012).
 Its routed utilization is 51.7%, outside 53% within one point, because the
-outline was sized for more cell growth than the flow now gives. The top is
-placed and stitched, and its own clock trunk is being brought up; it has no
-routed database, GDS or `signoff` run yet. Every miss is listed in
-`signoff/pending`.
+outline was sized for more cell growth than the flow now gives. The top has
+its own clock trunk and reaches global route with no overflow, setup at
+-26.5 ps at SS and hold at -26.0 ps at FF after repair (run 016); its
+detailed routing, GDS, views and `signoff` run are not done yet. Every miss
+is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -27,8 +28,8 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +34.0 ps (routed, extracted); top not yet routed | run 012 |
-| hold at FF | >= 0 | slice +6.6 ps (routed, func and shift); top not yet routed | run 012 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +34.0 ps (routed, extracted); top -26.5 ps (global route) | runs 012, 016 |
+| hold at FF | >= 0 | slice +6.6 ps (routed, func and shift); top -26.0 ps (global route) | runs 012, 016 |
 | clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 39.6 ps | run 012 |
 | port registers from the mean clock arrival | 55.6 ps | slice 28.0 ps at SS | run 012 |
 | slew at SS | 320 ps | slice 320.0 ps at one pin (miss) | run 012 |
@@ -47,18 +48,19 @@ failing test.
 | static IR drop | 2.0% top, 0.5% slice | slice 0.33%; top not yet run | run 012 |
 | DRC and LVS, slice | clean | 0 markers, LVS clean | run 012 |
 
-Figures come from the runs named, recorded in `runs/`. Run 012 was made
+Figures come from the runs named, recorded in `runs/`. Run 016 was made
+with the flow of commit 1b8dcb2, whose clock tree stage differs from
+today's only in how the SRAMs' leaf buffers are chosen. Run 012 was made
 with the flow of commit 2548b06 on the RTL of commit 6bb7aba, with the
 slice's bench running `workload` only; the slice's `signoff` output of that
 run is summarized in its record.
 
 Open items:
 
-- The top's clock tree: the multiplexer at the west edge, a trunk in the
-  south band to the slice clock pins and the center column, and the slices'
-  insertion delay balanced against the top's registers. Trial trees so far
-  left 400 to 1,000 ps between the top's earliest and latest registers, and
-  hold repair then needed 2,600 to 8,700 buffers.
+- The top's clock tree (`flow/reduction_engine/clock_trunk.tcl`, run 016)
+  balances the clock gates' groups with 825 pad buffers and puts the
+  registers near 1.19 ns of insertion at SS. The tree builder alone left
+  the registers spread over 758 ps. A shallower tree is still to be found.
 - The top's routing, GDS, views and full `signoff` run, and the flat timing
   of both levels together (`make flat-timing`, not yet run on routed
   views).
