@@ -87,7 +87,7 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 		-log $$(@D)/shift_timing.log flow/constraints.tcl || { rm -f $$@; exit 1; }
 
 # Clock tree, then repair with the tree's latencies
-$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/fanout_tree.tcl \
+$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/fanout_tree.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc \
 		$(BUILD)/$(1)/$(CTS_INPUT) $(2)
 	$$(call update_stamp,$(CTS_INPUT))
@@ -114,7 +114,7 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/route.log flow/detail_route.tcl
 
 # Timing repair on the routed database, rerouted incrementally
-$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl $$(wildcard flow/$(1)/eco_*.tcl) flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
 		constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
 	$$(call update_stamp)
 

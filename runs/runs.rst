@@ -184,3 +184,23 @@ router's markers.
      -
      - 89,247
      - 73%
+   * - `017 <017-top-global-route.rst>`_
+     - top
+     - global route, repaired
+     - -26.5
+     - -160.5
+     - -26.0
+     - 0
+     -
+     - 89,247
+     - 73%
+   * - `018 <018-top-routed.rst>`_
+     - top
+     - final, GDS, views, sign-off
+     - -33.4
+     - -154.1
+     - -8.7
+     - 0
+     - 0
+     - 89,247
+     - 73%
