@@ -117,3 +117,79 @@ The extracted database has 247 pins over the 320 ps slew limit, up to
 same input of two slices up to 250 um away (``deal_block_a[15]`` drives
 ``u_slice0/in_block[15]`` and ``u_slice2/in_block[15]``). Repair at global
 route counted them as met and left 119 of them by the report after it.
+
+Sign-off
+--------
+
+A full ``signoff run`` of this database, with the slice it was built on
+signed off beside it, failed on equiv, rtl, slack, clocks, electrical and
+levels, and passed the rest, DRC and LVS among them (48 minutes with 5
+cores, drc the longest at 16):
+
+.. code-block:: text
+
+   FAIL  equiv        5 of 6 items passed, 162 s
+           fail macros: 32 of 1756 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], u_slice3/scan_in[1], u_slice3/scan_in[2], u_slice3/scan_in[3], u_slice3/scan_in[4] and 27 more
+   FAIL  electrical   11 of 13 items passed, 599 s
+           fail slew/func/SS: 247 pins over; worst _32386_/Y 0.4849 ns (at most 0.32), _32277_/Y 0.4782 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 606 s
+           fail setup/func/SS: -0.009177 ns (at least 0), u_round3.round_valid_reg/QN to u_egress.merge_data[312]_reg/D; 1 of 22074 endpoints miss, by 0.009177 ns in all
+           fail hold/func/FF: -0.030857 ns (at least 0), rst_n to pin_rst_n_reg/D; 10 of 22074 endpoints miss, by 0.1696 ns in all
+   FAIL  clocks       8 of 10 items passed, 1057 s
+           fail slew/func/TT: 102.72 ps (at most 60), deal_block_a[248]_reg/CLK; 118 of 10118 pins over
+   PASS  drc          3 of 3 items passed, 2868 s
+   FAIL  levels       0 of 1 items passed, 0 s
+           fail reduction_slice: build/signoff/reduction_slice/report.json says FAIL
+   figures: ... power_mw=152.75 period_ns=1.111 setup_slack_ns=-0.009177 hold_slack_ns=-0.032347 ...
+
+- equiv and rtl: the RTL ties each slice's ``scan_in`` to 0, and the
+  stitched chains drive it from the top's segment, so in functional mode
+  the slices' scan inputs toggle where the RTL holds them. Nothing inside a
+  slice sees it with ``scan_en`` low, but sign-off compares the inputs of
+  every macro. ``[[inserted]]`` names only ports: with
+  ``u_slice*/scan_in*`` added it refused the configuration ("matches no
+  port of the final netlist").
+- hold: every miss starts at an input port (``rst_n``, ``out_ready`` into
+  the SRAM enables, ``scan_in``). The flow's two-corner session timed these
+  about 22 ps better at FF than sign-off, which loads one corner at a time
+  (``rst_n``: -8.7 ps in the final stage, -30.9 ps here). Paths between
+  registers agreed within a picosecond.
+- levels: the slice this top was built on is an older one than run 012,
+  without the routed ECO stage, and fails hold by 7.5 ps on its own.
+
+Flat timing
+-----------
+
+``scripts/flat_timing.tcl`` on this database's views and those of its
+slice, one corner and mode a session, as ``make flat-timing`` runs it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - session
+     - flat
+     - top alone
+     - slice alone
+   * - func, setup at SS (ps)
+     - -82.7 (13 endpoints)
+     - -9.2
+     - +20.3
+   * - func, hold at FF (ps)
+     - -15.1 (79 endpoints)
+     - -30.9
+     - -7.5
+   * - shift, setup at SS (ps)
+     - +4,183.8
+     - +4,341.1
+     - +4,512.7
+   * - shift, hold at FF (ps)
+     - -16.6 (79 endpoints)
+     - -32.4
+     - -7.5
+
+The top alone equals sign-off's figures, both taking one corner in a
+session. The flat setup miss crosses a slice pin: ``deal_entry[6]_reg`` into
+``u_slice3/s0_entry[6]_reg``, where a top buffer drives 62 fF with 223 ps of
+slew into the slice's first cell, a hold buffer (HB4xp67), which then takes
+595 ps. The slice's timing model priced that input far lower. The deal nets
+into the slices need a slew well under the 320 ps limit, which is next.

@@ -174,6 +174,16 @@ router's markers.
      - 0
      - 9,819
      - 51.7%
+   * - `015 <015-slice-rebuilt.rst>`_
+     - slice
+     - final, GDS, views, sign-off
+     - +34.0
+     - 0
+     - +6.6
+     - 0
+     - 0
+     - 9,819
+     - 51.7%
    * - `016 <016-top-clock-trunk.rst>`_
      - top
      - global route
