@@ -188,7 +188,11 @@ slices' scan pins in the top's ``func`` mode (two cycles for setup, hold
 unchanged). Its proof is structural. In ``func``, ``scan_en`` is held at 0,
 so every scan flop takes D and ignores SI. A slice's ``scan_in`` pin drives
 only the SI pin of the first flop of its chain segment, so no data that
-crosses it is ever captured. A slice's ``scan_out`` pin is driven by the
+crosses it is ever captured. Since the top's routed ECO (run 019) each
+slice's ``scan_in`` also comes through an AND2 with ``scan_en``
+(``flow/reduction_engine/eco_netlist.tcl``), so in ``func`` it is the
+constant 0 that the RTL ties it to, and only the paths through
+``scan_out`` remain for the exception. A slice's ``scan_out`` pin is driven by the
 segment's lockup latch and drives SI pins and, at the chain's end, the
 ``scan_end`` flop beside the ``scan_out`` port, which drives nothing but
 that port. Its value has no meaning in ``func``. Both facts are read from the

@@ -8,6 +8,38 @@ file mkdir $reports
 set block [ord::get_db_block]
 read_constraints func
 
+# A level's own ECO settings
+set eco_settings [file join flow $level eco_settings.tcl]
+if {[file exists $eco_settings]} {
+    source $eco_settings
+}
+
+# Cells and nets before the repair
+proc net_pins {net} {
+    return [lsort [lmap iterm [$net getITerms] {
+        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]]
+}
+foreach inst [$block getInsts] {
+    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+}
+foreach net [$block getNets] {
+    if {[$net isSpecial]} continue
+    set pins_before([$net getName]) [net_pins $net]
+}
+
+# A level's own changes to its netlist and clock tree
+# They are made before the parasitics are read, so that the new nets are
+# estimated from placement and the rest extracted, as for the repairs' own
+# changes (made after the extraction, they stopped the repair with EST-0104).
+foreach hook {eco_netlist eco_clock} {
+    set hook_file [file join flow $level $hook.tcl]
+    if {[file exists $hook_file]} {
+        set dbu [$block getDbUnitsPerMicron]
+        source $hook_file
+    }
+}
+
 # Parasitics
 # Nets that the repair changes are estimated from placement, and every
 # other net takes the extracted values, read once for each corner as in the
@@ -23,20 +55,6 @@ proc read_extraction {spef} {
 }
 read_extraction $reports/routed.spef
 report_corners $reports routed
-
-# Cells and nets before the repair
-proc net_pins {net} {
-    return [lsort [lmap iterm [$net getITerms] {
-        list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
-    }]]
-}
-foreach inst [$block getInsts] {
-    set cell_before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-}
-foreach net [$block getNets] {
-    if {[$net isSpecial]} continue
-    set pins_before([$net getName]) [net_pins $net]
-}
 
 # Legalization of the new and resized cells
 # Every other cell is locked, so that only those move.
@@ -63,7 +81,11 @@ proc legalize {} {
 # that misses pins (RSZ-0074).
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design
+if {[info exists eco_slew_margin]} {
+    repair_design -slew_margin $eco_slew_margin
+} else {
+    repair_design
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold at FF
@@ -74,11 +96,64 @@ unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]
 
+# Hold on paths from input ports
+# A level's ECO settings can ask for more hold margin on paths that start
+# at an input port, with the delay cell and the delay it gives at the fast
+# corner. Each endpoint short of that margin at some corner gets that many
+# delay cells in series in front of it, kept from the setup repair.
+if {[info exists eco_port_hold_margin]} {
+    set dbu [$block getDbUnitsPerMicron]
+    set target [expr {$eco_hold_margin + $eco_port_hold_margin}]
+    set deficits {}
+    foreach view_corner $corners {
+        foreach end [find_timing_paths -path_delay min -scenes $view_corner -group_path_count 100000 \
+                         -endpoint_path_count 1 -slack_max $target] {
+            set start [get_property $end startpoint]
+            if {![$start is_top_level_port]} continue
+            set pin [get_property $end endpoint]
+            set name [get_full_name $pin]
+            set deficit [expr {$target - [get_property $end slack]}]
+            puts [format "ECO port hold: %s from %s, %.1f ps at %s" $name [get_full_name $start] \
+                [get_property $end slack] $view_corner]
+            if {![dict exists $deficits $name] || [lindex [dict get $deficits $name] 0] < $deficit} {
+                dict set deficits $name [list $deficit $pin]
+            }
+        }
+    }
+    set inserted 0
+    set eco_port_cells {}
+    dict for {name entry} $deficits {
+        lassign $entry deficit pin
+        set steps [expr {int(ceil($deficit / $eco_port_delay_step))}]
+        lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+        for {set step 0} {$step < $steps} {incr step} {
+            insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $pin \
+                -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+                -buffer_name eco_port_hold_$inserted -net_name eco_port_hold_net_$inserted
+            # The new cell drives the endpoint now, whatever name it got
+            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                if {[$iterm isOutputSignal]} {
+                    [$iterm getInst] setDoNotTouch 1
+                    lappend eco_port_cells [$iterm getInst]
+                }
+            }
+            incr inserted
+        }
+        puts [format "ECO port hold: %s %.1f ps short of %.1f, %d delay cells" $name $deficit $target $steps]
+    }
+    puts "ECO port hold: $inserted delay cells at [dict size $deficits] endpoints"
+}
+
 # Setup
 # Whatever the hold buffers took is repaired with a small margin, since the
 # parasitics are extracted ones.
 set eco_setup_margin 5
 repair_timing -setup -setup_margin $eco_setup_margin
+if {[info exists eco_port_cells]} {
+    foreach inst $eco_port_cells {
+        $inst setDoNotTouch 0
+    }
+}
 legalize
 check_placement -verbose
 report_design_area

@@ -187,9 +187,18 @@ check-floorplan-fault: $(BUILD)/reduction_slice/place/place.odb
 # Pictures for the documents
 # The placement picture is scaled to a third and cut to 32 colors, which
 # keeps it under 300 kB.
-images: doc/images/reduction_slice_placed.png doc/images/reduction_engine_placed.png
+images: doc/images/reduction_slice_placed.png doc/images/reduction_engine_placed.png \
+	doc/images/reduction_slice_routed.png doc/images/reduction_engine_routed.png
 
 doc/images/%_placed.png: $(BUILD)/%/place/place.odb
 	mkdir -p $(@D)
 	convert -limit thread $(THREADS) $(BUILD)/$*/place/placed.png -resize 33.334% -strip -colors 32 $@
+	test $$(stat -c %s $@) -lt 300000 || { rm -f $@; echo "$@ exceeds 300 kB"; exit 1; }
+
+$(BUILD)/%/final/routed.png: $(BUILD)/%/final/final.odb scripts/routed_image.tcl
+	LEVEL=$* BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/routed_image.tcl
+
+doc/images/%_routed.png: $(BUILD)/%/final/routed.png
+	mkdir -p $(@D)
+	convert -limit thread $(THREADS) $< -resize 33.334% -strip -colors 32 $@
 	test $$(stat -c %s $@) -lt 300000 || { rm -f $@; echo "$@ exceeds 300 kB"; exit 1; }
