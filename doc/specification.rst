@@ -429,13 +429,13 @@ to 31. The state SRAM, the exponent logic and the lane OR and leading-one
 detect sit in the middle. Inputs enter on the north edge; outputs, clock,
 reset and scan are on the south edge. Signals route on M1 to M6.
 
-The flow solves the outline from the scan netlist's cell area with 16% of
-growth to routing, for 53% and the top's 5:1 strip. It gives a slice die of
-about 164 x 119 um and a top die of 785.70 x 157.14 um (run 005). The
-routed slice of run 012 grew 10% and came out at 51.7%, so at 53% its cells
-and macros (9,819 um2) need a core of about 18,530 um2, 2.5% less than
-today's 18,996 um2. The outline is kept until it is fixed with the other
-limits.
+The flow solves the outline from the scan netlist's cell area (3,427 um2)
+with an allowance for growth to routing, for 53% and the top's 5:1 strip.
+With 16% allowed it gave a slice die of about 164 x 119 um and a top die of
+785.70 x 157.14 um (run 005), but the routed slice of run 012 grew 10% and
+came out at 51.7%. At 53% its cells and macros (9,819 um2) need a core of
+about 18,530 um2, 2.5% less than the 18,996 um2 it had, so the allowance is
+now the measured 10%.
 
 Top: about 760 x 152 um in the first outline. From west to east: a margin for the west-edge pins
 and the clock multiplexer, slice 0, a channel of at most 12 um, slice 2, the

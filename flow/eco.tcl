@@ -9,10 +9,21 @@ set block [ord::get_db_block]
 read_constraints func
 
 # A level's own ECO settings
+set eco_hold_margin 8
 set eco_settings [file join flow $level eco_settings.tcl]
 if {[file exists $eco_settings]} {
     source $eco_settings
 }
+
+# Incremental global route
+# The global router routes in an incremental round only the nets that
+# change after it starts, so the round starts before any change. Started
+# after the repairs, it left every new net without a guide and the detailed
+# router left them without wires (run 019: 682 nets).
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -start_incremental
 
 # Cells and nets before the repair
 proc net_pins {net} {
@@ -81,68 +92,78 @@ proc legalize {} {
 # that misses pins (RSZ-0074).
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
+set design_options {}
 if {[info exists eco_slew_margin]} {
-    repair_design -slew_margin $eco_slew_margin
-} else {
-    repair_design
+    lappend design_options -slew_margin $eco_slew_margin
 }
-set_case_analysis 0 [get_ports scan_en]
-
-# Hold at FF
-# The scan enable is free, so that the shift paths from each QN to the next
-# SI are repaired with the functional ones.
-set eco_hold_margin 8
-unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
+if {[info exists eco_max_wire_length]} {
+    lappend design_options -max_wire_length $eco_max_wire_length
+}
+repair_design {*}$design_options
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold on paths from input ports
 # A level's ECO settings can ask for more hold margin on paths that start
 # at an input port, with the delay cell and the delay it gives at the fast
-# corner. Each endpoint short of that margin at some corner gets that many
-# delay cells in series in front of it, kept from the setup repair.
+# corner. flow/port_hold.tcl has listed, one corner a session, each
+# endpoint short of that margin, and each gets enough delay cells in series
+# in front of it for its largest deficit. They are kept from the setup
+# repair, and the hold repair that follows sees them.
 if {[info exists eco_port_hold_margin]} {
     set dbu [$block getDbUnitsPerMicron]
-    set target [expr {$eco_hold_margin + $eco_port_hold_margin}]
     set deficits {}
-    foreach view_corner $corners {
-        foreach end [find_timing_paths -path_delay min -scenes $view_corner -group_path_count 100000 \
-                         -endpoint_path_count 1 -slack_max $target] {
-            set start [get_property $end startpoint]
-            if {![$start is_top_level_port]} continue
-            set pin [get_property $end endpoint]
-            set name [get_full_name $pin]
-            set deficit [expr {$target - [get_property $end slack]}]
-            puts [format "ECO port hold: %s from %s, %.1f ps at %s" $name [get_full_name $start] \
-                [get_property $end slack] $view_corner]
-            if {![dict exists $deficits $name] || [lindex [dict get $deficits $name] 0] < $deficit} {
-                dict set deficits $name [list $deficit $pin]
+    foreach view_corner {slow fast} {
+        set channel [open $reports/port_hold_$view_corner.txt]
+        foreach line [split [string trim [read $channel]] \n] {
+            if {$line eq ""} continue
+            lassign $line inst_name mterm_name deficit
+            set inst [$block findInst $inst_name]
+            if {$inst eq "NULL" || [$inst findITerm $mterm_name] eq "NULL"} {
+                error "port hold listing names $inst_name/$mterm_name, which is not in the block"
+            }
+            set key [list $inst_name $mterm_name]
+            if {![dict exists $deficits $key] || [dict get $deficits $key] < $deficit} {
+                dict set deficits $key $deficit
             }
         }
+        close $channel
     }
     set inserted 0
     set eco_port_cells {}
-    dict for {name entry} $deficits {
-        lassign $entry deficit pin
+    dict for {key deficit} $deficits {
+        lassign $key inst_name mterm_name
+        set iterm [[$block findInst $inst_name] findITerm $mterm_name]
+        set pin [sta::find_pin $inst_name/$mterm_name]
+        if {$pin eq "NULL" || $pin eq ""} {
+            error "port hold: STA finds no pin $inst_name/$mterm_name"
+        }
+        set name [get_full_name $pin]
         set steps [expr {int(ceil($deficit / $eco_port_delay_step))}]
-        lassign [[sta::sta_to_db_pin $pin] getAvgXY] valid x y
+        lassign [$iterm getAvgXY] valid x y
         for {set step 0} {$step < $steps} {incr step} {
             insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $pin \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name eco_port_hold_$inserted -net_name eco_port_hold_net_$inserted
             # The new cell drives the endpoint now, whatever name it got
-            foreach iterm [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
-                if {[$iterm isOutputSignal]} {
-                    [$iterm getInst] setDoNotTouch 1
-                    lappend eco_port_cells [$iterm getInst]
+            foreach driver [[[sta::sta_to_db_pin $pin] getNet] getITerms] {
+                if {[$driver isOutputSignal]} {
+                    [$driver getInst] setDoNotTouch 1
+                    lappend eco_port_cells [$driver getInst]
                 }
             }
             incr inserted
         }
-        puts [format "ECO port hold: %s %.1f ps short of %.1f, %d delay cells" $name $deficit $target $steps]
+        puts [format "ECO port hold: %s %.1f ps short, %d delay cells" $name $deficit $steps]
     }
     puts "ECO port hold: $inserted delay cells at [dict size $deficits] endpoints"
 }
+
+# Hold at FF
+# The scan enable is free, so that the shift paths from each QN to the next
+# SI are repaired with the functional ones.
+unset_case_analysis [get_ports scan_en]
+repair_timing -hold -hold_margin $eco_hold_margin
+set_case_analysis 0 [get_ports scan_en]
 
 # Setup
 # Whatever the hold buffers took is repaired with a small margin, since the
@@ -187,18 +208,6 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $changed_cells] cells new, resized or moved, [llength $rerouted] nets to reroute"
 
 # Global routes of the changed nets
-# The router marks a net for rerouting only on a change that it sees, so
-# each changed net has one pin taken off and put back once it is started.
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -start_incremental
-foreach net $rerouted {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-}
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # Detailed route
@@ -222,6 +231,14 @@ puts "ECO route: $markers violations"
 if {$markers > 0} {
     error "the ECO's detailed routing left $markers violations (see $reports/drc.rpt)"
 }
+set unwired 0
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] >= 2} {
+        incr unwired
+    }
+}
+puts "ECO route: $unwired nets of two pins or more without wires"
 write_db $build/$level/eco/eco.odb
 
 # Timing of the routed ECO

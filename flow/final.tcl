@@ -1,7 +1,7 @@
 # Final stage: fill, supplies, the final database and its timing
 
 set ::clock_tree_built 1
-set stage_input eco/eco.odb
+set stage_input reroute/reroute.odb
 source flow/common.tcl
 set reports $build/$level/final
 file mkdir $reports

@@ -37,7 +37,7 @@ views: $(foreach level,$(LEVELS),$(call level_views,$(level)))
 # The slice's outline is solved for the top's strip, so it reads the top's
 # settings too. The top reads the slice's abstract, timing models and GDS.
 define physical_stages
-.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) final-$(1) gds-$(1) views-$(1) \
+.PHONY: floorplan-$(1) place-$(1) cts-$(1) grt-$(1) route-$(1) eco-$(1) reroute-$(1) final-$(1) gds-$(1) views-$(1) \
 	check-floorplan-$(1)
 floorplan-$(1): $(BUILD)/$(1)/pdn/pdn.odb
 place-$(1): $(BUILD)/$(1)/place/place.odb
@@ -45,6 +45,7 @@ cts-$(1): $(BUILD)/$(1)/cts/cts.odb
 grt-$(1): $(BUILD)/$(1)/grt/grt.odb
 route-$(1): $(BUILD)/$(1)/route/route.odb
 eco-$(1): $(BUILD)/$(1)/eco/eco.odb
+reroute-$(1): $(BUILD)/$(1)/reroute/reroute.odb
 final-$(1): $(BUILD)/$(1)/final/final.odb
 gds-$(1): $(BUILD)/$(1)/final/final.gds
 views-$(1): $(call level_views,$(1))
@@ -114,16 +115,29 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/route.log flow/detail_route.tcl
 
 # Timing repair on the routed database, rerouted incrementally
-$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl $$(wildcard flow/$(1)/eco_*.tcl) flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
-		constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
+# Hold on paths from input ports is first timed one corner a session.
+$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl $$(wildcard flow/$(1)/eco_*.tcl) \
+		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
 	$$(call update_stamp)
 
 $(BUILD)/$(1)/eco/eco.odb: $(BUILD)/$(1)/eco/inputs.sha
+	for corner in slow fast; do \
+		LEVEL=$(1) BUILD=$(BUILD) CORNER=$$$$corner $(OPENROAD) -log $$(@D)/port_hold_$$$$corner.log \
+			flow/port_hold.tcl || exit 1; \
+	done
 	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/eco.log flow/eco.tcl
+
+# Nets that the ECO left without wires, routed again
+$(BUILD)/$(1)/reroute/inputs.sha: FORCE flow/reroute.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+		constraints/$(1).func.sdc $(BUILD)/$(1)/eco/eco.odb $(2)
+	$$(call update_stamp)
+
+$(BUILD)/$(1)/reroute/reroute.odb: $(BUILD)/$(1)/reroute/inputs.sha
+	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/reroute.log flow/reroute.tcl
 
 # Fill and the final database, its DEF and netlist
 $(BUILD)/$(1)/final/inputs.sha: FORCE flow/final.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
-		constraints/$(1).func.sdc $(BUILD)/$(1)/eco/eco.odb $(2)
+		constraints/$(1).func.sdc $(BUILD)/$(1)/reroute/reroute.odb $(2)
 	$$(call update_stamp)
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sha

@@ -1,21 +1,30 @@
 # Reduction engine: settings of the ECO on the routed database
-#
-# Sign-off timed hold on paths from input ports about 22 ps worse at FF than
-# the flow's two-corner session did on the same database (run 018: rst_n
-# into pin_rst_n_reg at -30.9 ps against the flow's -8.7; out_ready into
-# the result FIFO SRAMs' chip and write enables at -28.4 ps), while the
-# paths between registers agreed. Those endpoints have setup slack to spare
-# at SS (the SRAM enables +106 ps, run 018), so they get 15 ps more margin
-# than the ECO's hold margin, in HB4xp67 cells of 34 ps each at FF. At SS
-# the flow timed those setup paths 118 ps worse than sign-off, and the cell
-# gives about 72 ps there: with a margin of 25, two cells on each SRAM
-# enable took the flow's setup slack to -157 ps, which sign-off would have
-# read as about -39.
-set eco_port_hold_margin 15
+
+# Hold margin
+# Run 019 repaired hold to 8 ps on estimates for the nets it changed, and
+# the routed, extracted result lost up to 15 ps on the ingress registers
+# behind the split clock leaves (-6.9 ps at FF). The top repairs to 15 ps.
+set eco_hold_margin 15
+
+# Hold on paths from input ports
+# The flow's two-corner session timed these paths at FF 22 ps or more
+# better than sign-off (run 018: rst_n into pin_rst_n_reg at -8.7 ps
+# against -30.9; run 019: out_ready into the result FIFO's write pointer
+# passed in the flow and missed by 17.9 ps in sign-off). flow/port_hold.tcl
+# times them one corner a session, as sign-off does, and each endpoint
+# short of the hold margin gets HB4xp67 cells of 34 ps each at FF (70 to
+# 90 ps at SS). No margin is added on top of the ECO's own.
+set eco_port_hold_margin 0
 set eco_port_delay_cell HB4xp67_ASAP7_75t_R
 set eco_port_delay_step 34
 
+# Slew
 # Slew is repaired to 5% under the limits: the slice's ECO without a margin
 # left a pin at 320.0 ps against 320 once rerouted (run 012), and with it at
-# 301 ps (run 013). At the top the deal nets reached 485 ps (run 018).
+# 301 ps (run 013). The repair judges slew on wires estimated from
+# placement, which put the deal nets (an inverter in the north band driving
+# the same input of two slices 170 um apart) under the limit. Routed, the
+# worst came to 444 ps at SS and 122 pins stayed over 320 (run 019). Nets
+# longer than 120 um are cut by repeaters whatever the estimate says.
 set eco_slew_margin 5
+set eco_max_wire_length 120

@@ -6,10 +6,11 @@ set sram_masters {fakeram_256x128 fakeram7_256x32}
 # Floorplan
 # The outline is sized so that the routed database lands at the target.
 # Cell area grows from the scan netlist to routing by the clock tree,
-# repair and hold buffers (8 to 24% on this kit), and we allow the middle
-# of that. Taps and end caps take about half a point of the core.
+# repair and hold buffers. The slice grew 10% (run 012), and with 16%
+# allowed it came out at 51.7%. Taps and end caps take about half a point
+# of the core.
 set target_utilization 53.0
-set cell_growth 0.16
+set cell_growth 0.10
 set tap_allowance 0.005
 set core_margin_x 0.864
 set core_margin_y 1.08
