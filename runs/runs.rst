@@ -214,3 +214,13 @@ router's markers.
      - 0
      - 89,247
      - 73%
+   * - `019 <019-top-eco.rst>`_
+     - top
+     - ECO, final, GDS, views, sign-off (682 nets open)
+     - +10.0
+     - 0
+     - -6.9
+     - 0
+     - 0
+     - 89,324
+     - 74%

@@ -1,4 +1,21 @@
 name,figure,value
+reduction_engine,bench_ingress_flits_per_kcycle,1000
+reduction_engine,bench_lanes,32
+reduction_engine,bench_result_latency_cycles,17
+reduction_engine,cell_area_um2,7511.18
+reduction_engine,core_area_um2,121500
+reduction_engine,die_area_um2,123465
+reduction_engine,excepted_endpoints,62
+reduction_engine,exceptions,5
+reduction_engine,hold_slack_ns,-0.019403
+reduction_engine,ingress_flits_per_kcycle_at_32_lanes,1000
+reduction_engine,multicycles,3
+reduction_engine,period_ns,1.111
+reduction_engine,power_mw,152.741
+reduction_engine,setup_slack_ns,0.010207
+reduction_engine,synth_cells,35268
+reduction_engine,timed_endpoints,55413
+reduction_engine,wire_length_um,583488
 reduction_slice,bench_ingress_flits_per_kcycle,1000
 reduction_slice,bench_lanes,32
 reduction_slice,bench_result_latency_cycles,17
