@@ -8,19 +8,20 @@ contributed, the engine rounds the sum back to INT8 blocks and sends it out.
 It is built on ASAP7 without SLVT cells at 900 MHz, as a 5:1 strip with four
 hardened slices, and is placed eight times on the switch.
 
-![Placed top level](doc/images/reduction_engine_placed.png)
+![Routed top level, run 019](doc/images/reduction_engine_routed.png)
 
 ## Status
 
-The design is **not signed off**. The slice is routed, repaired by an ECO
-stage on its routed database and passes every `signoff` check but one: a
-single flop output sits exactly at the 320 ps slew limit at SS (run 012).
-Its routed utilization is 51.7%, outside 53% within one point, because the
-outline was sized for more cell growth than the flow now gives. The top has
-its own clock trunk and reaches global route with no overflow, setup at
--26.5 ps at SS and hold at -26.0 ps at FF after repair (run 016); its
-detailed routing, GDS, views and `signoff` run are not done yet. Every miss
-is listed in `signoff/pending`.
+The design is **not signed off**. Both levels have been taken to a routed
+database, a GDS and the hand-off views, and `signoff` has been run in full
+on each. The slice passes every check but one: a single flop output sits
+exactly at the 320 ps slew limit at SS (run 015). The top (run 019) passes
+equivalence, the benches, DRC, IR drop and setup (+10.2 ps at SS), but 682
+nets that its ECO made were left without wires, hold misses by 17.9 ps at
+FF on paths from `out_ready`, 122 pins exceed the slew limit and 16 clock
+pins the clock slew bar. The causes are found and the flow is changed (see
+run 019); the changed flow has not yet run on the top. Every miss is listed
+in `signoff/pending`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -28,45 +29,47 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +34.0 ps (routed, extracted); top -26.5 ps (global route) | runs 012, 016 |
-| hold at FF | >= 0 | slice +6.6 ps (routed, func and shift); top -26.0 ps (global route) | runs 012, 016 |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 39.6 ps | run 012 |
-| port registers from the mean clock arrival | 55.6 ps | slice 28.0 ps at SS | run 012 |
-| slew at SS | 320 ps | slice 320.0 ps at one pin (miss) | run 012 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +34.0 ps; top +10.2 ps | sign-off, runs 015, 019 |
+| hold at FF | >= 0 | slice +6.6 ps (func and shift); top -17.9 ps (miss) | sign-off, runs 015, 019 |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 39.6 ps; top 79.0 ps at 16 pins (miss) | sign-off, runs 015, 019 |
+| port registers from the mean clock arrival | 55.6 ps | slice 31.4 ps at SS | sign-off, run 015 |
+| slew at SS | 320 ps | slice 320.0 ps at one pin (miss); top 730 ps, 122 pins (miss) | sign-off, runs 015, 019 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
-| SLVT instances | 0 | 0 in both netlists, both placed databases and the routed slice | `scripts/vt_mix.tcl` |
+| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/vt_mix.tcl`, run 019 |
 | Vt mix, slice netlist | | LVT 9.7%, RVT 90.3% | synthesis |
 | lanes per slice | 16 to 32 | 32 | synthesis |
 | slice cells (estimate) | 24,000 | 24,224 | synthesis, run 010 |
-| top cells of its own (estimate) | 12,000 | 35,275 | synthesis |
+| top cells of its own (estimate) | 12,000 | 35,268 | synthesis, run 019 |
 | SRAMs | 23 | 23 | synthesis |
 | top outline | 5:1 | 785.70 x 157.14 um | run 005 |
 | slice utilization (routed) | 53% +-1 | 51.7% (miss) | run 012 |
 | channels between slices | 12 um | 7.78 um | run 005 |
-| routing layers | slice M1-M6, top M1-M7 | slice within M6; top not routed | `scripts/check_routed.tcl` on run 011 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.33%; top not yet run | run 012 |
-| DRC and LVS, slice | clean | 0 markers, LVS clean | run 012 |
+| routing layers | slice M1-M6, top M1-M7 | slice within M6; top 682 nets unrouted | `scripts/check_routed.tcl`, runs 012, 019 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.33%; top within its bar | sign-off, runs 015, 019 |
+| DRC and LVS | clean | slice clean; top 0 DRC markers, LVS open on the 682 nets | sign-off, runs 015, 019 |
+| power (workload, TT) | | slice 31.4 mW; top 152.7 mW | sign-off, runs 015, 019 |
 
-Figures come from the runs named, recorded in `runs/`. Run 016 was made
-with the flow of commit 1b8dcb2, whose clock tree stage differs from
-today's only in how the SRAMs' leaf buffers are chosen. Run 012 was made
-with the flow of commit 2548b06 on the RTL of commit 6bb7aba, with the
-slice's bench running `workload` only; the slice's `signoff` output of that
-run is summarized in its record.
+Figures come from the runs named, recorded in `runs/`. Runs 015 and 019
+were made with the flow of commit 6b45044, run 019 on the routed top of run
+018 (flow of commit 1b8dcb2). Commit 8d8c2c6 changes the ECO stage and the
+slice outline; `make signoff` from a clean checkout of it has been started
+and its figures are not in this table.
 
 Open items:
 
-- The top's clock tree (`flow/reduction_engine/clock_trunk.tcl`, run 016)
-  balances the clock gates' groups with 825 pad buffers and puts the
-  registers near 1.19 ns of insertion at SS. The tree builder alone left
-  the registers spread over 758 ps. A shallower tree is still to be found.
-- The top's routing, GDS, views and full `signoff` run, and the flat timing
-  of both levels together (`make flat-timing`, not yet run on routed
-  views).
-- The slice's one pin at the slew limit at SS, and its outline: at 53% the
-  routed cells and macros (9,819 um2) need a core of about 18,530 um2, 2.5%
-  smaller than today's.
+- The top's ECO: the 682 open nets, the hold misses on paths from input
+  ports and the slew of the deal nets, each with a change in the flow that
+  has not yet run on the top (run 019).
+- The top's clock slew at 16 pins, on clock leaves that the ECO splits
+  where a leaf spans more than 60 um.
+- Flat timing across both levels (`make flat-timing`, run 019): setup at
+  SS -21.8 ps into a slice, where a deal net arrives with a slow edge at a
+  slice's hold buffer, and -47.0 ps at the top's own endpoints, partly on
+  the unrouted nets.
+- The slice's one pin at the slew limit at SS, and its outline: the flow
+  now allows the 10% growth measured in run 012 instead of 16%, which
+  should bring it to 53%, not yet rerun.
 - The top's own cell count is three times the specification's estimate of
   12,000. The packet buffer that holds each packet until it is complete
   (2,112 bits), the 64-entry exponent store of the result FIFO and the
@@ -74,9 +77,9 @@ Open items:
 - Eight mutants survive the testbench at the two levels; each is
   equivalent at the engine's ports under the interface rules (see
   Verification, section Mutants, in `doc/`).
-- `make signoff` has not yet been run to its end from a clean checkout.
-  Its one attempt in this state stopped at the top's repair after the
-  stock clock tree (RSZ-0060, the hold buffer limit).
+- `make signoff` has not yet run to its end from a clean checkout. An
+  attempt at commit 42a455a was stopped by hand at the slice's ECO stage,
+  by a command that ended the wrong process, and never completed.
 
 ## Layout
 
