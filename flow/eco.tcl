@@ -39,16 +39,17 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
-# A level's own changes to its netlist and clock tree
+# A level's own netlist changes, and long clock leaves split
 # They are made before the parasitics are read, so that the new nets are
 # estimated from placement and the rest extracted, as for the repairs' own
 # changes (made after the extraction, they stopped the repair with EST-0104).
-foreach hook {eco_netlist eco_clock} {
-    set hook_file [file join flow $level $hook.tcl]
-    if {[file exists $hook_file]} {
-        set dbu [$block getDbUnitsPerMicron]
-        source $hook_file
-    }
+set dbu [$block getDbUnitsPerMicron]
+set hook_file [file join flow $level eco_netlist.tcl]
+if {[file exists $hook_file]} {
+    source $hook_file
+}
+if {[info exists eco_split_clock_leaves] && $eco_split_clock_leaves} {
+    source flow/eco_clock.tcl
 }
 
 # Parasitics

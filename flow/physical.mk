@@ -116,7 +116,7 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 
 # Timing repair on the routed database, rerouted incrementally
 # Hold on paths from input ports is first timed one corner a session.
-$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl $$(wildcard flow/$(1)/eco_*.tcl) \
+$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl flow/eco_clock.tcl $$(wildcard flow/$(1)/eco_*.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
 	$$(call update_stamp)
 

@@ -28,3 +28,7 @@ set eco_port_delay_step 34
 # longer than 120 um are cut by repeaters whatever the estimate says.
 set eco_slew_margin 5
 set eco_max_wire_length 120
+
+# Clock leaves in the bands longer than twice the cluster diameter are split
+# (flow/eco_clock.tcl).
+set eco_split_clock_leaves 1

@@ -1,20 +1,23 @@
-# Reduction engine: clock leaves split in the ECO on the routed database
+# Clock leaves split in the ECO on the routed database
 #
-# The gated trees in the bands came out with leaves whose registers lie in a
-# row up to 155 um long, since a band is only 16 to 22 um high. On the
-# routed database such a leaf gave its far registers up to 102.7 ps of clock
-# slew at TT, against the limit of 60 (run 018, 118 pins); the leaves over
-# 60 ps all spanned 90 um or more, and none under 60 um came near it. Each
-# leaf whose registers span more than twice the tree's cluster diameter
-# (the sum of the x and y spans) is cut along the band into groups that
-# span at most 40 um. The group nearest the leaf buffer stays on it, and
-# every other group gets a buffer of the same cell, fed from the leaf
-# buffer's input and placed at the group's centre, so that its registers
-# are clocked as the leaf's were, without the long wire. A leaf driven by a
-# clock gate keeps the gate's output as the feed, since a copy fed from the
-# gate's input would bypass the gate.
+# At the top, the gated trees in the bands came out with leaves whose
+# registers lie in a row up to 155 um long, since a band is only 16 to 22
+# um high. On the routed database such a leaf gave its far registers up to
+# 102.7 ps of clock slew at TT, against the limit of 60 (run 018, 118 pins);
+# the leaves over 60 ps all spanned 90 um or more, and none under 60 um came
+# near it. In the slice, a leaf of the control registers reached
+# out_valid_reg beside the south edge, 74 um from its buffer, at 69.2 ps
+# (run 020). Each leaf whose registers span more than twice the tree's
+# cluster diameter (the sum of the x and y spans) is cut along its longer
+# side into groups that span at most 40 um. The group nearest the leaf
+# buffer stays on it, and every other group gets a buffer of the same cell,
+# fed from the leaf buffer's input and placed at the group's centre, so
+# that its registers are clocked as the leaf's were, without the long wire.
+# A leaf driven by a clock gate keeps the gate's output as the feed, since
+# a copy fed from the gate's input would bypass the gate.
 #
-# Sourced by flow/eco.tcl with the block loaded, before the parasitics are read.
+# Sourced by flow/eco.tcl with the block loaded, before the parasitics are
+# read, where the level's ECO settings ask for it.
 
 proc eco_clock_centre {inst} {
     set box [$inst getBBox]
@@ -75,19 +78,24 @@ foreach leaf $eco_clock_leaves {
             }
         }
     }
-    # Groups along the band, in order of x, each within the diameter
-    set ordered [lsort -integer -index 1 [lmap iterm $sinks {
+    # Groups along the leaf's longer side, each within the group limit
+    set xs [lmap iterm $sinks {lindex [eco_clock_centre [$iterm getInst]] 0}]
+    set ys [lmap iterm $sinks {lindex [eco_clock_centre [$iterm getInst]] 1}]
+    set along [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >=
+                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 1 : 2}]
+    set across [expr {3 - $along}]
+    set ordered [lsort -integer -index $along [lmap iterm $sinks {
         concat [list $iterm] [eco_clock_centre [$iterm getInst]]
     }]]
     set groups {}
     set group {}
     foreach entry $ordered {
-        lassign $entry iterm x y
+        set position [lindex $entry $along]
         if {[llength $group] > 0} {
-            set gx [lmap e $group {lindex $e 1}]
-            set gy [lmap e [concat $group [list $entry]] {lindex $e 2}]
-            set span [expr {$x - [tcl::mathfunc::min {*}$gx] +
-                            [tcl::mathfunc::max {*}$gy] - [tcl::mathfunc::min {*}$gy]}]
+            set first [tcl::mathfunc::min {*}[lmap e $group {lindex $e $along}]]
+            set others [lmap e [concat $group [list $entry]] {lindex $e $across}]
+            set span [expr {$position - $first +
+                            [tcl::mathfunc::max {*}$others] - [tcl::mathfunc::min {*}$others]}]
             if {$span > $eco_clock_group_limit} {
                 lappend groups $group
                 set group {}
