@@ -15,16 +15,6 @@ if {[file exists $eco_settings]} {
     source $eco_settings
 }
 
-# Incremental global route
-# The global router routes in an incremental round only the nets that
-# change after it starts, so the round starts before any change. Started
-# after the repairs, it left every new net without a guide and the detailed
-# router left them without wires (run 019: 682 nets).
-set_routing_layers -signal $min_routing_layer-$max_routing_layer \
-    -clock $min_clock_layer-$max_routing_layer
-set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
-global_route -start_incremental
-
 # Cells and nets before the repair
 proc net_pins {net} {
     return [lsort [lmap iterm [$net getITerms] {
@@ -139,10 +129,26 @@ if {[info exists eco_port_hold_margin]} {
             error "port hold: STA finds no pin $inst_name/$mterm_name"
         }
         set name [get_full_name $pin]
-        set steps [expr {int(ceil($deficit / $eco_port_delay_step))}]
+        # Whole cells of the longest delay, then the shortest that covers
+        # what is left
+        lassign [lindex $eco_port_delay_cells end] longest_cell longest_delay
+        set cells {}
+        set left $deficit
+        while {$left > $longest_delay} {
+            lappend cells $longest_cell
+            set left [expr {$left - $longest_delay}]
+        }
+        foreach entry $eco_port_delay_cells {
+            lassign $entry cell delay
+            if {$delay >= $left} {
+                lappend cells $cell
+                break
+            }
+        }
+        set steps [llength $cells]
         lassign [$iterm getAvgXY] valid x y
-        for {set step 0} {$step < $steps} {incr step} {
-            insert_buffer -buffer_cell $eco_port_delay_cell -load_pins $pin \
+        foreach cell $cells {
+            insert_buffer -buffer_cell $cell -load_pins $pin \
                 -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
                 -buffer_name eco_port_hold_$inserted -net_name eco_port_hold_net_$inserted
             # The new cell drives the endpoint now, whatever name it got
@@ -154,7 +160,7 @@ if {[info exists eco_port_hold_margin]} {
             }
             incr inserted
         }
-        puts [format "ECO port hold: %s %.1f ps short, %d delay cells" $name $deficit $steps]
+        puts [format "ECO port hold: %s %.1f ps short, %s" $name $deficit $cells]
     }
     puts "ECO port hold: $inserted delay cells at [dict size $deficits] endpoints"
 }
@@ -209,6 +215,36 @@ foreach net [$block getNets] {
 puts "ECO: [dict size $changed_cells] cells new, resized or moved, [llength $rerouted] nets to reroute"
 
 # Global routes of the changed nets
+# The global router routes in an incremental round only the nets that
+# change after it starts. Started before the repairs, it stopped the setup
+# repair on the top (GRT-0703, a pin with no segment); started after them,
+# it left every new net without a guide and the detailed router left them
+# without wires (run 019: 682 nets). So the round starts now, and each
+# changed net is made again under its own name, with its type and rule,
+# which the router sees as a new net.
+set_routing_layers -signal $min_routing_layer-$max_routing_layer \
+    -clock $min_clock_layer-$max_routing_layer
+set_global_routing_layer_adjustment $min_routing_layer-$max_routing_layer $route_adjustment
+global_route -start_incremental
+foreach net $rerouted {
+    set name [$net getName]
+    set type [$net getSigType]
+    set rule [$net getNonDefaultRule]
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    foreach term [concat $iterms $bterms] {
+        $term disconnect
+    }
+    odb::dbNet_destroy $net
+    set net [odb::dbNet_create $block $name]
+    $net setSigType $type
+    if {$rule ne "NULL"} {
+        $net setNonDefaultRule $rule
+    }
+    foreach term [concat $iterms $bterms] {
+        $term connect $net
+    }
+}
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
 
 # Detailed route

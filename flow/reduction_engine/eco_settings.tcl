@@ -12,11 +12,20 @@ set eco_hold_margin 15
 # against -30.9; run 019: out_ready into the result FIFO's write pointer
 # passed in the flow and missed by 17.9 ps in sign-off). flow/port_hold.tcl
 # times them one corner a session, as sign-off does, and each endpoint
-# short of the hold margin gets HB4xp67 cells of 34 ps each at FF (70 to
-# 90 ps at SS). No margin is added on top of the ECO's own.
+# short of the hold margin gets delay cells for what it lacks. No margin is
+# added on top of the ECO's own. Most of them lack a few picoseconds (run
+# 020: 268 of 297 were in_data paths, most under 10 ps short), and an
+# HB4xp67 on each (34 ps at FF, 70 to 90 at SS) took setup at SS to -151
+# ps, so the shortest cell that covers the deficit is used. The delays at
+# FF are HB4xp67's as placed (34 ps) and the others' in the same ratio as
+# their Liberty delays into 1.5 fF.
 set eco_port_hold_margin 0
-set eco_port_delay_cell HB4xp67_ASAP7_75t_R
-set eco_port_delay_step 34
+set eco_port_delay_cells {
+    {HB1xp67_ASAP7_75t_R 15}
+    {HB2xp67_ASAP7_75t_R 21}
+    {HB3xp67_ASAP7_75t_R 27}
+    {HB4xp67_ASAP7_75t_R 34}
+}
 
 # Slew
 # Slew is repaired to 5% under the limits: the slice's ECO without a margin
@@ -25,9 +34,11 @@ set eco_port_delay_step 34
 # placement, which put the deal nets (an inverter in the north band driving
 # the same input of two slices 170 um apart) under the limit. Routed, the
 # worst came to 444 ps at SS and 122 pins stayed over 320 (run 019). Nets
-# longer than 120 um are cut by repeaters whatever the estimate says.
+# longer than 200 um are cut by repeaters whatever the estimate says. At
+# 120 um the repair warned that wires under 203 um gain delay from it, and
+# put 1,170 buffers on 640 nets (run 020).
 set eco_slew_margin 5
-set eco_max_wire_length 120
+set eco_max_wire_length 200
 
 # Clock leaves in the bands longer than twice the cluster diameter are split
 # (flow/eco_clock.tcl).
