@@ -224,3 +224,33 @@ router's markers.
      - 0
      - 89,324
      - 74%
+   * - `020 <020-release-8d8c2c6.rst>`_
+     - slice
+     - final, GDS, views, sign-off
+     - +29.7
+     - 0
+     - +8.7
+     - 0
+     - 0
+     - 9,863
+     - 53%
+   * - `020 <020-release-8d8c2c6.rst>`_
+     - top
+     - detailed route; ECO stopped (GRT-0703)
+     - -25.8
+     -
+     - -27.3
+     - 0
+     - 0
+     - 87,436
+     - 73%
+   * - `021 <021-slice-clock-split.rst>`_
+     - slice
+     - ECO, final, GDS, views, sign-off (PASS)
+     - +29.6
+     - 0
+     - +6.8
+     - 0
+     - 0
+     - 9,865
+     - 53%

@@ -12,16 +12,17 @@ hardened slices, and is placed eight times on the switch.
 
 ## Status
 
-The design is **not signed off**. Both levels have been taken to a routed
-database, a GDS and the hand-off views, and `signoff` has been run in full
-on each. The slice passes every check but one: a single flop output sits
-exactly at the 320 ps slew limit at SS (run 015). The top (run 019) passes
-equivalence, the benches, DRC, IR drop and setup (+10.2 ps at SS), but 682
-nets that its ECO made were left without wires, hold misses by 17.9 ps at
-FF on paths from `out_ready`, 122 pins exceed the slew limit and 16 clock
-pins the clock slew bar. The causes are found and the flow is changed (see
-run 019); the changed flow has not yet run on the top. Every miss is listed
-in `signoff/pending`.
+The slice is **signed off**: `signoff` passed every check on it (SIGNOFF
+PASS, run 021). The top is **not signed off**. Its last full `signoff` run
+(run 019) passed equivalence, the benches, DRC, IR drop and setup (+10.2 ps
+at SS), but 682 nets that its ECO made were left without wires, hold
+missed by 17.9 ps at FF on paths from `out_ready`, 122 pins exceeded the
+slew limit and 16 clock pins the clock slew bar. `make signoff` from a
+clean checkout (run 020) rebuilt and signed off the slice and routed the
+top, and then stopped in the top's ECO (GRT-0703), so it gave no top
+database, GDS or sign-off. The ECO has been changed for each of these
+causes, but the changed ECO has not yet run on the top. Every miss is
+listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -29,47 +30,55 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +34.0 ps; top +10.2 ps | sign-off, runs 015, 019 |
-| hold at FF | >= 0 | slice +6.6 ps (func and shift); top -17.9 ps (miss) | sign-off, runs 015, 019 |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 39.6 ps; top 79.0 ps at 16 pins (miss) | sign-off, runs 015, 019 |
-| port registers from the mean clock arrival | 55.6 ps | slice 31.4 ps at SS | sign-off, run 015 |
-| slew at SS | 320 ps | slice 320.0 ps at one pin (miss); top 730 ps, 122 pins (miss) | sign-off, runs 015, 019 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +31.4 ps; top +10.2 ps | sign-off, runs 021, 019 |
+| hold at FF | >= 0 | slice +6.8 ps (func and shift); top -17.9 ps (miss) | sign-off, runs 021, 019 |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.7 ps; top 79.0 ps at 16 pins (miss) | sign-off, runs 021, 019 |
+| port registers from the mean clock arrival | 55.6 ps | slice 28.8 ps at SS | sign-off, run 021 |
+| slew at SS | 320 ps | slice within; top 730 ps, 122 pins (miss) | sign-off, runs 021, 019 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
-| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/vt_mix.tcl`, run 019 |
-| Vt mix, slice netlist | | LVT 9.7%, RVT 90.3% | synthesis |
+| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/vt_mix.tcl`, runs 019, 021 |
+| Vt mix, routed slice | | LVT 3.8%, RVT 96.2% (with fill) | `scripts/check_routed.tcl`, run 021 |
 | lanes per slice | 16 to 32 | 32 | synthesis |
-| slice cells (estimate) | 24,000 | 24,224 | synthesis, run 010 |
-| top cells of its own (estimate) | 12,000 | 35,268 | synthesis, run 019 |
+| slice cells (estimate) | 24,000 | 24,224 | synthesis |
+| top cells of its own (estimate) | 12,000 | 35,268 | synthesis |
 | SRAMs | 23 | 23 | synthesis |
-| top outline | 5:1 | 785.70 x 157.14 um | run 005 |
-| slice utilization (routed) | 53% +-1 | 51.7% (miss) | run 012 |
-| channels between slices | 12 um | 7.78 um | run 005 |
-| routing layers | slice M1-M6, top M1-M7 | slice within M6; top 682 nets unrouted | `scripts/check_routed.tcl`, runs 012, 019 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.33%; top within its bar | sign-off, runs 015, 019 |
-| DRC and LVS | clean | slice clean; top 0 DRC markers, LVS open on the 682 nets | sign-off, runs 015, 019 |
-| power (workload, TT) | | slice 31.4 mW; top 152.7 mW | sign-off, runs 015, 019 |
+| top outline | 5:1 | 780.30 x 156.06 um | run 020 |
+| slice utilization (routed) | 53% +-1 | 53.1% | `scripts/check_routed.tcl`, run 021 |
+| channels between slices | 12 um | 7.78 um | placed top, run 020 |
+| routing layers | slice M1-M6, top M1-M7 | slice within M6; top 682 nets unrouted | `scripts/check_routed.tcl`, runs 021, 019 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top within its bar | sign-off, runs 021, 019 |
+| DRC and LVS | clean | slice clean; top 0 DRC markers, LVS open on the 682 nets | sign-off, runs 021, 019 |
+| power (workload, TT) | | slice 31.5 mW; top 152.7 mW | sign-off, runs 021, 019 |
 
-Figures come from the runs named, recorded in `runs/`. Runs 015 and 019
-were made with the flow of commit 6b45044, run 019 on the routed top of run
-018 (flow of commit 1b8dcb2). Commit 8d8c2c6 changes the ECO stage and the
-slice outline; `make signoff` from a clean checkout of it has been started
-and its figures are not in this table.
+Figures come from the runs named, recorded in `runs/`. Run 021 is run
+020's routed slice (`make signoff` on a clean checkout of commit 8d8c2c6)
+through the ECO of commit 8827088 and the later stages of the flow. Run
+019 was made with the flow of commit 6b45044 on the top of run 018, which
+was built on an earlier slice with the same abstract. The flow of this
+commit differs from run 021's only in the top's ECO.
 
 Open items:
 
-- The top's ECO: the 682 open nets, the hold misses on paths from input
-  ports and the slew of the deal nets, each with a change in the flow that
-  has not yet run on the top (run 019).
-- The top's clock slew at 16 pins, on clock leaves that the ECO splits
-  where a leaf spans more than 60 um.
+- The top's clock insertion delay, about 1.1 ns at SS and 0.7 ns at FF
+  (run 020). Port budgets count from a register near the mean arrival, and
+  the 5% derates on the two clock paths, which share only the trunk, take
+  about 110 ps of every input path's setup at SS and ask about 70 ps of
+  hold delay at FF. The tree balances the top's registers against the
+  slices (249 ps inside) with several hundred pad buffers. A shorter tree is
+  the main open work.
+- The top's ECO: the 682 open nets of run 019 and the GRT-0703 stop of run
+  020 (the incremental global route now starts after the repairs and each
+  changed net is made again), the hold misses on paths from input ports
+  (now timed one corner a session, with delay cells chosen by deficit) and
+  the slew of the deal nets (repeaters on nets over 200 um). Not yet run
+  on the top.
+- The top's clock slew at 16 pins (run 019), on clock leaves that the ECO
+  splits.
 - Flat timing across both levels (`make flat-timing`, run 019): setup at
   SS -21.8 ps into a slice, where a deal net arrives with a slow edge at a
   slice's hold buffer, and -47.0 ps at the top's own endpoints, partly on
   the unrouted nets.
-- The slice's one pin at the slew limit at SS, and its outline: the flow
-  now allows the 10% growth measured in run 012 instead of 16%, which
-  should bring it to 53%, not yet rerun.
 - The top's own cell count is three times the specification's estimate of
   12,000. The packet buffer that holds each packet until it is complete
   (2,112 bits), the 64-entry exponent store of the result FIFO and the
@@ -77,9 +86,9 @@ Open items:
 - Eight mutants survive the testbench at the two levels; each is
   equivalent at the engine's ports under the interface rules (see
   Verification, section Mutants, in `doc/`).
-- `make signoff` has not yet run to its end from a clean checkout. An
-  attempt at commit 42a455a was stopped by hand at the slice's ECO stage,
-  by a command that ended the wrong process, and never completed.
+- `make signoff` has not yet run to its end from a clean checkout: run 020
+  stopped in the top's ECO, and an earlier attempt at commit 42a455a was
+  stopped by hand at the slice's ECO stage.
 
 ## Layout
 
