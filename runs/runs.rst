@@ -254,3 +254,13 @@ router's markers.
      - 0
      - 9,865
      - 53%
+   * - `022 <022-top-eco-grt-order.rst>`_
+     - top
+     - ECO repairs; stopped in detailed routing
+     - -17.9
+     - -1,641.1
+     -
+     -
+     -
+     - 87,699
+     - 73%
