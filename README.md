@@ -21,8 +21,9 @@ slew limit and 16 clock pins the clock slew bar. `make signoff` from a
 clean checkout (run 020) rebuilt and signed off the slice and routed the
 top, and then stopped in the top's ECO (GRT-0703), so it gave no top
 database, GDS or sign-off. The ECO has been changed for each of these
-causes, but the changed ECO has not yet run on the top. Every miss is
-listed in `signoff/pending`.
+causes, and the changed ECO has run on the top through its repairs (run
+022: one endpoint left at -17.9 ps of setup before routing), but not yet
+through routing and sign-off. Every miss is listed in `signoff/pending`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -71,8 +72,8 @@ Open items:
   020 (the incremental global route now starts after the repairs and each
   changed net is made again), the hold misses on paths from input ports
   (now timed one corner a session, with delay cells chosen by deficit) and
-  the slew of the deal nets (repeaters on nets over 200 um). Not yet run
-  on the top.
+  the slew of the deal nets (repeaters on nets over 200 um). Run 022 took
+  these through the repairs; the routed result is not known.
 - The top's clock slew at 16 pins (run 019), on clock leaves that the ECO
   splits.
 - Flat timing across both levels (`make flat-timing`, run 019): setup at
