@@ -17,6 +17,7 @@ include flow/synth.mk
 include flow/physical.mk
 -include flow/scan.mk
 include flow/checks.mk
+include flow/handoff.mk
 -include murphi/model.mk
 
 # Vt mix of every netlist and placed database
@@ -39,7 +40,7 @@ signoff: gds views
 	@failed=""; \
 	signoff run signoff/reduction_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_slice"; \
 	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_engine"; \
-	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck; do \
+	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck check-handoff; do \
 		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \

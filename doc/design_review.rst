@@ -5,7 +5,11 @@ The plan was reviewed before any design work, by reviewers who had no part in
 it and had only the requirements and the plan. Each finding below is a case
 that failed on the plan as it stood, with its fix and the test or run that
 covers it. A second set of cases (S1 to S4) was worked through the plan later
-and changed the architecture; the changed plan is the specification.
+and changed the architecture; the changed plan is the specification. C1 to
+C6 are findings on the first full pass through layout (runs 016 to 022).
+T1 to T6 came from a review of the new top clock tree plan, before it was
+built, by a reviewer who had no part in it and had only the requirements
+and the plan.
 
 .. list-table::
    :header-rows: 1
@@ -101,3 +105,63 @@ and changed the architecture; the changed plan is the specification.
      - serious
      - At exponent 255 every lane is rounded from ``p / 256`` and clamped to 127.
      - bench run ``exponents`` (this case exactly)
+   * - C1
+     - First full pass: the top's registers arrive at 1,086 to 1,183 ps at SS, since every gate group was padded to the latest. Every port path loses about 110 ps of setup at SS to the derates and needs about 70 ps of hold delay at FF.
+     - serious
+     - Clock gates copied into the zone of their registers, a trunk of equal buffer counts to a tap in each zone, zone trees from the taps, shared pads at each tap (the top clock tree in the specification).
+     - tree figures at SS and FF before and after, and port slack at global route (run 023)
+   * - C2
+     - Deal and scan-input nets of 250 to 330 um reach 444 and 730 ps of slew, and flat timing misses by 21.8 ps into slice 0.
+     - serious
+     - Repeaters every 200 um from placement on, from the wire's RC at SS; the scan-input gates stand at their slice's pins.
+     - slew at global route; flat timing
+   * - C3
+     - 297 port endpoints short of hold at FF.
+     - serious
+     - C1 first, then delay cells sized to each endpoint's deficit in the ECO.
+     - sign-off slack in both modes
+   * - C4
+     - The ECO left 682 nets without wires and rerouted whole levels.
+     - serious
+     - Incremental global route after the repairs, each changed net made again, and a count of nets without wires that fails the stage.
+     - the ECO on the routed top (run 022 repairs; routing open)
+   * - C5
+     - ``make signoff`` never completed from a clean checkout and takes six hours or more.
+     - serious
+     - No whole reroutes, the slice's sign-off beside the top's flow, the top's detailed-route hot spots relieved.
+     - the closure run's timeline (open)
+   * - C6
+     - The top has 35,268 cells of its own against the 12,000 estimate, 98% of the size bar.
+     - minor
+     - The planned size is corrected to the built one, with its cause, in the specification.
+     - specification, levels table
+   * - T1
+     - Top clock tree plan: with every group padded on its own below the tap, two groups of the center south zone share nothing below about 220 ps, and each takes about 360 ps of clock path apart, 26 ps of setup derate against 10 ps with a shared pad.
+     - serious
+     - Each tap has the same number of buffers below the fork, and a zone's shared pads stand ahead of its last tap buffer; a group gets at most a pad or two of its own.
+     - tree stage report: pads by zone and by group (run 023)
+   * - T2
+     - The tree is balanced at SS only. Pads are cells and a third of a trunk stage is wire, so at FF the center column arrives about 30 ps before the slices, and the deal registers into slice 2 need about 30 ps more hold delay.
+     - minor
+     - Balance reported at SS and FF with the same aim; hold into the slices repaired at FF.
+     - tree figures at FF; flat timing at FF
+   * - T3
+     - The stage delay assumed the M5 estimate, but the east-west trunk runs on M4 or M6. On M4 a 120 um stage's wire takes 21 ps, and at 50 ps a stage the slice pins move from 330 to 390 ps.
+     - minor
+     - The plan's figures use M4's RC, and the stage delay is taken from the tree stage's report before padding.
+     - tree stage report (run 023)
+   * - T4
+     - The plan stated 546 ps for ``out_ready`` after its budget. It is 1,111 - 500 - 30 = 581 ps less the derates and the register's setup.
+     - minor
+     - Figure corrected in the specification; port register groups held near the mean by the balance.
+     - port slack in the sign-off
+   * - T5
+     - The eleven zones left out the channels between the slices, so a register placed there had no tap.
+     - minor
+     - A slice's zones reach to the middle of its channels.
+     - tree stage: every sink sorted into a zone
+   * - T6
+     - The plan gave the chip team only the SS mean arrival. The port budgets count from that mean at every corner, so the chip needs the latency at each corner to balance eight engines with their neighbours.
+     - serious
+     - The integration notes give shortest, mean and longest latency from ``clk`` and ``scan_clk`` at SS, TT and FF, and the timing models carry the clock tree path at each corner.
+     - integration notes, clock section

@@ -1,101 +1,590 @@
 Integration notes
 =================
 
-The reduction engine is a hard macro for the switch's eight pipeline quads.
-It is hardened once, with its four slices inside, and placed eight times. It
-fills the channel between the packet buffer (north) and the egress scheduler
-(south) and cannot grow toward either.
+The reduction engine is a hard macro of 780.300 x 156.060 um (run 020), a
+5:1 strip that holds four hardened slices, 23 SRAMs and the top's own logic.
+The switch places it eight times, once in each pipeline quad, in the channel
+between the quad's packet buffer (north) and its egress scheduler (south).
+It cannot grow toward either neighbour. It runs at 900 MHz on ASAP7 without
+SLVT cells, and everything that the chip team needs comes from the views
+listed below.
+
+The slice is signed off (run 021). The top is **not signed off**: its last
+full sign-off (run 019) failed on open nets, hold, slew and clock slew, and
+the flow that fixes those causes has not yet produced a final top database.
+Every miss stands in the pending list (``signoff/pending``) and under
+"Known limits and open items" below. Until the top is signed off, the views
+of the top are for floorplanning and early integration only.
 
 Views
 -----
 
 ``make views`` writes the hand-off views of both levels under
-``build/<level>/views/``:
+``build/<level>/views/``. The chip team needs those of the top only, and
+the slice's views are read when the top is built.
 
 .. list-table::
    :header-rows: 1
 
    * - view
      - file
-   * - layout
+     - written by
+   * - layout, with the slices' layout merged in
      - ``reduction_engine.gds``
+     - ``flow/stream.sh``
    * - abstract
      - ``reduction_engine.lef``
-   * - timing model, one per corner (slow, typical, fast)
-     - ``reduction_engine_<corner>.lib``
-   * - netlist
+     - ``flow/abstract.tcl``
+   * - timing model for each corner
+     - ``reduction_engine_slow.lib``, ``_typical.lib``, ``_fast.lib``
+     - ``flow/timing_model.tcl``, one corner a session
+   * - parasitics for each corner
+     - ``reduction_engine_slow.spef``, ``_typical.spef``, ``_fast.spef``
+     - ``flow/timing_model.tcl``
+   * - netlist, without fill and taps
      - ``reduction_engine.v``
-   * - parasitics
-     - ``reduction_engine.spef``
-   * - constraints, one per mode
+     - ``flow/abstract.tcl``
+   * - constraints for each mode
      - ``reduction_engine.func.sdc``, ``reduction_engine.shift.sdc``
+     - copies of ``constraints/``
+   * - scan description (STIL)
+     - ``reduction_engine.stil``
+     - ``flow/scan_description.tcl``
 
-The slice's views are only needed to rebuild the top. The allowed cell list
-is written by ``scripts/cell_list.tcl`` from the installed ASAP7 Liberty
-files, and the engine contains no SLVT cell at any level.
+The corners are SS at 0.63 V and 100 C (slow), TT at 0.70 V and 25 C
+(typical) and FF at 0.77 V and 0 C (fast). The kit has one set of
+extraction rules, so the three SPEF files hold the same values. The timing
+models are written from the function mode's constraints with the clock
+port's driving cell left out, since ``write_timing_model`` would otherwise
+count it into every arc.
 
-Placement
----------
+``make check-handoff`` holds the views to the final databases (see "Hand-off
+checks" below).
 
-The macro is placed upright or mirrored about its vertical axis. Mirroring
-about the horizontal axis would swap the north and south pin edges. Its pins
-are on three edges: ``in_*`` on the north edge over the center column,
-``out_*`` on the south edge under it, and clock, reset, test and scan pins on
-the west edge. The neighbors must abut the north and south edges, so that the
-port budgets below hold without repeaters.
+Outline and placement
+---------------------
 
-Routing inside the engine uses M1 to M7. M8 and M9 carry the engine's power
-mesh, which the chip's bump grid feeds.
+.. list-table::
+   :header-rows: 1
 
-Port budgets
-------------
+   * - figure
+     - value
+   * - die
+     - 780.300 x 156.060 um, 5:1 (run 020)
+   * - core inside the die
+     - 0.864 um from the west and east edges, 1.08 um from the north and south edges
+   * - slices
+     - 162.432 x 117.720 um each, west to east slice 0, slice 2, center column, slice 1, slice 3
+   * - channels between slices 0 and 2, and 1 and 3
+     - 7.78 um (run 020)
 
-Every budget is the neighbor's share of the 1.111 ns cycle, counted from the
-mean clock arrival at the engine's port registers, at every corner.
+The engine is placed upright (R0) or mirrored about its vertical axis (MY).
+Mirrored, its clock, reset, test and scan pins face east instead of west. It
+must not be mirrored about its horizontal axis or turned, since that would
+move the ingress pins off the packet buffer's edge and the egress pins off
+the scheduler's.
+
+The north edge abuts the packet buffer and the south edge the egress
+scheduler. The ``in_*`` and ``out_*`` pins stand over the center column, and
+the neighbours' pins must meet them at the same positions, which the
+abstract gives. With the kit's track plan (M4 and M5 on a 0.048 um pitch
+with an offset of 0.012 um), every pin of the engine sits on a track when
+the engine's origin lies on the 0.048 um grid. A mirrored engine needs its
+origin 0.012 um off that grid, because its width is not a whole number of
+M5 pitches.
+
+The abstract blocks every layer from M1 to M9 over the whole outline, so
+no chip wire may cross the engine. M8 and M9 carry the engine's own supply
+mesh, and its M9 straps are its supply pins. The engine needs no halo at
+its abutting edges, since its cells and rails stay inside the core. Along
+the west edge the chip must leave room to reach the 21 pins on M4 (see
+Pins).
+
+Pins
+----
+
+Every signal pin is a 0.024 x 0.084 um shape at the die edge. The abstract
+gives each pin's place, and ``scripts/check_abstract.tcl`` prints the count
+on each edge and layer.
 
 .. list-table::
    :header-rows: 1
 
    * - ports
+     - direction
+     - width
      - edge
+     - layer
+   * - ``in_valid``, ``in_sop``
+     - in
+     - 1 each
+     - north, over the center column
+     - M5
+   * - ``in_data``
+     - in
+     - 528
+     - north, over the center column
+     - M5
+   * - ``in_ready``
+     - out
+     - 1
+     - north, over the center column
+     - M5
+   * - ``out_valid``, ``out_sop``
+     - out
+     - 1 each
+     - south, under the center column
+     - M5
+   * - ``out_data``
+     - out
+     - 528
+     - south, under the center column
+     - M5
+   * - ``out_ready``
+     - in
+     - 1
+     - south, under the center column
+     - M5
+   * - ``clk``, ``scan_clk``, ``rst_n``, ``test_mode``, ``scan_en``
+     - in
+     - 1 each
+     - west
+     - M4
+   * - ``scan_in``
+     - in
+     - 8
+     - west
+     - M4
+   * - ``scan_out``
+     - out
+     - 8
+     - west
+     - M4
+   * - ``VDD``, ``VSS``
+     - supply
+     -
+     - straps over the whole outline
+     - M9
+
+That is 531 pins on the north edge, 531 on the south edge and 21 on the
+west edge. The ports themselves, their flit formats and the transfer rules
+are specified in "Reduction engine interface", section Ports.
+
+Clocks
+------
+
+``clk`` is the core clock, 1.111 ns (900 MHz). ``scan_clk`` is the scan
+shift clock, 10 ns (100 MHz), and is asynchronous to ``clk``. Both enter at
+the west edge and meet in the engine's clock multiplexer beside the pins,
+which passes ``scan_clk`` while ``test_mode`` is 1 and ``clk`` while it is 0.
+The multiplexer is a plain AND-OR cell with no glitch protection, so
+``test_mode`` may change only while both clocks are stopped, and a reset
+must follow. Only one clock runs inside the engine in each mode, so there
+is no clock crossing inside it.
+
+From the multiplexer the clock runs east as a trunk in the south band to
+the four slices' clock pins and to the top's register zones. The top
+balances its own registers against the slices' registers, whose own trees
+add about 249 ps at SS (run 020), so the engine's registers share one mean
+arrival.
+
+The timing model of each corner gives the insertion delay from the ``clk``
+pin to the engine's registers as its minimum and maximum clock tree path.
+The chip's tree should treat the ``clk`` pin as a sink whose registers lie
+that far behind it. All eight engines carry the same model, so they are
+balanced alike: each ``clk`` pin should see the same arrival, earlier than
+the registers of its packet buffer and egress scheduler by the insertion
+delay. The engines exchange no data with each other. What matters is the
+skew between an engine's registers and those of its own neighbours, which
+the port budgets below take as zero at the mean arrival.
+
+.. list-table::
+   :header-rows: 1
+
+   * - corner
+     - top, ``clk`` pin to its registers
+     - slice, clock pin to its registers
+   * - SS
+     - 1,085 ps (run 020)
+     - 279 ps (run 021)
+   * - TT
+     - not measured
+     - not measured
+   * - FF
+     - 685 ps (run 020)
+     - not recorded
+
+The top's figures are the mean arrival at its 10,118 registers with the
+first version of its clock trunk, measured without derates on the clock
+tree stage's database of run 020, one corner a session. The slice's figure
+is sign-off's clock latency. No top timing model has been written by the
+current flow yet, so the models' own figures are not yet known, and
+``scripts/check_abstract.tcl`` prints them for each corner once they exist.
+A shorter top tree is the main open work (see the last section).
+
+Reset
+-----
+
+``rst_n`` is synchronous to ``clk`` and active low, and must be low for at
+least four cycles. It is captured by a register at the west edge, so the
+chip needs only to meet its 555 ps budget. The engine's reset takes effect
+two cycles after ``rst_n`` is first low at the pin, and one cycle later in
+the slices.
+
+The engine has one clock domain, and a reset of the engine is the reset of
+that domain alone, while the packet buffer and the egress scheduler go on
+running. In mid-traffic a reset does the following:
+
+.. list-table::
+   :header-rows: 1
+
+   * - port or state
+     - effect
+   * - ``in_ready``
+     - low from the cycle in which the reset takes effect until the 128-cycle sweep of the worker bitmaps has ended, at most 140 cycles after ``rst_n`` rises
+   * - ``out_valid``
+     - low from the cycle after the reset takes effect
+   * - a flit accepted before the reset takes effect
+     - lost, with every packet inside the engine
+   * - open rounds, stored results and counters
+     - lost, counters read 0 and the worker count returns to 64
+   * - a result packet that was partly sent
+     - cut short, and the next output flit carries ``out_sop``
+   * - ingress after the reset
+     - drops input flits until one carries ``in_sop``
+
+No port accepts a transfer while the logic behind it is in reset. Ingress
+takes the first flit in the first cycle in which ``in_ready`` is high again,
+and ``out_ready`` has no effect while ``out_valid`` is low. The details are
+in "Reduction engine interface", section Reset, and "Reduction engine
+specification", section Reset.
+
+Port timing
+-----------
+
+Each budget is the neighbour's share of the 1.111 ns cycle, counted from the
+mean clock arrival at the engine's registers, at every corner. The minimum
+delay is 0 on every port, so an input may change from the mean arrival on,
+and an output changes no earlier than that. Each port is driven through a
+``BUFx4_ASAP7_75t_R`` and loaded with 4 fF in the engine's timing.
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - neighbour
      - input delay
      - output delay
    * - ``in_valid``, ``in_sop``, ``in_data``, ``in_ready``
-     - north
+     - packet buffer, north
      - 445 ps
      - 445 ps
    * - ``out_valid``, ``out_sop``, ``out_data``, ``out_ready``
-     - south
+     - egress scheduler, south
      - 500 ps
      - 500 ps
    * - ``rst_n``, ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``
-     - west
+     - chip, west
      - 555 ps
      - 555 ps
 
-Every input but ``out_ready``, ``test_mode`` and ``scan_en`` is captured by a
-register at the pin, and every output comes from one. The drivers are taken
-as ``BUFx4_ASAP7_75t_R`` and each load as 4 fF.
+For example, a flit that the packet buffer launches at the edge which
+reaches our registers at their mean arrival ``t`` must be at the ``in_data``
+pins by ``t + 445 ps``. Our input registers stand at the pins and keep the
+rest of the cycle. In the other direction, ``out_data`` is at its pins by
+``t + 611 ps`` less the 30 ps setup uncertainty, and the scheduler has the
+remaining 500 ps up to its own capturing edge.
 
-Clocks, reset and test
-----------------------
-
-``clk`` (1.111 ns) and ``scan_clk`` (10 ns) enter at the west edge and meet
-in the engine's clock multiplexer, which ``test_mode`` selects. The chip's
-clock tree must deliver ``clk`` with the insertion delay that the timing
-model states. ``test_mode`` may change only while both clocks are stopped,
-and a reset must follow. ``rst_n`` is synchronous and active low; it must be
-low for at least four cycles.
-
-The eight scan chains run from ``scan_in[k]`` to ``scan_out[k]`` and are
-shifted with ``test_mode`` and ``scan_en`` high.
+Every input except ``out_ready``, ``test_mode`` and ``scan_en`` is captured
+by a register at its pin, and every output comes straight from a register.
+``out_ready`` drives the output register's enable and the result FIFO's
+read advance directly, so a refused flit is held in the same cycle, and it
+must meet its 500 ps budget like the others.
 
 Power
 -----
 
-The static IR drop limit of 2.5% per rail is shared between the levels:
-2.0% for the top's grid and 0.5% inside a slice. The analysis assumes each
-rail's bumps on a 50 um pitch, each bump modelled as points on the M9 straps
-under its 16 um pad. If the chip's bump plan differs, the drop has to be
-checked again. SRAM power in the analysis is 3 mW for each 256x128 and
-64x256, and 1 mW for each 256x32 and 128x64 (estimates).
+The engine's grid has M1 and M2 rails, M5 and M6 straps, M7 straps that
+land on the slices' M6 supply pins, and an M8 and M9 mesh. The M8 and M9
+straps are 1.6 um wide on an 8.64 um pitch, and the M9 straps, which run
+the height of the core, are the engine's ``VDD`` and ``VSS`` pins. The
+chip's grid feeds them from its bumps.
+
+The static IR-drop analysis assumes the bumps below. If the chip's bump
+plan differs, the drop has to be checked again with the chip's plan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - rail
+     - bumps in the outline
+     - first bump (um from the engine's origin)
+     - pitch
+   * - ``VDD``
+     - 48
+     - 25, 25
+     - 50 um in both directions
+   * - ``VSS``
+     - 30
+     - 50, 50
+     - 50 um in both directions
+
+Each bump is a 16 um pad and feeds the grid at three points, 6 um apart,
+along every M9 strap of its rail under the pad. ``scripts/bump_sources.tcl``
+writes these points into the top's sign-off configuration.
+
+The limit of 2.5% per rail is shared between the levels, since their drops
+add. The top's grid has 2.0% and a slice 0.5%. The analysis takes
+SRAM power as 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each
+256x32 and 128x64 SRAM, so every drop figure is an estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - share of the limit
+     - static drop (estimate)
+   * - top's grid
+     - 2.0%
+     - within 2.0% (run 019), figure not recorded
+   * - slice
+     - 0.5%
+     - 0.37% (run 021)
+
+Power on the testbench's sustained workload at TT, at 900 MHz:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - power (estimate)
+   * - engine, the top's sign-off figure
+     - 152.7 mW (run 019)
+   * - one slice
+     - 31.5 mW (run 021), about four fifths of it in the SRAMs (25.8 of 31.4 mW in run 015)
+
+At the top, sign-off counts each slice with the figure of its own run.
+Both figures rest on the SRAMs' typical-only models and are estimates, and
+the top's is from run 019, whose database still had 682 open nets.
+
+Test
+----
+
+The engine is fully scanned with SDFH flops, and its clock gates take
+``scan_en`` on their test enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - mode
+     - ``test_mode``
+     - ``scan_en``
+     - clock
+   * - function
+     - 0
+     - 0
+     - ``clk``, 1.111 ns
+   * - scan shift
+     - 1
+     - 1
+     - ``scan_clk``, 10 ns
+   * - scan capture
+     - 1
+     - 0
+     - ``scan_clk``, 10 ns
+
+Capture runs on ``scan_clk`` too, and the shift mode's constraints time
+shift and capture at 10 ns. The eight chains run from ``scan_in[k]`` to
+``scan_out[k]``. Chain ``k`` passes the top's segment ``k`` and segment
+``k`` of each slice, and leaves each slice through a lockup latch that is
+open while the clock is low. Each chain ends in a top flop beside its
+``scan_out`` pin, so ``scan_out`` changes only after the rising edge. In run
+009 the chains held 3,436 to 3,441 flops each, 545 or 546 of them in each
+slice segment. The description of a build gives the exact lengths.
+
+The shift waveform is the one that the scan shift simulation drives, and
+the scan description states it:
+
+.. list-table::
+   :header-rows: 1
+
+   * - event
+     - time in the 10 ns cycle
+   * - ``scan_in`` changes
+     - 0 ns
+   * - ``scan_clk`` rises
+     - 2 ns
+   * - ``scan_clk`` falls, and the slices' lockup latches open
+     - 7 ns
+   * - ``scan_out`` is strobed
+     - 9 ns
+
+The scan description ``reduction_engine.stil`` is STIL (IEEE 1450), which
+ATPG tools read directly. ``flow/scan_description.tcl`` writes it from the
+final database by tracing each chain from its ``scan_in`` pin through the
+SI pins, including the buffers, delay cells and scan-enable gates on the
+way, and takes the cells of each slice segment from the slice's own
+description, traced from the slice's final database. It holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - block
+     - contents
+   * - ``Signals``, ``SignalGroups``
+     - the clocks, ``test_mode``, ``scan_en``, and the scan inputs and outputs as groups ``_si`` and ``_so``
+   * - ``Timing``
+     - the shift waveform above
+   * - ``ScanStructures``
+     - each chain's ``ScanIn``, ``ScanOut``, ``ScanLength``, ``ScanInversion`` and ``ScanCells`` in shift order, slice cells as ``u_slice<n>/<flop>``, with ``!`` where the data is inverted from the cell before, and comments where the chain enters a slice and where it passes a lockup latch
+   * - ``Procedures``, ``MacroDefs``
+     - ``load_unload`` (``scan_en`` high, one ``scan_clk`` pulse a shift) and ``test_setup`` (``test_mode`` raised with both clocks stopped)
+
+Cells and Vt mix
+----------------
+
+The derivative has no SLVT implant. The allowed cell list is derived at
+build time by ``scripts/cell_list.tcl``, and synthesis, the clock tree,
+repair, fill and the ECO take their cells from it. The chip team can run the
+same script for its own logic:
+
+.. code-block:: text
+
+   tclsh scripts/cell_list.tcl OUTPUT_FOLDER     (with FLOW_HOME set)
+
+It reads the installed kit under ``$FLOW_HOME/platforms/asap7``: the
+standard cell Liberty files ``lib/NLDM/asap7sc7p5t_*.lib`` and ``.lib.gz``
+of every family, flavour and corner, and the cell LEF views
+``lef/asap7sc7p5t_28_L_1x_*.lef`` and ``_28_R_1x_*.lef``. It writes the
+Liberty files of each corner, the allowed cells, the fill and tap cells, and
+two dont-use lists, and fails on any file or cell that it cannot classify.
+
+.. list-table::
+   :header-rows: 1
+
+   * - left out
+     - why
+   * - every SLVT Liberty file and cell
+     - the derivative drops the SLVT implant
+   * - the SRAM-flavour Liberty files
+     - the flow uses the LVT and RVT flavours only
+   * - the fakeram and fakeregfile views
+     - macros, which each level reads by name
+   * - the multi-bit flops (``FAKE`` views)
+     - single-corner models with no scan twin
+   * - ``DFFHQx4``, ``DFFLQx4``, ``DFFASRHQNx1`` (dont-use)
+     - no scan twin, and the design's reset is synchronous
+   * - the ``xp`` and ``x1p`` sizes except the ``HB`` delay cells (dont-use)
+     - the platform's bar against pin congestion
+   * - scan flops, clock gates, latches, delay cells, clock inverters and ``FAx1`` (dont-use in synthesis only)
+     - added by the scan, clock tree and repair steps
+
+``scripts/vt_mix.tcl`` counts the instances of each flavour in a netlist or
+database and fails on any SLVT instance.
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - LVT
+     - RVT
+     - SLVT
+   * - slice, routed (fill included)
+     - 3.8%
+     - 96.2%
+     - 0 (run 021)
+   * - top, routed
+     - not recorded
+     - not recorded
+     - 0 (run 019)
+
+Hand-off checks
+---------------
+
+``signoff`` checks at the top that the slice's abstract is the one the top
+was built with, that its timing models have its pins, and that every supply
+pin of a slice reaches the top's grid. Two short scripts
+of our own cover the rest of the hand-off, and ``make check-handoff`` runs
+them on both levels after the scan shift simulation.
+
+.. list-table::
+   :header-rows: 1
+
+   * - script
+     - item
+     - holds
+   * - ``scripts/check_scan_description.tcl``
+     - chains
+     - each chain of the description runs from ``scan_in[k]`` to ``scan_out[k]`` with the length and inversion that the stitching recorded and that the scan shift simulation shifted, and its flops, slice segments and lockup latches stand in the recorded order
+   * - ``scripts/check_abstract.tcl``
+     - outline and pins
+     - the abstract's size and every pin shape equal the final database's, on the same layer, edge and place within one database unit, with the same direction and use
+   * -
+     - supply
+     - the supply pins are straps on the level's pin layer (M6 in a slice, M9 at the top) that run across the core, and every bump point of the drop analysis lies on a strap of its rail
+   * -
+     - models
+     - each corner's timing model gives the clock pin's minimum and maximum clock tree path, and a capacitance on every input of the abstract
+
+Either check fails when an input is missing or has a line that it cannot
+read. ``make check-handoff-fault`` shows each of them refusing a bad input:
+the top with two flops of chain 5 swapped, the top without a simulation log,
+and a slice whose abstract has ``in_valid`` on M4, a ``VDD`` strap cut short,
+or a fast model without its maximum clock tree path.
+
+Known limits and open items
+---------------------------
+
+Figures come from the run records, and each names its run.
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - figure
+     - run
+   * - The top is not signed off. Its last full sign-off left nets without wires.
+     - 682 nets
+     - 019
+   * - Hold at FF missed at the top, on ``out_ready`` into the result FIFO.
+     - -17.9 ps
+     - 019
+   * - Pins over the 320 ps slew limit at SS at the top.
+     - 122 pins, worst 730 ps
+     - 019
+   * - Clock pins over the 60 ps clock slew bar at TT at the top.
+     - 16 pins at 79.0 ps
+     - 019
+   * - ``make signoff`` from a clean checkout stopped in the top's ECO, so the current flow has given no final top database, GDS or views.
+     - GRT-0703 in the setup repair
+     - 020
+   * - The changed ECO ran through its repairs on the top, but not yet through routing and sign-off.
+     - -17.9 ps of setup at SS before routing, on the first flop of chain 7
+     - 022
+   * - The top's clock insertion delay is long, and the 5% derates on it take port margin.
+     - about 1.1 ns at SS and 0.7 ns at FF, which cost about 110 ps of every input path's setup at SS and ask about 70 ps of hold delay at FF
+     - 020
+   * - Flat timing across both levels misses setup at SS.
+     - -21.8 ps into a slice, -47.0 ps at the top's endpoints
+     - 019
+   * - Flat timing across both levels misses hold at FF.
+     - -10.2 ps
+     - 019
+   * - The top's timing models, and so their insertion delays, have not been written by the current flow.
+     - not measured
+     -
+   * - The scan description and the hand-off checks have not yet run on a final top database.
+     - not run
+     -
+   * - The bump points in the top's sign-off configuration were written for an earlier, wider outline.
+     - nine VDD points at x = 782.624 um, outside the 780.300 um die
+     - 020 (outline)
+   * - The top's static drop and Vt mix are not in the run records.
+     - within the 2.0% bar, and no SLVT instance
+     - 019
+   * - Power and IR drop rest on the SRAMs' typical-only models and on assumed SRAM power.
+     - estimates
+     - 019, 021
+   * - The top has three times its planned cells of its own.
+     - 35,268 against 12,000, within the sign-off size bar
+     - synthesis

@@ -289,8 +289,9 @@ the number of flits in the FIFO.
 
 ``out_ready`` drives the output register's enable and the FIFO's read
 advance directly. A registered ready could not hold a flit in the cycle in
-which the scheduler refuses it. After its 500 ps budget, 546 ps of the cycle
-remain.
+which the scheduler refuses it. After its 500 ps budget and the 30 ps setup
+uncertainty, 581 ps of the cycle remain, less the clock derates (about 60 ps
+at SS with the top's tree) and the capture register's setup time.
 
 Configuration and counters
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,6 +458,130 @@ as a trunk in the south band, feeding each slice's clock pin and the center
 column. Each slice builds its own tree. The top balances the slices' clock
 pin latency against its own registers. SRAM clock pins hang on the register
 tree, not on a separate macro tree.
+
+Top clock tree
+~~~~~~~~~~~~~~
+
+The top's registers lie in eleven zones: the west margin, the south band
+under each slice, the north band over each slice, and the south and north
+parts of the center column. A slice's zones reach to the middle of the
+channels beside it, so a register in a channel belongs to its nearer
+slice's zone. Every port budget is counted from the mean
+clock arrival at our registers, and a register's clock path takes the 5%
+derate over all of its length below the last point that it shares with the
+reference register. Each picosecond of insertion therefore costs about 0.1
+ps of setup at SS on every port path, and asks about 0.07 ps more hold delay
+at FF. The tree is built for the shortest insertion that reaches the
+farthest zone and the slices' registers at one time.
+
+The first trunk (runs 016 to 022) grew the builder's tree from one fork
+under the center column to all 101 clock gates, whose registers were spread
+along the strip, and padded every gate's group up to the latest one. Its
+registers arrived at about 1,086 to 1,183 ps at SS and 740 ps at FF.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - from
+     - to
+     - length (um)
+   * - feeder
+     - multiplexer at the ``clk`` pin
+     - fork under the center column, in the south band
+     - about 450
+   * - side branches
+     - fork
+     - the channel between slices 0 and 2, and between 1 and 3
+     - about 215
+   * - south taps and slice pins
+     - channel foot
+     - the south band under each slice, and each slice's clock pin
+     - about 85
+   * - north taps
+     - channel foot, up the channel
+     - the north band over each slice
+     - about 210
+   * - west tap
+     - west channel foot
+     - the west margin
+     - about 175
+   * - center taps
+     - fork
+     - center column south, and north over the column
+     - 0 and about 125
+
+Every part is a chain of BUFx12 (LVT) buffers, placed by the trunk script
+at most 120 um apart along its path, on clock nets routed on M4 to M7 with a
+non-default rule of double width and spacing. The router has no layer range
+for single nets, so the east-west runs take M4 or M6. On M4 (20.3 ohm and
+0.189 fF per um) the wire alone takes 0.38 RC, 21 ps over 120 um, and the
+buffer about 20 to 25 ps more. That spacing is near the best for a BUFx12 on
+M4, and longer on M6. Buffers stand only in the bands, the channels and the
+center column, never over a slice. Every tap has the same number of buffers
+below the fork, so the taps differ only by their wires. At about 45 ps a
+stage the taps arrive at about 380 ps, eight stages and the multiplexer from
+the pin, and the slice pins, seven stages, at about 340 ps. The stage delay
+is taken from the tree stage's own report before the pads are sized.
+
+Each tap drives its zone's own tree, which the builder grows from the tap
+net alone, so no zone's tree crosses the strip. A clock gate whose registers
+lie in several zones is first cloned, one copy for each zone, with the same
+enable and test-enable nets, placed at the middle of that zone's registers
+and given those registers. The gate's function is unchanged, so the
+netlist stays equivalent to the RTL, and each gate's tree spans at most one
+zone (about 165 x 22 um in a band). SRAM clock pins get a buffer beside the
+pin on their zone's tree.
+
+The slices' registers arrive at their pin's arrival plus the slice's own
+tree (the middle of its model's clock tree path, 249 ps at SS in run 020).
+The zones' trees are shorter than that, so each group of registers (the
+registers below one gate, or below one first buffer of a zone's tree) is
+brought up to the mean arrival of the slices' registers. The part that a
+zone's groups share is one chain of BUFx4 pads ahead of the zone's last tap
+buffer, sized to the zone's latest group, so that two groups of a zone share
+their clock path down to the tap and only the rest takes the derate apart.
+Each group is then trimmed by a pad or two ahead of its gate. Only where the top's latest group is later than the slices' registers
+are the slice branches padded instead, with pairs of inverters, which keep
+both edges together at the slice pins, where the lockup latches launch on
+the falling edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS, estimated wires
+     - first trunk (run 020)
+     - plan
+   * - slice clock pins (ps)
+     - 835
+     - about 330
+   * - slice registers (ps)
+     - 1,084
+     - about 580
+   * - top registers, mean (ps)
+     - 1,086
+     - about 580
+   * - top registers, spread of group means (ps)
+     - not measured
+     - within 20
+   * - setup lost on a port path to the derates (ps)
+     - about 110
+     - about 58
+
+The pads are cells and a third of each trunk stage is wire, which scales
+less between corners, so the balance is reported at SS and at FF, with the
+same aim of 20 ps between group means at both. Paths from the center column
+into the slices get their hold delay from repair at FF.
+
+Clock slew at a register pin must stay within 60 ps at TT. The builder's
+leaves hold at most 20 registers within 30 um, and the tree stage splits
+every leaf whose registers span more than 60 um, as the ECO does, so that
+the limit holds before routing.
+
+The chip team balances its own clock against the engine's insertion delay.
+The integration notes give the latency from ``clk`` and ``scan_clk`` to the
+registers at SS, TT and FF (shortest, mean and longest), and each corner's
+timing model carries the shortest and longest clock tree path.
 
 Clock gates (ICG cells behind the wrapper ``clock_gate``) enable each slice
 stage on its valid bit, and the wide registers of the top on their load

@@ -70,13 +70,20 @@ if {[file exists $clock_trunk]} {
 # The tree is built in a session with the slow corner alone: with the fast
 # corner loaded too, the builder found no layout for its dummy load cell
 # (CTS-0118).
+# A level with its own trunk names the nets that the builder grows trees
+# from, since it would otherwise buffer the trunk again.
+set tree_options {}
+if {[file exists $clock_trunk]} {
+    lappend tree_options -clk_nets [trunk_tree_nets]
+}
 clock_tree_synthesis \
     -root_buf $clock_root_buffer \
     -buf_list $clock_buffers \
     -sink_clustering_enable \
     -sink_clustering_size $clock_cluster_size \
     -sink_clustering_max_diameter $clock_cluster_diameter \
-    -balance_levels
+    -balance_levels \
+    {*}$tree_options
 
 # Loads of a clock net
 # Buffers and clock gates drive clock nets and registers drive signals. A

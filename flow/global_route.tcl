@@ -21,7 +21,11 @@ report_corners $reports grt
 global_route -start_incremental
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
-repair_design
+set repair_options {}
+if {[info exists grt_slew_margin]} {
+    lappend repair_options -slew_margin $grt_slew_margin
+}
+repair_design {*}$repair_options
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

@@ -88,7 +88,8 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 		-log $$(@D)/shift_timing.log flow/constraints.tcl || { rm -f $$@; exit 1; }
 
 # Clock tree, then repair with the tree's latencies
-$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/fanout_tree.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
+$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/fanout_tree.tcl \
+		$$(wildcard flow/$(1)/clock_trunk.tcl) $$(if $$(wildcard flow/$(1)/clock_trunk.tcl),flow/eco_clock.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc \
 		$(BUILD)/$(1)/$(CTS_INPUT) $(2)
 	$$(call update_stamp,$(CTS_INPUT))

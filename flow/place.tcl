@@ -46,7 +46,11 @@ set_false_path -from [get_ports scan_en]
 
 # Repair
 estimate_parasitics -placement
-repair_design
+set repair_options {}
+if {[info exists max_wire_length]} {
+    lappend repair_options -max_wire_length $max_wire_length
+}
+repair_design {*}$repair_options
 set_case_analysis 0 [get_ports scan_en]
 report_design_area
 

@@ -130,6 +130,10 @@ module scan_sim_bench;
     if (failed > 0) begin
       $fatal(1, "scan_sim: %0d of %0d chains failed", failed, CHAINS);
     end
+    for (int chain = 0; chain < CHAINS; chain++) begin
+      $display("scan_sim: chain %0d shifted through %0d flops, parity %0d", chain, length[chain],
+               parity[chain]);
+    end
     $display("scan_sim: PASS %0d chains of %0d to %0d flops, %0d shift cycles", CHAINS,
              shortest, longest, cycles);
     $finish;

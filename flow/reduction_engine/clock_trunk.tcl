@@ -1,11 +1,11 @@
-# Clock trunk of the top: the multiplexer at the west edge, a trunk east in
-# the south band to a fork under the center column, the register tree from
-# the fork and one branch to each slice's clock pin
+# Clock trunk of the top: the multiplexer at the west edge, a feeder east in
+# the south band to a fork under the center column, and branches from the
+# fork to a tap in each zone of registers and to each slice's clock pin
 #
 # flow/cts.tcl calls trunk_before_tree ahead of the tree builder and
-# trunk_after_tree once the register tree and the SRAM buffers stand.
+# trunk_after_tree once the zones' trees and the SRAM buffers stand.
 
-# Pads and their delay at SS
+# Trunk and pads
 # The registers' groups are padded with the tree's own kind of LVT buffer,
 # which scales with it between corners (a delay cell, HB4xp67, left the
 # padded groups 167 ps early at FF). The slice branches are padded with
@@ -18,10 +18,8 @@ set trunk_group_pad_delay 24.0
 set trunk_pad_inverter INVx4_ASAP7_75t_L
 set trunk_pad_delay 13.5
 set trunk_max_pads 40
-set trunk_spacing 100.0
+set trunk_spacing 120.0
 set trunk_mux_reach 10.0
-set trunk_cluster_size 20
-set trunk_cluster_span 30.0
 
 # Location of an instance terminal or a block pin, in um
 proc trunk_point {object} {
@@ -33,12 +31,12 @@ proc trunk_point {object} {
     return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
 }
 
-# A chain of trunk buffers from the start of a path of points to its end
-# The buffers stand evenly along the path, at most trunk_spacing apart, the
-# first one at its start. The last buffer's output net reaches the end, and
-# the chain returns it.
-proc trunk_chain {name input points} {
-    global trunk_buffer trunk_spacing
+# A chain of trunk buffers along a path of points
+# The buffers stand evenly along the path, the first one at its start, at
+# most trunk_spacing apart or exactly count of them if a count is given.
+# The last buffer's output net reaches the end, and the chain returns it.
+proc trunk_chain {name input points {count 0}} {
+    global trunk_buffer trunk_spacing trunk_nets
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set master [[ord::get_db] findMaster $trunk_buffer]
@@ -50,7 +48,9 @@ proc trunk_chain {name input points} {
         lappend lengths $length
         set total [expr {$total + $length}]
     }
-    set count [expr {max(1, int(ceil($total / $trunk_spacing)))}]
+    if {$count == 0} {
+        set count [expr {max(1, int(ceil($total / $trunk_spacing)))}]
+    }
 
     set net $input
     for {set index 0} {$index < $count} {incr index} {
@@ -70,14 +70,24 @@ proc trunk_chain {name input points} {
         [$buffer findITerm Y] connect $output
         $buffer setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
         $buffer setPlacementStatus PLACED
+        lappend trunk_nets [$output getName]
         set net $output
     }
     return $net
 }
 
-# A slice branch pad: two inverters in series ahead of the given pins,
-# which share a net, placed side by side at the index'th place of a row
-# of pads from the location
+# Number of trunk buffers that a path needs at the trunk spacing
+proc trunk_count {points} {
+    global trunk_spacing
+    set total 0.0
+    foreach start [lrange $points 0 end-1] end [lrange $points 1 end] {
+        set total [expr {$total + abs([lindex $end 0] - [lindex $start 0]) + abs([lindex $end 1] - [lindex $start 1])}]
+    }
+    return [expr {max(1, int(ceil($total / $trunk_spacing)))}]
+}
+
+# A pad of two inverters in series ahead of the given pins, which share a
+# net, placed side by side at the index'th place of a row from the location
 proc trunk_pad {pins location index} {
     global trunk_pad_inverter trunk_pad_count
     set block [ord::get_db_block]
@@ -127,11 +137,6 @@ proc trunk_slice_tree {} {
     return [expr {($path(min) + $path(max)) / 2}]
 }
 
-# Order of two instance terminals from west to east
-proc trunk_west_first {a b} {
-    return [expr {[lindex [trunk_point $a] 0] < [lindex [trunk_point $b] 0] ? -1 : 1}]
-}
-
 # Clock arrival of a rising edge at a pin, midway between early and late
 proc trunk_arrival {pin} {
     set vertex [lindex [[sta::find_pin $pin] vertices] 0]
@@ -146,22 +151,53 @@ proc trunk_arrival {pin} {
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
 
-# Before the tree: multiplexer, slices and feeder
+# Zone of a point
+# The strip is cut at the slices' edges (channels at their middle) and at
+# the slices' mid-height. Zones are west, center_south, center_north, and
+# south_NAME and north_NAME for each slice.
+proc trunk_zone {x y} {
+    global trunk_slices trunk_west_edge trunk_center trunk_middle_y
+    if {$x < $trunk_west_edge} {
+        return west
+    }
+    set half [expr {$y < $trunk_middle_y ? "south" : "north"}]
+    if {$x >= [lindex $trunk_center 0] && $x <= [lindex $trunk_center 1]} {
+        return center_$half
+    }
+    foreach entry $trunk_slices {
+        lassign $entry name left right
+        if {$x <= $right} {
+            return ${half}_$name
+        }
+    }
+    return ${half}_$name
+}
+
+# Middle of a list of instance terminals
+proc trunk_middle {iterms} {
+    set sum_x 0.0
+    set sum_y 0.0
+    foreach iterm $iterms {
+        lassign [trunk_point $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    return [list [expr {$sum_x / [llength $iterms]}] [expr {$sum_y / [llength $iterms]}]]
+}
+
+# Before the tree: multiplexer, zones, gate copies and trunk
 # The builder moves the multiplexer to the middle of the registers, which
 # left 360 um of unbuffered wire on the clk port, so it stays where
 # placement put it, beside the pin, and is held there. The slices' clock
 # pins leave the net, since their trees are balanced by the branches built
-# after the tree rather than on the builder's macro tree. The feeder runs
-# from the multiplexer down the west margin and east along the middle of
-# the south band to the fork, under the midpoint of the slices' clock pins
-# (in the center column), and every register and clock gate moves from the
-# multiplexer's output to the feeder's end. The builder skips the feeder's
-# nets, each of which has one sink, and grows the register tree from the
-# fork.
+# after the tree rather than on the builder's macro tree.
 proc trunk_before_tree {} {
-    global trunk_mux trunk_slice_pins trunk_mux_reach trunk_fork trunk_fork_net trunk_y trunk_band_sinks
+    global trunk_mux trunk_slice_pins trunk_mux_reach trunk_fork trunk_y trunk_north_y trunk_nets \
+        trunk_slices trunk_west_edge trunk_center trunk_middle_y trunk_tap_nets trunk_gate_nets \
+        trunk_slice_feeds trunk_zone_taps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
+    set trunk_nets {}
 
     set clk [$block findBTerm clk]
     set trunk_mux ""
@@ -181,204 +217,357 @@ proc trunk_before_tree {} {
     }
     $trunk_mux setPlacementStatus FIRM
 
+    # Slices, west to east
     set trunk_slice_pins {}
+    set slices {}
     foreach inst [$block getInsts] {
         if {[[$inst getMaster] getName] ne "reduction_slice"} continue
         set iterm [$inst findITerm clk]
         lappend trunk_slice_pins $iterm
         $iterm disconnect
+        set box [$inst getBBox]
+        lappend slices [list [$inst getName] [expr {double([$box xMin]) / $dbu}] \
+            [expr {double([$box xMax]) / $dbu}] [expr {double([$box yMin]) / $dbu}] \
+            [expr {double([$box yMax]) / $dbu}] $iterm]
     }
-    if {[llength $trunk_slice_pins] != 4} {
-        error "found [llength $trunk_slice_pins] slices, not 4"
+    if {[llength $slices] != 4} {
+        error "found [llength $slices] slices, not 4"
     }
+    set slices [lsort -real -index 1 $slices]
 
-    set slice_bottom Inf
-    set fork_x 0.0
-    foreach iterm $trunk_slice_pins {
-        set slice_bottom [expr {min($slice_bottom, double([[[$iterm getInst] getBBox] yMin]) / $dbu)}]
-        set fork_x [expr {$fork_x + [lindex [trunk_point $iterm] 0]}]
-    }
-    set fork_x [expr {$fork_x / [llength $trunk_slice_pins]}]
+    # Zone edges
+    # Each slice's zone reaches to the middle of its channels, and the
+    # center column lies between the second and third slices.
+    set trunk_west_edge [lindex $slices 0 1]
+    set trunk_center [list [lindex $slices 1 2] [lindex $slices 2 1]]
+    set slice_bottom [tcl::mathfunc::min {*}[lmap entry $slices {lindex $entry 3}]]
+    set slice_top [tcl::mathfunc::max {*}[lmap entry $slices {lindex $entry 4}]]
+    set trunk_middle_y [expr {($slice_bottom + $slice_top) / 2}]
     set trunk_y [expr {(double([[$block getCoreArea] yMin]) / $dbu + $slice_bottom) / 2}]
+    set trunk_north_y [expr {(double([[$block getCoreArea] yMax]) / $dbu + $slice_top) / 2}]
+    set trunk_slices {}
+    foreach entry $slices next [concat [lrange $slices 1 end] [list {}]] {
+        if {$next ne "" && [lindex $next 1] - [lindex $entry 2] < 20.0} {
+            set right [expr {([lindex $entry 2] + [lindex $next 1]) / 2}]
+        } else {
+            set right [lindex $entry 2]
+        }
+        lappend trunk_slices [list [lindex $entry 0] [lindex $entry 1] $right]
+    }
+    set west_channel [expr {([lindex $slices 0 2] + [lindex $slices 1 1]) / 2}]
+    set east_channel [expr {([lindex $slices 2 2] + [lindex $slices 3 1]) / 2}]
+    set fork_x [expr {([lindex $trunk_center 0] + [lindex $trunk_center 1]) / 2}]
     set trunk_fork [list $fork_x $trunk_y]
 
-    # The registers in the west margin, beside the pins, and the ungated
-    # registers in the bands outside the center column stay off the tree. The builder reached them from the middle of the strip over up
-    # to 500 um of wire, through H-tree buffers that legalization had moved
-    # into the north band, and clocked them up to 500 ps late.
-    set west_edge Inf
-    set center_left -Inf
-    set center_right Inf
-    foreach iterm $trunk_slice_pins {
-        set box [[$iterm getInst] getBBox]
-        set west_edge [expr {min($west_edge, double([$box xMin]) / $dbu)}]
-        if {[lindex [trunk_point $iterm] 0] < $fork_x} {
-            set center_left [expr {max($center_left, double([$box xMax]) / $dbu)}]
-        } else {
-            set center_right [expr {min($center_right, double([$box xMin]) / $dbu)}]
+    set root [[$trunk_mux findITerm Y] getNet]
+
+    # Gate copies
+    # A clock gate whose registers lie in several zones keeps the zone with
+    # most of them, and a copy of it, on the same enable and test enable,
+    # takes each other zone's registers. Each gate then goes to the middle
+    # of its registers, and the sinks are sorted into zones once more.
+    set copies 0
+    set gates {}
+    foreach iterm [$root getITerms] {
+        if {[$iterm isInputSignal] && [string match ICG* [[[$iterm getInst] getMaster] getName]]} {
+            lappend gates [$iterm getInst]
         }
     }
-    set root [[$trunk_mux findITerm Y] getNet]
-    set sinks {}
-    set trunk_band_sinks {}
+    foreach gate $gates {
+        set output [[$gate findITerm GCLK] getNet]
+        set parts {}
+        foreach load [$output getITerms] {
+            if {![$load isInputSignal]} continue
+            dict lappend parts [trunk_zone {*}[trunk_point $load]] $load
+        }
+        set kept ""
+        dict for {part loads} $parts {
+            if {$kept eq "" || [llength $loads] > [llength [dict get $parts $kept]]} {
+                set kept $part
+            }
+        }
+        dict for {part loads} $parts {
+            set target $gate
+            if {$part ne $kept} {
+                set name [string map {\\ "" [ _ ] "" . _ / _} [$gate getName]]_$part
+                set target [odb::dbInst_create $block [$gate getMaster] $name]
+                foreach pin [$gate getITerms] {
+                    set pin_name [[$pin getMTerm] getName]
+                    if {![$pin isInputSignal] || $pin_name eq "CLK" || [$pin getNet] eq "NULL"} continue
+                    [$target findITerm $pin_name] connect [$pin getNet]
+                }
+                [$target findITerm CLK] connect $root
+                set copy_net [odb::dbNet_create $block ${name}_gclk]
+                $copy_net setSigType CLOCK
+                [$target findITerm GCLK] connect $copy_net
+                foreach load $loads {
+                    $load disconnect
+                    $load connect $copy_net
+                }
+                incr copies
+            }
+            lassign [trunk_middle $loads] x y
+            set master [$target getMaster]
+            $target setLocation [expr {round($x * $dbu - [$master getWidth] / 2)}] \
+                [expr {round($y * $dbu - [$master getHeight] / 2)}]
+            $target setPlacementStatus PLACED
+        }
+    }
+    puts [format "Clock trunk: %d clock gates, %d copies for registers in other zones" [llength $gates] $copies]
+    set zones {}
     foreach iterm [$root getITerms] {
         if {![$iterm isInputSignal]} continue
-        set x [lindex [trunk_point $iterm] 0]
-        set gate [string match ICG* [[[$iterm getInst] getMaster] getName]]
-        if {$x < $west_edge || (!$gate && ($x < $center_left || $x > $center_right))} {
-            lappend trunk_band_sinks $iterm
+        dict lappend zones [trunk_zone {*}[trunk_point $iterm]] $iterm
+    }
+    puts "Clock trunk: [join [lmap {zone sinks} $zones {format "%s %d" $zone [llength $sinks]}] {, }] sinks"
+
+    # Paths from the fork
+    # The side branches end at the foot of the channels between the outer
+    # and inner slices. The north taps climb their channel and the center
+    # column's north tap the column. Each tap takes the buffers that its
+    # path needs and no more, since the latest zone or the slices set the
+    # arrival that every group is padded to.
+    set west_foot [list $west_channel $trunk_y]
+    set east_foot [list $east_channel $trunk_y]
+    set paths {}
+    dict for {zone sinks} $zones {
+        lassign [trunk_middle $sinks] x y
+        if {$zone eq "west"} {
+            set path [list $west_foot [list $x $trunk_y] [list $x $y]]
+        } elseif {[string match center_* $zone]} {
+            set path [list $trunk_fork [list $fork_x $y] [list $x $y]]
         } else {
-            lappend sinks $iterm
+            regexp {^(south|north)_(.*)$} $zone - half slice
+            set side [expr {$x < $fork_x ? $west_foot : $east_foot}]
+            if {$half eq "south"} {
+                set path [list $side [list $x $trunk_y] [list $x $y]]
+            } else {
+                set path [list $side [list [lindex $side 0] $trunk_north_y] [list $x $trunk_north_y] [list $x $y]]
+            }
         }
-        $iterm disconnect
+        dict set paths $zone $path
     }
-    set trunk_fork_net [trunk_chain feeder $root [list [list $mux_x $mux_y] [list $mux_x $trunk_y] $trunk_fork]]
-    foreach iterm $sinks {
-        $iterm connect $trunk_fork_net
+    set side_count [trunk_count [list $trunk_fork $west_foot]]
+    # Feeder and side branches
+    set fork_net [trunk_chain feeder $root [list [list $mux_x $mux_y] [list $mux_x $trunk_y] $trunk_fork]]
+    set west_net [trunk_chain west $fork_net [list $trunk_fork $west_foot] $side_count]
+    set east_net [trunk_chain east $fork_net [list $trunk_fork $east_foot] $side_count]
+
+    # Zone taps
+    set trunk_tap_nets {}
+    set trunk_zone_taps {}
+    set longest 0
+    dict for {zone path} $paths {
+        if {[string match center_* $zone]} {
+            set from $fork_net
+        } else {
+            set from [expr {[lindex $path 0] eq $west_foot ? $west_net : $east_net}]
+        }
+        set count [trunk_count $path]
+        set longest [expr {max($longest, $count + ($from eq $fork_net ? 0 : $side_count))}]
+        set tap [trunk_chain tap_$zone $from $path]
+        foreach iterm [dict get $zones $zone] {
+            $iterm disconnect
+            $iterm connect $tap
+        }
+        lappend trunk_tap_nets [$tap getName]
+        dict set trunk_zone_taps $zone [$tap getName]
     }
+
+    # Slice branches
+    # Each slice pin hangs on its side branch by a chain of its own, which
+    # takes the pads that balance it after the tree.
+    set trunk_slice_feeds {}
+    foreach entry $slices {
+        set iterm [lindex $entry 5]
+        lassign [trunk_point $iterm] x y
+        set side [expr {$x < $fork_x ? $west_foot : $east_foot}]
+        set from [expr {$side eq $west_foot ? $west_net : $east_net}]
+        set name [lindex $entry 0]
+        set pin_net [trunk_chain $name $from [list $side [list $x $trunk_y] [list $x $y]]]
+        $iterm connect $pin_net
+        lappend trunk_slice_feeds clk_trunk_${name}_0/A
+    }
+
+    # Non-default rule on the trunk nets, the tap nets among them
+    create_ndr -name clock_trunk -spacing {*2} -width {*2}
+    foreach name [concat $trunk_nets [list [$root getName]]] {
+        assign_ndr -ndr clock_trunk -net $name
+    }
+
+    # Gated nets for the builder
+    set trunk_gate_nets {}
+    foreach inst [$block getInsts] {
+        if {![string match ICG* [[$inst getMaster] getName]]} continue
+        set net [[$inst findITerm GCLK] getNet]
+        if {$net ne "NULL"} {
+            lappend trunk_gate_nets [$net getName]
+        }
+    }
+    puts [format "Clock trunk: %d zones, up to %d buffers below the fork to a tap, fork at %.1f um" \
+        [dict size $zones] $longest $fork_x]
 }
 
-# After the tree: slice branches
-# Each side runs from the fork to the midpoint of its two slices' pins and
-# splits there, so that every pin sits at the same length of trunk and
-# number of buffers from the fork.
+# Nets that the builder grows trees from
+# The builder splits the names at spaces itself, so they are joined without
+# the braces that a Tcl list puts around names with brackets.
+proc trunk_tree_nets {} {
+    global trunk_tap_nets trunk_gate_nets
+    return [join [concat $trunk_tap_nets $trunk_gate_nets] " "]
+}
+
+# After the tree: balance
+# Each group of registers (those below one clock gate, or below one first
+# buffer of a zone's tree) is brought to the target arrival, which is the
+# mean arrival of the slices' registers or the latest group's mean if that
+# is later. The part that a zone's groups share goes ahead of the zone's
+# last tap buffer, and each group's rest ahead of its gate. The slices are
+# padded at their branch heads only if a group is later than they are. Each
+# round is legalized before the next one measures, in three rounds.
 proc trunk_after_tree {} {
-    global trunk_mux trunk_slice_pins trunk_fork trunk_fork_net trunk_y trunk_band_sinks \
-        trunk_cluster_size trunk_cluster_span trunk_pad_delay trunk_max_pads
+    global trunk_mux trunk_slice_pins trunk_fork trunk_slice_feeds trunk_zone_taps \
+        trunk_group_pad_delay trunk_pad_delay trunk_max_pads
     $trunk_mux setPlacementStatus PLACED
 
-    foreach side {west east} {
-        set pins($side) {}
-    }
-    foreach iterm $trunk_slice_pins {
-        set side [expr {[lindex [trunk_point $iterm] 0] < [lindex $trunk_fork 0] ? "west" : "east"}]
-        lappend pins($side) $iterm
-    }
-    set heads {}
-    foreach side {west east} {
-        set middle_x 0.0
-        foreach iterm $pins($side) {
-            set middle_x [expr {$middle_x + [lindex [trunk_point $iterm] 0]}]
-        }
-        set middle [list [expr {$middle_x / [llength $pins($side)]}] $trunk_y]
-        set side_net [trunk_chain $side $trunk_fork_net [list $trunk_fork $middle]]
-        lappend heads clk_trunk_${side}_0/A
-        foreach iterm $pins($side) {
-            lassign [trunk_point $iterm] pin_x pin_y
-            set slice [[$iterm getInst] getName]
-            set pin_net [trunk_chain $slice $side_net [list $middle [list $pin_x $trunk_y] [list $pin_x $pin_y]]]
-            $iterm connect $pin_net
-        }
-    }
+    # Long leaves
+    # Leaves whose registers span more than twice the cluster diameter are
+    # split here as in the ECO, so that clock slew holds before routing.
+    uplevel #0 {source flow/eco_clock.tcl}
 
-    # Band registers
-    # The registers kept off the tree are grouped along the strip, and each
-    # group gets a chain from the fork to its middle.
-    set group {}
-    set groups {}
-    foreach iterm [lsort -command trunk_west_first $trunk_band_sinks] {
-        set x [lindex [trunk_point $iterm] 0]
-        if {[llength $group] > 0 && ($x - $first > $trunk_cluster_span || [llength $group] >= $trunk_cluster_size)} {
-            lappend groups $group
-            set group {}
-        }
-        if {[llength $group] == 0} {
-            set first $x
-        }
-        lappend group $iterm
-    }
-    if {[llength $group] > 0} {
-        lappend groups $group
-    }
-    set index 0
-    foreach group $groups {
-        set sum_x 0.0
-        set sum_y 0.0
-        foreach iterm $group {
-            lassign [trunk_point $iterm] x y
-            set sum_x [expr {$sum_x + $x}]
-            set sum_y [expr {$sum_y + $y}]
-        }
-        set center [list [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]]
-        set band_net [trunk_chain band_$index $trunk_fork_net \
-            [list $trunk_fork [list [lindex $center 0] $trunk_y] $center]]
-        foreach iterm $group {
-            $iterm connect $band_net
-        }
-        incr index
-    }
-
-    # Gated groups
-    # The builder leaves the registers behind different clock gates, and
-    # those on its ungated tree, up to 280 ps apart, and signoff holds
-    # every port register to within 5% of the period of the mean. Each
-    # group's mean arrival is therefore brought up to that of the latest
-    # group by pads ahead of its gate (the clock gate, or the first cell
-    # below a trunk net), in three rounds, each for what the last left.
+    # The target is set once, from the arrivals before any pad, since pads
+    # that overshoot by half a pad would otherwise raise it round by round
+    # (run 023: from 714.6 to 744.1 ps in three rounds).
     set_propagated_clock [all_clocks]
+    set slice_tree [trunk_slice_tree]
+    set zone_pads 0
+    set group_pads 0
+    set slice_pads 0
     estimate_parasitics -placement
     set groups [trunk_groups]
-    set latest 0.0
-    dict for {gate arrivals} $groups {
-        set mean($gate) [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set latest [expr {max($latest, $mean($gate))}]
-    }
-    set padded 0
+    set slices [trunk_slice_arrivals $slice_tree]
+    set latest [tcl::mathfunc::max {*}[lmap {gate arrivals} $groups {trunk_mean $arrivals}]]
+    set target [expr {max($latest, [trunk_mean [dict values $slices]])}]
+    puts [format "Clock trunk: target %.1f ps, latest group %.1f ps, group means from %.1f ps, slice registers %s" \
+        $target $latest [tcl::mathfunc::min {*}[lmap {gate arrivals} $groups {trunk_mean $arrivals}]] \
+        [join [lmap {pin time} $slices {format %.1f $time}] " "]]
+    set placed {}
     foreach round {1 2 3} {
-        incr padded [trunk_pad_groups [expr {$round == 1 ? $groups : [trunk_groups]}] $latest]
+        if {$round > 1} {
+            estimate_parasitics -placement
+            set groups [trunk_groups]
+        }
+
+        # Zones' shared part
+        dict for {zone tap} $trunk_zone_taps {
+            set zone_latest -Inf
+            dict for {gate arrivals} $groups {
+                if {[trunk_gate_tap $gate] eq $tap} {
+                    set zone_latest [expr {max($zone_latest, [trunk_mean $arrivals])}]
+                }
+            }
+            if {$zone_latest == -Inf} continue
+            set count [expr {int(($target - $zone_latest) / $trunk_group_pad_delay)}]
+            set driver [trunk_net_driver $tap]
+            incr zone_pads [trunk_pad_pin [$driver getName]/A $count]
+        }
         detailed_placement
         estimate_parasitics -placement
-    }
-    set spread {}
-    dict for {gate arrivals} [trunk_groups] {
-        lappend spread [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-    }
-    puts [format "Clock trunk: %d groups, latest at %.1f ps, %d pads, group means now %.1f to %.1f ps" \
-        [dict size $groups] $latest $padded [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 
-    # Balance
-    # A slice's registers see its pin's arrival plus the slice's own tree.
-    # That is held against the mean arrival at the top's registers, and the
-    # earlier side gets pads at the fork, in three rounds, each for what the
-    # last left once the pads are legalized. Pads piled on one spot and
-    # legalized afterwards came out 95 ps slower than measured.
-    set slice_tree [trunk_slice_tree]
-    set register_roots {}
-    foreach iterm [$trunk_fork_net getITerms] {
-        set pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
-        if {[$iterm isInputSignal] && $pin ni $heads} {
-            lappend register_roots $pin
+        # Groups' rest
+        dict for {gate arrivals} [trunk_groups] {
+            set count [expr {round(($target - [trunk_mean $arrivals]) / $trunk_group_pad_delay)}]
+            incr group_pads [trunk_pad_pin $gate $count]
         }
-    }
-    set offset [trunk_offset $slice_tree 0]
-    set pads 0
-    foreach round {1 2 3} {
-        set count [expr {min(round(abs($offset) / $trunk_pad_delay), $trunk_max_pads - $pads)}]
-        for {set index 0} {$index < $count} {incr index} {
-            trunk_pad [expr {$offset > 0 ? $heads : $register_roots}] $trunk_fork $pads
-            incr pads
+
+        # Slices
+        # Each slice's pads continue its row, so that no two stand on one spot.
+        dict for {feed arrival} [trunk_slice_arrivals $slice_tree] {
+            set count [expr {min(round(($target - $arrival) / $trunk_pad_delay), $trunk_max_pads)}]
+            if {![dict exists $placed $feed]} {
+                dict set placed $feed [list [trunk_point [sta::sta_to_db_pin [sta::find_pin $feed]]] 0]
+            }
+            lassign [dict get $placed $feed] location index
+            for {set pad 0} {$pad < $count} {incr pad} {
+                trunk_pad [list $feed] $location $index
+                incr index
+                incr slice_pads
+            }
+            dict set placed $feed [list $location $index]
         }
         detailed_placement
-        set offset [trunk_offset $slice_tree $pads]
+        puts [format "Clock trunk: round %d, %d zone pads, %d group pads, %d slice pads so far" \
+            $round $zone_pads $group_pads $slice_pads]
+    }
+
+    estimate_parasitics -placement
+    set means [lmap {gate arrivals} [trunk_groups] {trunk_mean $arrivals}]
+    set slices [trunk_slice_arrivals $slice_tree]
+    puts [format "Clock trunk: %d groups, %d zone pads, %d group pads, %d slice pads" \
+        [llength $means] $zone_pads $group_pads $slice_pads]
+    puts [format "Clock trunk: group means %.1f to %.1f ps, top registers at %.1f ps, slice registers %s (%.1f inside)" \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] [mean_clock_arrival clk] \
+        [join [lmap {pin time} $slices {format %.1f $time}] " "] $slice_tree]
+}
+
+proc trunk_mean {values} {
+    return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+}
+
+# Driver instance of a net, by name
+proc trunk_net_driver {name} {
+    set net [[ord::get_db_block] findNet $name]
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            return [$iterm getInst]
+        }
+    }
+    error "clock net $name has no driver"
+}
+
+# Tap net above a group's gate pin
+proc trunk_gate_tap {gate} {
+    set iterm [sta::sta_to_db_pin [sta::find_pin $gate]]
+    while {1} {
+        set net [$iterm getNet]
+        if {[string match clk_trunk_* [$net getName]]} {
+            return [$net getName]
+        }
+        set driver [trunk_net_driver [$net getName]]
+        set iterm ""
+        foreach pin [$driver getITerms] {
+            if {[$pin isInputSignal] && [[$pin getMTerm] getName] in {A CLK}} {
+                set iterm $pin
+            }
+        }
+        if {$iterm eq ""} {
+            return ""
+        }
     }
 }
 
-# Mean arrival at the top's registers less that at the slices' registers
-proc trunk_offset {slice_tree pads} {
-    global trunk_slice_pins
-    estimate_parasitics -placement
-    set registers [mean_clock_arrival clk]
-    set slices 0.0
-    foreach iterm $trunk_slice_pins {
-        set pin [[$iterm getInst] getName]/clk
-        set arrival [trunk_arrival $pin]
-        puts [format "Clock trunk: %s at %.1f ps" $pin $arrival]
-        set slices [expr {$slices + $arrival + $slice_tree}]
+# Pads ahead of a pin, in a row west of it
+proc trunk_pad_pin {pin count} {
+    global trunk_group_pad
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set width [expr {double([[[ord::get_db] findMaster $trunk_group_pad] getWidth]) / $dbu}]
+    set left [expr {double([[[ord::get_db_block] getCoreArea] xMin]) / $dbu}]
+    lassign [trunk_point [sta::sta_to_db_pin [sta::find_pin $pin]]] x y
+    for {set index 0} {$index < $count} {incr index} {
+        insert_buffer -buffer_cell $trunk_group_pad -load_pins [list [sta::find_pin $pin]] \
+            -location [list [expr {max($left, $x - ($index + 1) * $width)}] $y] \
+            -buffer_name clk_group_pad -net_name clk_group_pad_net
     }
-    set slices [expr {$slices / [llength $trunk_slice_pins]}]
-    puts [format "Clock trunk: %d pads, top registers at %.1f ps, slice registers at %.1f ps (%.1f inside)" \
-        $pads $registers $slices $slice_tree]
-    return [expr {$registers - $slices}]
+    return [expr {max(0, $count)}]
+}
+
+# Arrival at each slice's registers, by its branch head
+proc trunk_slice_arrivals {slice_tree} {
+    global trunk_slice_pins trunk_slice_feeds
+    set arrivals {}
+    foreach iterm $trunk_slice_pins feed $trunk_slice_feeds {
+        dict set arrivals $feed [expr {[trunk_arrival [[$iterm getInst] getName]/clk] + $slice_tree}]
+    }
+    return $arrivals
 }
 
 # Clock arrival of each register, by the gate it hangs below
@@ -421,25 +610,4 @@ proc trunk_groups {} {
         dict lappend groups $gate [trunk_arrival [sta::get_full_name $pin]]
     }
     return $groups
-}
-
-# Pads ahead of each group's gate for the delay that brings the group's
-# mean arrival to the target
-proc trunk_pad_groups {groups target} {
-    global trunk_group_pad trunk_group_pad_delay
-    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-    set trunk_group_pad_width [expr {double([[[ord::get_db] findMaster $trunk_group_pad] getWidth]) / $dbu}]
-    set padded 0
-    dict for {gate arrivals} $groups {
-        set count [expr {round(($target - [tcl::mathop::+ {*}$arrivals] / [llength $arrivals]) / $trunk_group_pad_delay)}]
-        set load [sta::find_pin $gate]
-        lassign [trunk_point [sta::sta_to_db_pin $load]] x y
-        for {set index 0} {$index < $count} {incr index} {
-            insert_buffer -buffer_cell $trunk_group_pad -load_pins [list $load] \
-                -location [list [expr {$x - ($index + 1) * $trunk_group_pad_width}] $y] \
-                -buffer_name clk_group_pad -net_name clk_group_pad_net
-            incr padded
-        }
-    }
-    return $padded
 }

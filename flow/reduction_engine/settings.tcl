@@ -37,6 +37,22 @@ set place_density 0.60
 set place_routability 0
 set picture_width 1600
 
+# Long nets
+# Deal nets reach two slices 170 um apart, and the estimate from placement
+# put them under the slew limit, but routed they reached 444 ps at SS (run
+# 019). An unbuffered wire on M4 or M5 (about 20 ohm and 0.18 fF per um)
+# takes about 0.9 RC of slew, 130 ps at 200 um and 290 ps at 300 um, so
+# nets are cut by repeaters every 200 um, which leaves the driver 200 ps of
+# the 320 ps limit.
+set max_wire_length 200
+
+# Slew at global route
+# A deal net under 200 um keeps its INVx2 driver, which the estimate from
+# placement held under the limit. On the global route's layers 51 such
+# pins stayed 5 to 27 ps over 320 ps after repair at global route (run
+# 023), so that repair works to 10% under the limit.
+set grt_slew_margin 10
+
 # Scan enable tree
 set fanout_buffer BUFx4_ASAP7_75t_R
 set fanout_limit 24
