@@ -29,16 +29,26 @@ check-vt: synth place-reduction_slice
 
 # Full sign-off: every level from RTL to GDS and views, then signoff on the
 # slice and the top, and the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed.
+# target fails at the end if any of them failed. Under make -j2 the slice's
+# sign-off runs beside the top's flow, on SLICE_SIGNOFF_CORES of its own.
 SIGNOFF_CORES ?= 8
+SLICE_SIGNOFF_CORES ?= 4
 
 # The scan and reset simulations take the routed netlists here.
 FINAL_NETLISTS = SLICE_NETLIST=$(BUILD)/reduction_slice/views/reduction_slice.v \
 	TOP_NETLIST=$(BUILD)/reduction_engine/views/reduction_engine.v
 
-signoff: gds views
+# The slice's verdict is its exit status, kept for the recipe below.
+$(BUILD)/signoff/reduction_slice.status: $(call level_views,reduction_slice) \
+		$(BUILD)/reduction_slice/final/final.gds signoff/reduction_slice.toml signoff/reduction_slice.limits.toml
+	mkdir -p $(@D)
+	signoff run signoff/reduction_slice.toml -j $(SLICE_SIGNOFF_CORES) > $(@D)/reduction_slice.log 2>&1; \
+		echo $$? > $@
+	tail -3 $(@D)/reduction_slice.log
+
+signoff: gds views $(BUILD)/signoff/reduction_slice.status
 	@failed=""; \
-	signoff run signoff/reduction_slice.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_slice"; \
+	[ "$$(cat $(BUILD)/signoff/reduction_slice.status)" = 0 ] || failed="$$failed reduction_slice"; \
 	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_engine"; \
 	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck check-handoff; do \
 		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \

@@ -26,17 +26,30 @@ Levels and memories
      - module
      - instances
      - own cells (estimate)
+     - own cells (synthesized, run 023)
      - SRAMs
    * - top
      - ``reduction_engine``
      - 1
      - 12,000
+     - 35,275
      - ``fakeram7_128x64`` (worker bitmaps), 2 x ``fakeram7_64x256`` (result FIFO)
    * - partition
      - ``reduction_slice``
      - 4 (``u_slice0`` to ``u_slice3``)
      - 24,000
+     - 24,224
      - 4 x ``fakeram_256x128`` (mantissas), ``fakeram7_256x32`` (exponent and entry state)
+
+The top came out at about three times its estimate. The estimate left out
+three parts that the design needs. The packet buffer holds a data packet's
+four payload flits (2,112 bits) until its last one has arrived, so that a
+broken packet changes nothing. The result FIFO keeps each flit's exponents
+and ``out_sop`` in registers beside its SRAMs, 64 entries deep. The four
+round stages under the slices each round 32 lanes of 16 bits to INT8 in
+two registered steps. These are registers and their multiplexers, about
+10,000 flip-flops in all, and the count stays within the size bar of the
+locked limits.
 
 That is 23 SRAMs in all. Every SRAM is single-port, with a registered read:
 the address is sampled at a rising edge and the data is valid in the
@@ -549,24 +562,39 @@ the falling edge.
 .. list-table::
    :header-rows: 1
 
-   * - figure at SS, estimated wires
-     - first trunk (run 020)
+   * - figure at SS
+     - first trunk (run 020, placement wires)
      - plan
+     - built (run 023, global route wires)
    * - slice clock pins (ps)
      - 835
-     - about 330
+     - about 340
+     - 502 to 562
    * - slice registers (ps)
      - 1,084
-     - about 580
+     - about 590
+     - 756 to 816
    * - top registers, mean (ps)
      - 1,086
-     - about 580
+     - about 590
+     - 749
    * - top registers, spread of group means (ps)
      - not measured
      - within 20
+     - 49
    * - setup lost on a port path to the derates (ps)
      - about 110
-     - about 58
+     - about 60
+     - about 75
+
+The built tree reaches about two thirds of the first trunk's insertion, not
+half. Its stages took 50 to 60 ps each on the estimated wire, against the
+plan's 45, and the slices' pins are seven stages from ``clk``, so the slices'
+registers, at their pin plus 254 ps, set the arrival that everything is
+padded to. Group means that were within 30 ps on placement wires spread to
+49 ps on the global route's, and one slice (``u_slice1``) was padded 67 ps
+late by a fault in the balancing script that run 023 found. The figures at
+FF are in the run record.
 
 The pads are cells and a third of each trunk stage is wire, which scales
 less between corners, so the balance is reported at SS and at FF, with the

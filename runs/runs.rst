@@ -264,3 +264,23 @@ router's markers.
      -
      - 87,699
      - 73%
+   * - `023 <023-top-clock-zones.rst>`_
+     - slice
+     - final, GDS, views, sign-off (PASS)
+     - +29.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,865
+     - 53%
+   * - `023 <023-top-clock-zones.rst>`_
+     - top
+     - global route, repaired (023b)
+     - +27.5
+     - 0
+     - +2.6
+     - 0
+     -
+     - 87,226
+     - 73%

@@ -1,15 +1,19 @@
 # Clock arrival and port slack of the top at one corner
 #
-# Usage: LEVEL=reduction_engine STAGE_INPUT=grt/grt.odb CORNER=fast openroad -exit scripts/clock_report.tcl
-# Wires are estimated from the global route where the database has one,
-# else from placement.
+# Usage: LEVEL=reduction_engine STAGE_INPUT=grt/grt.odb CORNER=fast [MODE=shift] openroad -exit scripts/clock_report.tcl
+# Wires are extracted on a routed database, estimated from the global
+# route where the database has one, else from placement.
 
 set ::clock_tree_built 1
 set stage_input $::env(STAGE_INPUT)
 source flow/common.tcl
-read_constraints func
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+read_constraints $mode
 set_propagated_clock [all_clocks]
-if {[catch {estimate_parasitics -global_routing}]} {
+if {[string match final/* $stage_input]} {
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    set wires extracted
+} elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement
     set wires placement
 } else {
@@ -33,7 +37,7 @@ foreach pin [sta::all_registers -clock_pins] {
 if {[llength $arrivals] == 0} {
     error "no register has a clock"
 }
-puts [format "clock_report: %s, %s wires, %s" $stage_input $wires $corner]
+puts [format "clock_report: %s, %s wires, %s, %s" $stage_input $wires $corner $mode]
 puts [format "top registers: %d, mean %.1f ps, 1%% %.1f, 99%% %.1f, earliest %.1f, latest %.1f" \
     [llength $arrivals] [trunk_mean $arrivals] [percentile $arrivals 0.01] [percentile $arrivals 0.99] \
     [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]]
@@ -61,6 +65,9 @@ foreach inst [lsort [lmap inst [[ord::get_db_block] getInsts] {
 }
 
 # Port paths
+if {$mode ne "func"} {
+    exit
+}
 foreach {name ports} {
     ingress {in_valid in_sop in_data*}
     out_ready out_ready

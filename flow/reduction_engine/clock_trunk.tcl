@@ -194,7 +194,7 @@ proc trunk_middle {iterms} {
 proc trunk_before_tree {} {
     global trunk_mux trunk_slice_pins trunk_mux_reach trunk_fork trunk_y trunk_north_y trunk_nets \
         trunk_slices trunk_west_edge trunk_center trunk_middle_y trunk_tap_nets trunk_gate_nets \
-        trunk_slice_feeds trunk_zone_taps
+        trunk_zone_taps
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set trunk_nets {}
@@ -377,7 +377,6 @@ proc trunk_before_tree {} {
     # Slice branches
     # Each slice pin hangs on its side branch by a chain of its own, which
     # takes the pads that balance it after the tree.
-    set trunk_slice_feeds {}
     foreach entry $slices {
         set iterm [lindex $entry 5]
         lassign [trunk_point $iterm] x y
@@ -386,7 +385,6 @@ proc trunk_before_tree {} {
         set name [lindex $entry 0]
         set pin_net [trunk_chain $name $from [list $side [list $x $trunk_y] [list $x $y]]]
         $iterm connect $pin_net
-        lappend trunk_slice_feeds clk_trunk_${name}_0/A
     }
 
     # Non-default rule on the trunk nets, the tap nets among them
@@ -425,7 +423,7 @@ proc trunk_tree_nets {} {
 # padded at their branch heads only if a group is later than they are. Each
 # round is legalized before the next one measures, in three rounds.
 proc trunk_after_tree {} {
-    global trunk_mux trunk_slice_pins trunk_fork trunk_slice_feeds trunk_zone_taps \
+    global trunk_mux trunk_slice_pins trunk_fork trunk_zone_taps \
         trunk_group_pad_delay trunk_pad_delay trunk_max_pads
     $trunk_mux setPlacementStatus PLACED
 
@@ -480,9 +478,12 @@ proc trunk_after_tree {} {
         }
 
         # Slices
-        # Each slice's pads continue its row, so that no two stand on one spot.
+        # Each slice's pads continue its row, so that no two stand on one
+        # spot. The first pair ahead of a branch took about 35 ps at SS
+        # against 13.5 for each one after it (run 023), so the count is
+        # rounded down and the rounds close in from below.
         dict for {feed arrival} [trunk_slice_arrivals $slice_tree] {
-            set count [expr {min(round(($target - $arrival) / $trunk_pad_delay), $trunk_max_pads)}]
+            set count [expr {min(int(($target - $arrival) / $trunk_pad_delay), $trunk_max_pads)}]
             if {![dict exists $placed $feed]} {
                 dict set placed $feed [list [trunk_point [sta::sta_to_db_pin [sta::find_pin $feed]]] 0]
             }
@@ -562,10 +563,11 @@ proc trunk_pad_pin {pin count} {
 
 # Arrival at each slice's registers, by its branch head
 proc trunk_slice_arrivals {slice_tree} {
-    global trunk_slice_pins trunk_slice_feeds
+    global trunk_slice_pins
     set arrivals {}
-    foreach iterm $trunk_slice_pins feed $trunk_slice_feeds {
-        dict set arrivals $feed [expr {[trunk_arrival [[$iterm getInst] getName]/clk] + $slice_tree}]
+    foreach iterm $trunk_slice_pins {
+        set slice [[$iterm getInst] getName]
+        dict set arrivals clk_trunk_${slice}_0/A [expr {[trunk_arrival $slice/clk] + $slice_tree}]
     }
     return $arrivals
 }

@@ -1,0 +1,218 @@
+023: the top's clock tree by zones
+==================================
+
+The machine's build folder was lost again, so both levels were rebuilt from
+RTL. The slice came through the unchanged flow (10 threads) and the top
+through the clock tree of commit 88dbebf and its placement with repeaters
+every 200 um (10 to 13 threads). The top's tree was built twice on one
+placement: 023a measured the padding target again in every round, and
+023b (the commit) holds it from the first measurement.
+
+Slice
+-----
+
+The slice took 57 min from floorplan to views. Detailed routing took 16 min
+on 10 threads, and the ECO's incremental route took up 20 changed cells and
+43 nets:
+
+.. code-block:: text
+
+   ECO clock: 3 leaves over 60 um split, 3 buffers added, 16 registers moved
+   ECO: 20 cells new, resized or moved, 43 nets to reroute
+   ECO route: 0 nets of two pins or more without wires
+   final slow setup: Group Slack ------------------------------------------- clk 29.2
+   final fast hold: Group Slack ------------------------------------------- clk 5.0
+
+``signoff run signoff/reduction_slice.toml -j 4`` took 17 min beside the
+top's flow and passed:
+
+.. code-block:: text
+
+   SIGNOFF PASS reduction_slice: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+Setup +29.6 ps, hold +5.0 ps, 31.5 mW, die 19,121 um2 (core 18,571 um2),
+within the locked goal of 18,900 to 19,300 um2.
+
+Placement of the top
+--------------------
+
+Cutting nets at 200 um put 749 buffers on 346 nets, where run 020 had found
+the deal nets only at routing:
+
+.. code-block:: text
+
+   [INFO RSZ-0037] Found 344 long wires.
+   [INFO RSZ-0038] Inserted 749 buffers in 346 nets.
+   Design area 86665 um^2 72% utilization.
+   worst slack max 153.1
+
+Tree
+----
+
+The trunk script sorted the top's 10,118 registers and 101 clock gates
+into nine zones with sinks (no register fell in the north bands over
+slices 0 and 3) and copied 41 gates into the zones of their registers:
+
+.. code-block:: text
+
+   Clock trunk: 101 clock gates, 41 copies for registers in other zones
+   Clock trunk: center_south 112, south_u_slice2 23, center_north 644, north_u_slice1 5, north_u_slice2 6, south_u_slice0 3, south_u_slice1 7, west 9, south_u_slice3 3 sinks
+   Clock trunk: 9 zones, up to 5 buffers below the fork to a tap, fork at 398.7 um
+   ECO clock: 15 leaves over 60 um split, 17 buffers added, 91 registers moved
+
+Most of the top's registers are in the center column. The feeder's four
+stages of 112 um took 52 ps each at SS on estimated wires (multiplexer
+output at 32.7 ps, fork at 220.9 ps). Before any pad, the latest group (a
+gated group of the center column's north zone) came at 714.6 ps and the
+slices' registers at 692.0 to 706.8 ps, 253.9 ps of it inside the slice.
+That is the target both trees padded to.
+
+In 023a the target was measured again in each round. Pads rounded to the
+nearest count overshot by up to half a pad, so the target rose to 744.1 ps
+in three rounds and 672 group pads went in. 023b holds the target, and put
+in 32 zone pads, 486 group pads and 9 slice pads:
+
+.. code-block:: text
+
+   Clock trunk: target 714.6 ps, latest group 714.6 ps, group means from 391.6 ps, slice registers 704.7 706.8 692.0 694.2
+   Clock trunk: 149 groups, 32 zone pads, 486 group pads, 9 slice pads
+   Clock trunk: group means 702.7 to 732.7 ps, top registers at 714.3 ps, slice registers 720.9 750.3 695.0 708.9 (253.9 inside)
+
+The slices' pads did not balance them. ``trunk_slice_arrivals`` paired the
+slices' clock pins, taken in database order, with their branch heads,
+taken west to east, so one slice's arrival decided another's pads, and the
+first pair of inverters ahead of a branch took about 35 ps at SS, not
+13.5. ``u_slice1`` got four pairs and its registers arrive 67 ps after the
+top's mean at global route. The pairing is fixed after this run, and slice
+pads are now rounded down; the fix has not yet run on the top.
+
+Figures
+-------
+
+One corner a session, ``scripts/clock_report.tcl`` on the global route's
+database (023b), against run 020, whose figures are from its tree stage on
+placement wires:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 020
+     - 023a
+     - 023b
+   * - top registers, mean at SS (ps)
+     - 1,086
+     - 780.8
+     - 749.1
+   * - top registers, 1% to 99% at SS (ps)
+     -
+     - 755.6 to 821.5
+     - 728.0 to 772.0
+   * - group means at SS (ps)
+     - about 1,086 (padded to the latest)
+     - 759.0 to 818.7
+     - 724.3 to 773.3
+   * - slice clock pins at SS (ps)
+     - 835
+     - 536.6 to 632.6
+     - 502.3 to 562.3
+   * - slice registers at SS (ps)
+     - 1,084
+     - 790.5 to 886.5
+     - 756.2 to 816.2
+   * - top registers, mean at FF (ps)
+     - 685
+     - 482.0
+     - 462.2
+   * - group means at FF (ps)
+     -
+     - 457.9 to 525.8
+     - 439.4 to 491.3
+   * - slice registers at FF (ps)
+     -
+     - 514.1 to 564.7
+     - 487.0 to 524.6
+   * - clock pads (zone, group, slice)
+     - 448 group, slice pairs
+     - 32, 672, 19
+     - 32, 486, 9
+
+The insertion fell by about a third at SS, not by half. The slices'
+registers set the floor: the farthest slice pin is about 750 um of trunk
+from ``clk``, seven BUFx12 stages of 50 to 60 ps on the estimated M5 wire,
+and the slice adds 254 ps. Group means still spread over 49 ps at SS and
+52 ps at FF once the wires come from the global route, since the pads were
+sized on placement wires. The tree's design and what limits it are in the
+specification's clocking section.
+
+Timing through global route (023b against run 020):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 020
+     - 023b
+   * - setup at SS, tree repaired (ps)
+     - -71.7
+     - +46.0
+   * - hold at FF, tree repaired (ps)
+     - -30.1
+     - +12.8
+   * - setup at SS, global route repaired (ps)
+     - -25.8
+     - +27.5
+   * - hold at SS, global route repaired (ps)
+     - -11.0
+     - +36.0
+   * - hold at FF, global route repaired (ps)
+     - -27.3
+     - +2.6
+   * - overflow
+     - 0
+     - 0
+
+Port paths at global route (023b), setup at SS and hold at FF:
+
+.. list-table::
+   :header-rows: 1
+
+   * - ports
+     - setup (ps)
+     - hold (ps)
+   * - ``in_valid``, ``in_sop``, ``in_data``
+     - +86.3
+     - -5.3
+   * - ``out_ready``
+     - +27.5
+     - +20.4
+   * - ``rst_n``, ``scan_in``
+     - +29.7
+     - +42.6
+   * - ``out_valid``, ``out_sop``, ``out_data``
+     - +310.9
+     - +43.9
+   * - ``in_ready``
+     - +382.2
+     - +86.2
+   * - ``scan_out``
+     - +373.5
+     - +66.8
+
+In run 020 the worst ``in_data`` path after the tree was -71.7 ps, with
+four hold delay cells on it and 138 ps between its two clock lines. The
+worst hold path at FF now is an ``in_data`` path at -5.3 ps, left to the
+ECO's port hold step.
+
+Slew at global route did not close. With the repair at 10% under the limit,
+26 pins stayed over 320 ps at SS (worst 333.6 ps at ``_32256_/Y``), the
+INVx2 drivers of deal nets 175 to 190 um long that the 200 um cut leaves
+whole. The ECO repairs slew again with 5% margin on the routed wires.
+
+Unchecked
+---------
+
+Detailed routing of 023b started after the global route. The early stages
+of the top were held by ``make -o`` once the global route's slew margin
+went into the top's settings, since that file is an input of every stage
+and the change touches none before the global route.
