@@ -9,9 +9,10 @@ It cannot grow toward either neighbour. It runs at 900 MHz on ASAP7 without
 SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
-The slice is signed off (run 021). The top is **not signed off**: its last
-full sign-off (run 019) failed on open nets, hold, slew and clock slew, and
-the flow that fixes those causes has not yet produced a final top database.
+The slice is signed off (runs 021 and 023). The top is **not signed off**:
+its last full sign-off (run 019) failed on open nets, hold, slew and clock
+slew, and the flow that fixes those causes has not yet produced a final top
+database.
 Every miss stands in the pending list (``signoff/pending``) and under
 "Known limits and open items" below. Until the top is signed off, the views
 of the top are for floorplanning and early integration only.
@@ -182,11 +183,12 @@ The multiplexer is a plain AND-OR cell with no glitch protection, so
 must follow. Only one clock runs inside the engine in each mode, so there
 is no clock crossing inside it.
 
-From the multiplexer the clock runs east as a trunk in the south band to
-the four slices' clock pins and to the top's register zones. The top
-balances its own registers against the slices' registers, whose own trees
-add about 249 ps at SS (run 020), so the engine's registers share one mean
-arrival.
+From the multiplexer the clock runs east as a trunk in the south band to a
+fork under the center column, and from there to a tap in each zone of the
+top's registers and to the four slices' clock pins. The top balances its
+own registers against the slices' registers, whose own trees add about
+254 ps at SS, so the engine's registers share one mean arrival. The tree is
+described in the specification's clocking section.
 
 The timing model of each corner gives the insertion delay from the ``clk``
 pin to the engine's registers as its minimum and maximum clock tree path.
@@ -196,31 +198,33 @@ balanced alike: each ``clk`` pin should see the same arrival, earlier than
 the registers of its packet buffer and egress scheduler by the insertion
 delay. The engines exchange no data with each other. What matters is the
 skew between an engine's registers and those of its own neighbours, which
-the port budgets below take as zero at the mean arrival.
+the port budgets below take as zero at the mean arrival. ``scan_clk`` runs
+through the same multiplexer and tree, so its insertion delay is that of
+``clk`` plus the multiplexer's difference between its two inputs.
 
 .. list-table::
    :header-rows: 1
 
    * - corner
-     - top, ``clk`` pin to its registers
-     - slice, clock pin to its registers
+     - top, ``clk`` pin to its registers (earliest, mean, latest)
+     - slice, clock pin to its registers (mean)
    * - SS
-     - 1,085 ps (run 020)
-     - 279 ps (run 021)
+     - 724, 749, 777 ps (run 023b, global route wires)
+     - 279 ps (run 023)
    * - TT
      - not measured
-     - not measured
+     - 204 ps (run 023)
    * - FF
-     - 685 ps (run 020)
-     - not recorded
+     - 438, 462, 493 ps (run 023b, global route wires)
+     - 162 ps (run 023)
 
-The top's figures are the mean arrival at its 10,118 registers with the
-first version of its clock trunk, measured without derates on the clock
-tree stage's database of run 020, one corner a session. The slice's figure
-is sign-off's clock latency. No top timing model has been written by the
-current flow yet, so the models' own figures are not yet known, and
-``scripts/check_abstract.tcl`` prints them for each corner once they exist.
-A shorter top tree is the main open work (see the last section).
+The top's figures come from ``scripts/clock_report.tcl`` on the global
+route's database of run 023b, without derates, one corner a session. They
+are estimates until a routed top with this tree has been extracted, and
+that tree has not been carried through detailed routing (see the last
+section). The slice's figures are sign-off's clock arrival, the same for
+``clk`` in ``func`` and in ``shift``. ``scripts/check_abstract.tcl`` prints
+the models' own clock tree paths for each corner once they exist.
 
 Reset
 -----
@@ -321,7 +325,7 @@ plan differs, the drop has to be checked again with the chip's plan.
      - first bump (um from the engine's origin)
      - pitch
    * - ``VDD``
-     - 48
+     - 45
      - 25, 25
      - 50 um in both directions
    * - ``VSS``
@@ -561,9 +565,12 @@ Figures come from the run records, and each names its run.
    * - The changed ECO ran through its repairs on the top, but not yet through routing and sign-off.
      - -17.9 ps of setup at SS before routing, on the first flop of chain 7
      - 022
-   * - The top's clock insertion delay is long, and the 5% derates on it take port margin.
-     - about 1.1 ns at SS and 0.7 ns at FF, which cost about 110 ps of every input path's setup at SS and ask about 70 ps of hold delay at FF
-     - 020
+   * - The top's clock insertion delay is long, and the 5% derates on it take port margin. The zoned tree of run 023 shortened it by about a third, and has not been routed in detail yet.
+     - 749 ps at SS and 462 ps at FF at global route (run 023b), against about 1.1 ns and 0.7 ns (run 020)
+     - 023, 020
+   * - Balanced on placement wires, the top's tree spreads once the wires come from the global route.
+     - group means over 49 ps (023b) and 125 ps (023c) at SS
+     - 023
    * - Flat timing across both levels misses setup at SS.
      - -21.8 ps into a slice, -47.0 ps at the top's endpoints
      - 019
@@ -576,9 +583,6 @@ Figures come from the run records, and each names its run.
    * - The scan description and the hand-off checks have not yet run on a final top database.
      - not run
      -
-   * - The bump points in the top's sign-off configuration were written for an earlier, wider outline.
-     - nine VDD points at x = 782.624 um, outside the 780.300 um die
-     - 020 (outline)
    * - The top's static drop and Vt mix are not in the run records.
      - within the 2.0% bar, and no SLVT instance
      - 019
@@ -586,5 +590,5 @@ Figures come from the run records, and each names its run.
      - estimates
      - 019, 021
    * - The top has three times its planned cells of its own.
-     - 35,268 against 12,000, within the sign-off size bar
-     - synthesis
+     - 35,275 against 12,000, within the sign-off size bar
+     - 023 (synthesis)

@@ -526,8 +526,10 @@ registers arrived at about 1,086 to 1,183 ps at SS and 740 ps at FF.
 
 Every part is a chain of BUFx12 (LVT) buffers, placed by the trunk script
 at most 120 um apart along its path, on clock nets routed on M4 to M7 with a
-non-default rule of double width and spacing. The router has no layer range
-for single nets, so the east-west runs take M4 or M6. On M4 (20.3 ohm and
+non-default rule of double spacing. At double width as well, the detailed
+router could not clear the wide wires' Rect Only and spacing violations on
+M2, M4 and M5 (run 023), so the wires keep their normal width. The router
+has no layer range for single nets, so the east-west runs take M4 or M6. On M4 (20.3 ohm and
 0.189 fF per um) the wire alone takes 0.38 RC, 21 ps over 120 um, and the
 buffer about 20 to 25 ps more. That spacing is near the best for a BUFx12 on
 M4, and longer on M6. Buffers stand only in the bands, the channels and the
@@ -598,7 +600,16 @@ FF are in the run record.
 
 The pads are cells and a third of each trunk stage is wire, which scales
 less between corners, so the balance is reported at SS and at FF, with the
-same aim of 20 ps between group means at both. Paths from the center column
+same aim of 20 ps between group means at both.
+
+The tree stage pads on wires estimated from placement. On the global
+route's wires the trunk, on M4 at about its Manhattan length, came out 7 to
+10% slower and the zones' trees slower still, so that group means within 30
+ps at the tree stage spread over 125 ps at SS (run 023c). The global route
+stage therefore measures every group again on its own wires, takes pads out
+of late zones and groups and puts them into early ones, and routes the
+changed nets again, in two rounds. Once, on run 023c's tree, this brought
+the spread to 40 ps. Paths from the center column
 into the slices get their hold delay from repair at FF.
 
 Clock slew at a register pin must stay within 60 ps at TT. The builder's

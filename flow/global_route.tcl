@@ -16,6 +16,15 @@ global_route -congestion_report_file $reports/congestion.rpt -verbose
 estimate_parasitics -global_routing
 report_corners $reports grt
 
+# Clock balance on these wires, at a level with its own trunk
+set clock_trunk flow/$level/clock_trunk.tcl
+if {[file exists $clock_trunk]} {
+    source $clock_trunk
+    trunk_rebalance
+    estimate_parasitics -global_routing
+    report_corners $reports balanced
+}
+
 # Repair on routed parasitics
 # The moved and added cells are rerouted incrementally.
 global_route -start_incremental

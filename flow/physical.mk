@@ -100,7 +100,8 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/repair.log flow/cts_repair.tcl
 
 # Global route
-$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
+		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
 		constraints/$(1).func.sdc $(BUILD)/$(1)/cts/cts.odb $(2)
 	$$(call update_stamp)
 

@@ -209,10 +209,169 @@ Slew at global route did not close. With the repair at 10% under the limit,
 INVx2 drivers of deal nets 175 to 190 um long that the 200 um cut leaves
 whole. The ECO repairs slew again with 5% margin on the routed wires.
 
-Unchecked
----------
+Detailed routing
+----------------
 
-Detailed routing of 023b started after the global route. The early stages
-of the top were held by ``make -o`` once the global route's slew margin
-went into the top's settings, since that file is an input of every stage
-and the change touches none before the global route.
+Detailed routing of 023b ran for 1 h 43 min on 13 threads. The first
+iteration left 17,792 violations (run 020: 17,177), most of them on M2
+(3,714 end-of-line keep-out, 3,090 recheck, 1,731 shorts), and the count
+fell to 83 by the tenth. It then stopped falling:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 82.
+   Viol/Layer          M2     M3     M4     M5
+   Metal Spacing        0      1     12      0
+   Rect Only            6      0     15     48
+
+Each iteration now took 7 min, and the router would have gone on to its
+64th, so the run was stopped. M5 carries little but the clock's vertical
+runs (34 mm of its 580 mm of wire), and the trunk nets had double width on
+every layer, their pin access on M2 included. The trunk's rule is now
+double spacing alone. The 52 trunk nets of 023b's tree database took the
+new rule in place, and 023c is its global and detailed route from there.
+
+The early stages of the top were held by ``make -o`` once the global
+route's slew margin went into the top's settings, since that file is an
+input of every stage and the change touches none before the global route.
+
+023c: the trunk at double spacing
+---------------------------------
+
+With the trunk's wires at their normal width, the global route gave a
+slower trunk than 023b's, and the tree, balanced on placement wires, came
+apart:
+
+.. code-block:: text
+
+   grt slow setup: Group Slack ------------------------------------------- clk -49.4
+   grt fast hold: Group Slack ------------------------------------------- clk -68.5
+   [INFO RSZ-0032] Inserted 1244 hold buffers.
+   repaired slow setup: Group Slack ------------------------------------------- clk 8.7
+   repaired fast hold: Group Slack ------------------------------------------- clk -11.4
+
+On the repaired database, one corner a session, the top's registers came
+at 848.1 ps at SS (groups 798.9 to 923.9 ps) and 553.3 ps at FF (groups
+505.3 to 634.7 ps), and the slices' registers at 889.4 to 957.3 ps at SS.
+The trunk arrivals on the global route's wires against placement's, at SS
+on the tree's own database:
+
+.. code-block:: text
+
+   clk_trunk_feeder_3       placement   256.6  grt   278.2
+   clk_trunk_west_1         placement   408.6  grt   449.8
+   clk_trunk_u_slice1_0     placement   556.1  grt   609.5
+   clk_trunk_tap_west_2     placement   778.2  grt   839.6
+
+The trunk runs on M4 at about its Manhattan length (115 um guides on M4
+for a 115 um stage), where a stage's wire is about half its delay and does
+not scale between corners, so it lost 7 to 10% against the estimate, and
+the zones' trees lost more. In 023b the double width had halved the
+trunk's resistance on the global route, which hid this.
+
+Balance on the global route's wires
+-----------------------------------
+
+``trunk_rebalance`` measures each group on the global route's wires and
+takes pads out of late groups and zones or puts them into early ones, two
+rounds, each routed again before the next. It ran on 023c's tree database
+in a scratch build (3 threads, not part of a make run). Two faults came
+out on the way: a two-corner session gave each pin a mix of the slow
+corner's late and the fast corner's early arrival, so the arrival is now
+taken from the slow corner's paths, and the first ``insert_buffer`` of a
+session that had not legalized yet stopped with a floating-point exception
+in the legalizer, so the balance legalizes once first.
+
+.. code-block:: text
+
+   Clock balance: round 1, target 875.7 ps, group means 797.2 to 912.5 ps
+   Clock balance: round 1, 187 pads in, 9 out
+   Clock balance: round 2, target 874.1 ps, group means 860.1 to 901.4 ps
+   Clock balance: round 2, 1 pads in, 5 out
+   Clock balance: group means 861.2 to 901.4 ps, slice registers 875.0 911.3 847.9 862.2
+   balanced slow setup: Group Slack ------------------------------------------- clk -2.3
+   balanced fast hold: Group Slack ------------------------------------------- clk -40.9
+
+The groups' spread fell from 115 to 40 ps at SS and setup before repair
+from -49.4 to -2.3 ps. The late groups that keep it at 40 ps have no pads
+of their own to give up, and the slices' pads are left as the tree stage
+set them (848 to 911 ps).
+
+The global route stage's repair then met both corners, with fewer hold
+buffers than 023c's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, global route repaired
+     - 023b (double width)
+     - 023c
+     - 023c tree, balanced again
+   * - setup at SS (ps)
+     - +27.5
+     - +8.7
+     - +16.4
+   * - hold at SS (ps)
+     - +36.0
+     - +27.2
+     - +17.5
+   * - hold at FF (ps)
+     - +2.6
+     - -11.4
+     - +10.8
+   * - hold buffers
+     - 117
+     - 1,244
+     - 778
+
+023c's own detailed routing (14 threads) went on beside this: 17,333
+violations after the first iteration and 1,754 after the second. Its end,
+and any later stage of a top with this tree, are not in this record.
+
+Timeline
+--------
+
+Wall-clock times of this session's stages, on the 15-core machine:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - threads
+     - time
+   * - slice, floorplan to views (detailed route 16 min)
+     - 10
+     - 57 min
+   * - slice sign-off, beside the top's flow
+     - 4
+     - 17 min
+   * - top floorplan, grid and scan flops
+     - 10
+     - 3 min
+   * - top placement and stitching
+     - 10
+     - 14 min
+   * - top tree
+     - 10 to 12
+     - 21 to 26 min
+   * - top repair after the tree
+     - 10 to 12
+     - 5 min
+   * - top global route and repair
+     - 12 to 14
+     - 8 to 10 min
+   * - top detailed route to ten iterations (023b)
+     - 13
+     - 1 h 44 min
+   * - CI (``.ci/run``, clean clone, 2 cores)
+     - 2
+     - 18 min
+
+The ECO still routes the whole top again (about as long as its detailed
+route), since given a routed block the detailed router routes every net
+again over the old wires. On the slice that gave over 313,000 violations
+within a third of the first iteration, with the unchanged nets' guides kept
+or cleared, and a connectivity error. So ``make signoff`` cannot fit five
+hours while the ECO holds changes that need routing; the next step is to
+make the port hold and slew repairs on the global route's wires, ahead of
+the one detailed route, and keep the routed ECO for what remains.

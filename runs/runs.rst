@@ -284,3 +284,23 @@ router's markers.
      -
      - 87,226
      - 73%
+   * - `023 <023-top-clock-zones.rst>`_
+     - top
+     - global route, repaired (023c, double spacing)
+     - +8.7
+     -
+     - -11.4
+     - 0
+     -
+     - 87,338
+     - 73%
+   * - `023 <023-top-clock-zones.rst>`_
+     - top
+     - global route, balanced and repaired (023c tree, scratch)
+     - +16.4
+     -
+     - +10.8
+     -
+     -
+     -
+     -

@@ -138,15 +138,26 @@ proc trunk_slice_tree {} {
 }
 
 # Clock arrival of a rising edge at a pin, midway between early and late
+# With the slow and fast corners loaded, a pin has a path of each corner,
+# and the slow corner's are the later ones, so the latest early and the
+# latest late arrival are both the slow corner's.
 proc trunk_arrival {pin} {
     set vertex [lindex [[sta::find_pin $pin] vertices] 0]
     set times {}
     foreach side {min max} {
-        set path [sta::vertex_worst_arrival_path_rf $vertex rise $side]
-        if {$path eq "NULL"} {
+        set latest ""
+        set iterator [$vertex path_iterator rise $side]
+        while {[$iterator has_next]} {
+            set time [sta::time_sta_ui [[$iterator next] arrival]]
+            if {$latest eq "" || $time > $latest} {
+                set latest $time
+            }
+        }
+        $iterator finish
+        if {$latest eq ""} {
             error "no clock arrives at $pin"
         }
-        lappend times [sta::time_sta_ui [$path arrival]]
+        lappend times $latest
     }
     return [expr {([lindex $times 0] + [lindex $times 1]) / 2}]
 }
@@ -388,7 +399,10 @@ proc trunk_before_tree {} {
     }
 
     # Non-default rule on the trunk nets, the tap nets among them
-    create_ndr -name clock_trunk -spacing {*2} -width {*2}
+    # Double spacing only. At double width the router left 69 Rect Only and
+    # 12 spacing violations on M2, M4 and M5 that eight more iterations did
+    # not reduce (run 023).
+    create_ndr -name clock_trunk -spacing {*2}
     foreach name [concat $trunk_nets [list [$root getName]]] {
         assign_ndr -ndr clock_trunk -net $name
     }
@@ -612,4 +626,221 @@ proc trunk_groups {} {
         dict lappend groups $gate [trunk_arrival [sta::get_full_name $pin]]
     }
     return $groups
+}
+
+# Pads directly ahead of a pin: the chain of pad buffers of the given
+# name pattern whose outputs feed only the next one, nearest first
+proc trunk_own_pads {pin pattern} {
+    set pads {}
+    set iterm [sta::sta_to_db_pin [sta::find_pin $pin]]
+    while {1} {
+        set net [$iterm getNet]
+        set sinks 0
+        set driver ""
+        foreach candidate [$net getITerms] {
+            if {[$candidate isOutputSignal]} {
+                set driver [$candidate getInst]
+            } elseif {[$candidate isInputSignal]} {
+                incr sinks
+            }
+        }
+        if {$driver eq "" || $sinks != 1 || ![string match $pattern [$driver getName]]} {
+            return $pads
+        }
+        lappend pads $driver
+        set iterm [$driver findITerm A]
+    }
+}
+
+# A pad buffer taken out: its loads go back onto its input net
+proc trunk_remove_pad {pad} {
+    set block [ord::get_db_block]
+    set input [[$pad findITerm A] getNet]
+    set output [[$pad findITerm Y] getNet]
+    foreach iterm [$output getITerms] {
+        if {[$iterm getInst] eq $pad} continue
+        $iterm disconnect
+        $iterm connect $input
+    }
+    odb::dbInst_destroy $pad
+    odb::dbNet_destroy $output
+}
+
+# Nets that a round of edits changed: their pins, or a cell on them that is
+# new or has moved
+proc trunk_snapshot {} {
+    set cells {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        dict set cells [$inst getName] [$inst getLocation]
+    }
+    return $cells
+}
+
+proc trunk_changed_nets {cells pins} {
+    set block [ord::get_db_block]
+    set moved {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![dict exists $cells $name] || [dict get $cells $name] ne [$inst getLocation]} {
+            dict set moved $name 1
+        }
+    }
+    set changed {}
+    foreach net [$block getNets] {
+        if {[$net isSpecial]} continue
+        set terms [lsort [lmap iterm [$net getITerms] {list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+        set touched [expr {![dict exists $pins [$net getName]] || [dict get $pins [$net getName]] ne $terms}]
+        foreach term $terms {
+            if {[dict exists $moved [lindex $term 0]]} {
+                set touched 1
+            }
+        }
+        if {$touched} {
+            lappend changed $net
+        }
+    }
+    return $changed
+}
+
+proc trunk_net_pins {} {
+    set pins {}
+    foreach net [[ord::get_db_block] getNets] {
+        if {[$net isSpecial]} continue
+        dict set pins [$net getName] [lsort [lmap iterm [$net getITerms] {
+            list [[$iterm getInst] getName] [[$iterm getMTerm] getName]}]]
+    }
+    return $pins
+}
+
+# Global routes of changed nets
+# Each is made again under its own name, type and rule inside an
+# incremental round, which the router takes for a new net, as in the ECO.
+proc trunk_reroute {nets} {
+    set block [ord::get_db_block]
+    global_route -start_incremental
+    foreach net $nets {
+        set name [$net getName]
+        set type [$net getSigType]
+        set rule [$net getNonDefaultRule]
+        set terms [concat [$net getITerms] [$net getBTerms]]
+        foreach term $terms {
+            $term disconnect
+        }
+        odb::dbNet_destroy $net
+        set net [odb::dbNet_create $block $name]
+        $net setSigType $type
+        if {$rule ne "NULL"} {
+            $net setNonDefaultRule $rule
+        }
+        foreach term $terms {
+            $term connect $net
+        }
+    }
+    global_route -end_incremental
+}
+
+# Balance again on the global route's wires
+# The tree stage pads on wires estimated from placement. On the global
+# route's wires the trunk came out 7 to 10% slower and the zones' own trees
+# slower still, and group means that were within 30 ps at the tree stage
+# spread over 125 ps at SS (run 023c). Each group is brought back to the
+# mean arrival of the slices' registers, first by the pads that its zone
+# shares and then by its own, taking pads out where a group is late and
+# putting them in where it is early. Each round's changed nets are routed
+# again before the next one measures, in an incremental round opened once
+# the edits are made, as in the ECO (a round open during edits stopped the
+# ECO's setup repair with GRT-0703 in run 020).
+proc trunk_rebalance {} {
+    global trunk_slice_pins trunk_group_pad_delay trunk_pad_delay
+    set block [ord::get_db_block]
+    set trunk_slice_pins {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq "reduction_slice"} {
+            lappend trunk_slice_pins [$inst findITerm clk]
+        }
+    }
+    set taps {}
+    foreach net [$block getNets] {
+        if {[regexp {^clk_trunk_tap_(.*)_([0-9]+)_net$} [$net getName] - zone index]} {
+            if {![dict exists $taps $zone] || [lindex [dict get $taps $zone] 0] < $index} {
+                dict set taps $zone [list $index [$net getName]]
+            }
+        }
+    }
+    set slice_tree [trunk_slice_tree]
+    set delay $trunk_group_pad_delay
+
+    # The legalizer that insert_buffer calls is set up by a first, empty
+    # legalization: without it the session stopped with a floating-point
+    # exception in the first insertion (run 023c's tree database).
+    detailed_placement
+    foreach round {1 2} {
+        set_propagated_clock [all_clocks]
+        estimate_parasitics -global_routing
+        set cells [trunk_snapshot]
+        set pins [trunk_net_pins]
+        set groups [trunk_groups]
+        set means [lmap {gate arrivals} $groups {trunk_mean $arrivals}]
+        set target [trunk_mean [dict values [trunk_slice_arrivals $slice_tree]]]
+        puts [format "Clock balance: round %d, target %.1f ps, group means %.1f to %.1f ps" $round $target \
+            [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
+        set added 0
+        set removed 0
+
+        # Zones
+        set shift {}
+        dict for {zone entry} $taps {
+            set tap [lindex $entry 1]
+            set excess {}
+            dict for {gate arrivals} $groups {
+                if {[trunk_gate_tap $gate] eq $tap} {
+                    lappend excess [expr {[trunk_mean $arrivals] - $target}]
+                }
+            }
+            if {[llength $excess] == 0} continue
+            set head [[trunk_net_driver $tap] getName]/A
+            set earliest [tcl::mathfunc::min {*}$excess]
+            set latest [tcl::mathfunc::max {*}$excess]
+            if {$earliest > $delay / 2} {
+                set pads [trunk_own_pads $head clk_group_pad*]
+                set count 0
+                foreach pad [lrange $pads 0 [expr {min([llength $pads], round($earliest / $delay)) - 1}]] {
+                    trunk_remove_pad $pad
+                    incr removed
+                    incr count
+                }
+                dict set shift $tap [expr {-$count * $delay}]
+            } elseif {$latest < -$delay / 2} {
+                set count [trunk_pad_pin $head [expr {int(-$latest / $delay)}]]
+                incr added $count
+                dict set shift $tap [expr {$count * $delay}]
+            }
+        }
+
+        # Groups
+        # Measured before the zones' pads changed, less what those took or
+        # gave, at one pad delay each.
+        dict for {gate arrivals} $groups {
+            set tap [trunk_gate_tap $gate]
+            set moved [expr {[dict exists $shift $tap] ? [dict get $shift $tap] : 0.0}]
+            set excess [expr {[trunk_mean $arrivals] + $moved - $target}]
+            if {$excess > $delay / 2} {
+                set pads [trunk_own_pads $gate clk_group_pad*]
+                foreach pad [lrange $pads 0 [expr {min([llength $pads], round($excess / $delay)) - 1}]] {
+                    trunk_remove_pad $pad
+                    incr removed
+                }
+            } elseif {$excess < -$delay / 2} {
+                incr added [trunk_pad_pin $gate [expr {round(-$excess / $delay)}]]
+            }
+        }
+        detailed_placement
+        trunk_reroute [trunk_changed_nets $cells $pins]
+        puts [format "Clock balance: round %d, %d pads in, %d out" $round $added $removed]
+    }
+    estimate_parasitics -global_routing
+    set means [lmap {gate arrivals} [trunk_groups] {trunk_mean $arrivals}]
+    puts [format "Clock balance: group means %.1f to %.1f ps, slice registers %s" \
+        [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
+        [join [lmap {pin time} [trunk_slice_arrivals $slice_tree] {format %.1f $time}] " "]]
 }

@@ -12,18 +12,28 @@ hardened slices, and is placed eight times on the switch.
 
 ## Status
 
-The slice is **signed off**: `signoff` passed every check on it (SIGNOFF
-PASS, run 021). The top is **not signed off**. Its last full `signoff` run
-(run 019) passed equivalence, the benches, DRC, IR drop and setup (+10.2 ps
-at SS), but 682 nets that its ECO made were left without wires, hold
-missed by 17.9 ps at FF on paths from `out_ready`, 122 pins exceeded the
-slew limit and 16 clock pins the clock slew bar. `make signoff` from a
-clean checkout (run 020) rebuilt and signed off the slice and routed the
-top, and then stopped in the top's ECO (GRT-0703), so it gave no top
-database, GDS or sign-off. The ECO has been changed for each of these
-causes, and the changed ECO has run on the top through its repairs (run
-022: one endpoint left at -17.9 ps of setup before routing), but not yet
-through routing and sign-off. Every miss is listed in `signoff/pending`.
+The slice is **signed off**: `signoff` passed all 29 checks on the slice
+rebuilt in run 023 (SIGNOFF PASS), as it had in run 021. The top is **not
+signed off**. Its last full `signoff` run is run 019 (682 nets without
+wires, hold -17.9 ps at FF, slew at 122 pins, clock slew at 16 pins;
+setup +10.2 ps passed), and `make signoff` has not yet run to its end from
+a clean checkout. Every miss is listed in `signoff/pending`.
+
+Run 023 rebuilt both levels with a new top clock tree. The clock gates are
+copied into the zone of their registers, a trunk of BUFx12 chains runs from
+a fork under the center column to a tap in each zone and to each slice pin,
+and the zones' own trees grow from the taps. On the global route (023b)
+the top's registers arrived at 749 ps at SS (run 020: about 1,086), setup
+was +27.5 ps at SS and hold +2.6 ps at FF (run 020: -25.8 and -27.3), with
+no overflow. Its detailed routing stalled at 82 violations on the trunk's
+double-width wires and was stopped. With the trunk at double spacing only
+(023c), the tree, balanced on placement wires, spread over 125 ps at SS
+once the wires came from the global route, and 023c's detailed routing had
+not ended when these figures were taken. The flow now balances the tree
+again on the global route's wires: tried on 023c's tree database in a
+scratch build, it brought the groups to within 40 ps at SS and the global
+route's repair to +16.4 ps of setup at SS and +10.8 ps of hold at FF. See
+`runs/023-top-clock-zones.rst`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -31,65 +41,62 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +31.4 ps; top +10.2 ps | sign-off, runs 021, 019 |
-| hold at FF | >= 0 | slice +6.8 ps (func and shift); top -17.9 ps (miss) | sign-off, runs 021, 019 |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.7 ps; top 79.0 ps at 16 pins (miss) | sign-off, runs 021, 019 |
-| port registers from the mean clock arrival | 55.6 ps | slice 28.8 ps at SS | sign-off, run 021 |
-| slew at SS | 320 ps | slice within; top 730 ps, 122 pins (miss) | sign-off, runs 021, 019 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top +10.2 ps (run 019), +27.5 ps at global route (run 023b) | sign-off, runs 023, 019; flow |
+| hold at FF | >= 0 | slice +5.0 ps (func and shift); top -17.9 ps (miss, run 019), +2.6 ps at global route (run 023b) | sign-off, runs 023, 019; flow |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 79.0 ps at 16 pins (miss) | sign-off, runs 023, 019 |
+| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps at SS | sign-off, run 023 |
+| top clock insertion at SS (mean of the top's registers) | | 749 ps at global route (run 023b); 1,086 ps (run 020) | `scripts/clock_report.tcl` |
+| slew at SS | 320 ps | slice within; top 730 ps, 122 pins (miss, run 019); 26 pins to 333.6 ps at global route (run 023b) | sign-off, runs 023, 019; flow |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/vt_mix.tcl`, runs 019, 021 |
 | Vt mix, routed slice | | LVT 3.8%, RVT 96.2% (with fill) | `scripts/check_routed.tcl`, run 021 |
 | lanes per slice | 16 to 32 | 32 | synthesis |
-| slice cells (estimate) | 24,000 | 24,224 | synthesis |
-| top cells of its own (estimate) | 12,000 | 35,268 | synthesis |
+| slice cells (estimate) | 24,000 | 24,224 | synthesis, run 023 |
+| top cells of its own (estimate) | 12,000 | 35,275 | synthesis, run 023 |
 | SRAMs | 23 | 23 | synthesis |
-| top outline | 5:1 | 780.30 x 156.06 um | run 020 |
-| slice utilization (routed) | 53% +-1 | 53.1% | `scripts/check_routed.tcl`, run 021 |
+| slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off, run 023 |
+| top die area (locked goal) | 121,200 to 122,400 um2 | 121,773 um2 (780.300 x 156.060 um), 5:1 | floorplan, run 023 |
+| slice utilization (routed) | 53% +-1 | 53.1% | sign-off, run 023 |
 | channels between slices | 12 um | 7.78 um | placed top, run 020 |
-| routing layers | slice M1-M6, top M1-M7 | slice within M6; top 682 nets unrouted | `scripts/check_routed.tcl`, runs 021, 019 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top within its bar | sign-off, runs 021, 019 |
-| DRC and LVS | clean | slice clean; top 0 DRC markers, LVS open on the 682 nets | sign-off, runs 021, 019 |
-| power (workload, TT) | | slice 31.5 mW; top 152.7 mW | sign-off, runs 021, 019 |
+| routing layers | slice M1-M6, top M1-M7 | slice within M6; top 682 nets unrouted (run 019) | `scripts/check_routed.tcl`, runs 021, 019 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top within its bar (run 019) | sign-off, runs 023, 019 |
+| DRC and LVS | clean | slice clean; top 0 DRC markers, LVS open on the 682 nets (run 019) | sign-off, runs 023, 019 |
+| power (workload, TT) | | slice 31.5 mW; top 152.7 mW (run 019) | sign-off, runs 023, 019 |
 
-Figures come from the runs named, recorded in `runs/`. Run 021 is run
-020's routed slice (`make signoff` on a clean checkout of commit 8d8c2c6)
-through the ECO of commit 8827088 and the later stages of the flow. Run
-019 was made with the flow of commit 6b45044 on the top of run 018, which
-was built on an earlier slice with the same abstract. The flow of this
-commit differs from run 021's only in the top's ECO.
+Figures come from the runs named, recorded in `runs/`. Run 023 was built
+with the flow of commit 88dbebf (the top through its global route), after
+which the slice pad fix, the trunk's double-spacing rule and the balance on
+the global route's wires landed; the slice's flow is unchanged since run
+021. Run 019 was made with the flow of commit 6b45044 on an earlier slice
+with the same abstract.
 
 Open items:
 
-- The top's clock insertion delay, about 1.1 ns at SS and 0.7 ns at FF
-  (run 020). Port budgets count from a register near the mean arrival, and
-  the 5% derates on the two clock paths, which share only the trunk, take
-  about 110 ps of every input path's setup at SS and ask about 70 ps of
-  hold delay at FF. The tree balances the top's registers against the
-  slices (249 ps inside) with several hundred pad buffers. A shorter tree is
-  the main open work.
-- The top's ECO: the 682 open nets of run 019 and the GRT-0703 stop of run
-  020 (the incremental global route now starts after the repairs and each
-  changed net is made again), the hold misses on paths from input ports
-  (now timed one corner a session, with delay cells chosen by deficit) and
-  the slew of the deal nets (repeaters on nets over 200 um). Run 022 took
-  these through the repairs; the routed result is not known.
-- The top's clock slew at 16 pins (run 019), on clock leaves that the ECO
-  splits.
+- The top's clock tree (run 023). Balanced on placement wires, its groups
+  spread over 49 to 125 ps on the global route's wires, and the insertion
+  fell by about a third, not by half. The balance on the global route's
+  wires has run once, outside make, and leaves 40 ps between groups and
+  63 ps between the slices, whose pads it does not yet move.
+- The top's ECO reroutes the whole top (about 2 h), since the detailed
+  router, given a routed block, routes every net again over the old wires
+  (over 300,000 violations on the slice, with or without guides on the
+  unchanged nets; run 023). Until the repairs move ahead of detailed
+  routing, `make signoff` does not fit a working day.
+- The ECO's other fixes (incremental global route of changed nets, port
+  hold timed one corner a session with delay cells by deficit, repeaters
+  on nets over 200 um) have run on the top only through their repairs
+  (run 022).
+- The top's clock slew at 16 pins (run 019), on clock leaves that the tree
+  stage now splits too.
 - Flat timing across both levels (`make flat-timing`, run 019): setup at
-  SS -21.8 ps into a slice, where a deal net arrives with a slow edge at a
-  slice's hold buffer, and -47.0 ps at the top's own endpoints, partly on
-  the unrouted nets.
+  SS -21.8 ps into a slice and -47.0 ps at the top's own endpoints.
 - The top's own cell count is three times the specification's estimate of
-  12,000. The packet buffer that holds each packet until it is complete
-  (2,112 bits), the 64-entry exponent store of the result FIFO and the
-  round stages account for most of it; it stays within the sign-off size bar.
+  12,000 (see the specification's levels table); it stays within the
+  sign-off size bar.
 - Eight mutants survive the testbench at the two levels; each is
   equivalent at the engine's ports under the interface rules (see
   Verification, section Mutants, in `doc/`).
-- `make signoff` has not yet run to its end from a clean checkout: run 020
-  stopped in the top's ECO, and an earlier attempt at commit 42a455a was
-  stopped by hand at the slice's ECO stage.
 
 ## Layout
 
@@ -128,5 +135,7 @@ Other targets: `make synth`, `make place`, `make route`, `make gds`,
 both levels), `make signoff` (every level to GDS, `signoff` on both and the
 project's own checks; hours), `make model` (Murphi, outside CI),
 `make check-floorplan`, `make check-routed`, `make flat-timing`,
-`make scan-sim` and `make xcheck`, each of the last five with a `-fault`
-target that shows the check refusing a bad input.
+`make scan-sim`, `make xcheck` and `make check-handoff` (the STIL scan
+description, abstract and timing models against the final databases), each
+of the last six with a `-fault` target that shows the check refusing a bad
+input. `make -j2 signoff` runs the slice's sign-off beside the top's flow.
