@@ -209,20 +209,21 @@ through the same multiplexer and tree, so its insertion delay is that of
      - top, ``clk`` pin to its registers (earliest, mean, latest)
      - slice, clock pin to its registers (mean)
    * - SS
-     - 724, 749, 777 ps (run 023b, global route wires)
+     - 696, 733, 773 ps (run 023c)
      - 279 ps (run 023)
    * - TT
-     - not measured
+     - 534, 568, 616 ps (run 023c)
      - 204 ps (run 023)
    * - FF
-     - 438, 462, 493 ps (run 023b, global route wires)
+     - 438, 472, 524 ps (run 023c)
      - 162 ps (run 023)
 
-The top's figures come from ``scripts/clock_report.tcl`` on the global
-route's database of run 023b, without derates, one corner a session. They
-are estimates until a routed top with this tree has been extracted, and
-that tree has not been carried through detailed routing (see the last
-section). The slice's figures are sign-off's clock arrival, the same for
+The top's figures come from ``scripts/clock_report.tcl`` on the extracted
+final database of run 023c, without derates, one corner a session. That
+database was routed without its ECO and is not signed off, and its groups
+spread over 76 ps at SS, which the next balance is to close, so the
+figures will move. In ``shift`` the mean is 25 ps later at SS (758 ps).
+Sign-off gives 733 ps at SS as well. The slice's figures are sign-off's clock arrival, the same for
 ``clk`` in ``func`` and in ``shift``. ``scripts/check_abstract.tcl`` prints
 the models' own clock tree paths for each corner once they exist.
 

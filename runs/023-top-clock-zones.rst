@@ -324,54 +324,104 @@ buffers than 023c's:
      - 1,244
      - 778
 
-023c's own detailed routing (14 threads) went on beside this: 17,333
-violations after the first iteration and 1,754 after the second. Its end,
-and any later stage of a top with this tree, are not in this record.
+023c routed and signed off without its ECO
+------------------------------------------
 
-Timeline
---------
+023c's own detailed routing (14 threads, from the global route without the
+second balance) ended clean in 1 h 2 min, against 1 h 44 min for 023b's
+ten iterations. No Rect Only violation came up with the trunk at normal
+width:
 
-Wall-clock times of this session's stages, on the 15-core machine:
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 17333.
+   [INFO DRT-0199]   Number of violations = 1754.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   Detailed route: 0 violations
+
+The ECO would have routed the whole top once more, which the rest of the
+session could not hold, so the routed database went by hand, outside make
+and in a scratch checkout of commit 859c9d7, through fill, GDS and views,
+and then to ``signoff`` (12 at a time, 17 min) and the project's routed
+checks and flat timing. None of the ECO's changes is in it: no gated slice
+scan inputs, no port hold cells, no slew repair on routed wires.
+
+.. code-block:: text
+
+   final slow setup: Group Slack ------------------------------------------- clk -23.9
+   final fast hold: Group Slack ------------------------------------------- clk -7.1
+   PASS  lvs          7 of 7 items passed, 380 s
+   PASS  ir           2 of 2 items passed, 607 s
+   PASS  drc          3 of 3 items passed, 974 s
+   FAIL  equiv        5 of 6 items passed, 256 s
+           fail macros: 32 of 1756 macro inputs differ from the synthesised netlist: u_slice3/scan_in[0], ...
+   OPEN  electrical   11 of 13 items passed, 316 s
+           fail slew/func/SS: 114 pins over; worst _32351_/Y 0.4617 ns (at most 0.32), _32203_/Y 0.4541 ns (at most 0.32)
+   FAIL  slack        29 of 36 items passed, 319 s
+           fail setup/func/SS: -0.023893 ns (at least 0), u_ingress.release_index[0]_reg/QN to deal_block_a[215]_reg/D; 2 of 22115 endpoints miss
+           fail hold/func/FF: -0.034685 ns (at least 0), scan_in[5] to deal_block_a[50]_reg/SI; 5 of 22115 endpoints miss
+   SIGNOFF FAIL reduction_engine (not signed off): 20 passed; failed: equiv, rtl, routing, parasitics, slack, clocks, levels, record; open: electrical
+
+Routing, parasitics, clocks and levels failed only because their pending
+rows had nothing left under them: no net is without wires, every net has
+parasitics, the clock pins are within the slew bar, and the top is timed
+with the slice of its own run. DRC, LVS, the IR drop and the goals passed.
+The failures that remain are those that the ECO exists for (the scan input
+gates that equivalence needs, the port hold cells, slew on the routed deal
+nets) and two setup endpoints. ``scripts/check_routed.tcl`` passed both
+levels (top: 49,919 routed signal nets up to M7, 0 unrouted; LVT 3.9%, RVT
+96.1%, no SLVT). Flat timing:
+
+.. code-block:: text
+
+   flat_timing: MISS setup: func SS setup, flat: WNS -23.9 ps, TNS -39.7 ps, 2 failing endpoints
+   flat_timing: MISS hold: func FF hold, flat: WNS -9.3 ps, TNS -23.7 ps, 10 failing endpoints
+   flat_timing: func FF hold, flat, endpoints in u_slice1: WNS -2.5 ps, 2 failing
+   flat_timing: MISS hold: shift FF hold, flat: WNS -10.8 ps, TNS -29.6 ps, 10 failing endpoints
+
+On the extracted wires the clock is faster than the global route's
+estimate said, and the balance made on estimates does not hold there
+(``scripts/clock_report.tcl`` on the final database, one corner a
+session):
 
 .. list-table::
    :header-rows: 1
 
-   * - stage
-     - threads
-     - time
-   * - slice, floorplan to views (detailed route 16 min)
-     - 10
-     - 57 min
-   * - slice sign-off, beside the top's flow
-     - 4
-     - 17 min
-   * - top floorplan, grid and scan flops
-     - 10
-     - 3 min
-   * - top placement and stitching
-     - 10
-     - 14 min
-   * - top tree
-     - 10 to 12
-     - 21 to 26 min
-   * - top repair after the tree
-     - 10 to 12
-     - 5 min
-   * - top global route and repair
-     - 12 to 14
-     - 8 to 10 min
-   * - top detailed route to ten iterations (023b)
-     - 13
-     - 1 h 44 min
-   * - CI (``.ci/run``, clean clone, 2 cores)
-     - 2
-     - 18 min
+   * - figure
+     - SS
+     - TT
+     - FF
+   * - top registers, mean (ps)
+     - 732.8
+     - 568.2
+     - 471.6
+   * - top registers, earliest to latest (ps)
+     - 695.9 to 772.7
+     - 533.6 to 615.7
+     - 438.4 to 524.2
+   * - group means (ps)
+     - 697.2 to 772.7
+     - 534.8 to 612.6
+     - 439.6 to 521.2
+   * - slice registers (ps)
+     - 775.7 to 826.5
+     - 615.5 to 657.1
+     - 523.1 to 559.9
+   * - top registers in ``shift``, mean (ps)
+     - 757.9
+     -
+     -
 
-The ECO still routes the whole top again (about as long as its detailed
-route), since given a routed block the detailed router routes every net
-again over the old wires. On the slice that gave over 313,000 violations
-within a third of the first iteration, with the unchanged nets' guides kept
-or cleared, and a connectivity error. So ``make signoff`` cannot fit five
-hours while the ECO holds changes that need routing; the next step is to
-make the port hold and slew repairs on the global route's wires, ahead of
-the one detailed route, and keep the routed ECO for what remains.
+Sign-off's own clock arrival at SS is 733 ps, and its clock slew 54.0 ps
+and port skew 52.7 ps (bars 60 and 55.6). The top's registers arrive at 733
+ps at SS against 848 ps on the global route's estimate of the same tree,
+and the groups spread over 76 ps, with the slices' registers 43 to 94 ps
+after the top's mean. Pads sized on estimates overshoot on extracted
+wires, so balancing on extracted parasitics, in the ECO or after a trial
+extraction of the global route, is the next work on the tree.
+
+The first version of the report script read the extraction without
+loading it into the timer, and gave 474 ps at SS. It now writes the SPEF
+and reads it back, as the final stage does, and the figures above are from
+that version.

@@ -304,3 +304,13 @@ router's markers.
      -
      -
      -
+   * - `023 <023-top-clock-zones.rst>`_
+     - top
+     - detailed route, final, GDS, views and sign-off by hand, without the ECO (023c)
+     - -23.9
+     - -39.7
+     - -34.7
+     - 0
+     - 0
+     - 87,338
+     - 73%

@@ -11,7 +11,13 @@ set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 read_constraints $mode
 set_propagated_clock [all_clocks]
 if {[string match final/* $stage_input]} {
+    # Extraction alone leaves the timer without the wires: they are read
+    # back from the SPEF, as in the final stage.
+    set spef [file join [expr {[info exists ::env(TMPDIR)] ? $::env(TMPDIR) : "/tmp"}] clock_report_[pid].spef]
     extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    read_spef $spef
+    file delete $spef
     set wires extracted
 } elseif {[catch {estimate_parasitics -global_routing}]} {
     estimate_parasitics -placement

@@ -28,12 +28,18 @@ was +27.5 ps at SS and hold +2.6 ps at FF (run 020: -25.8 and -27.3), with
 no overflow. Its detailed routing stalled at 82 violations on the trunk's
 double-width wires and was stopped. With the trunk at double spacing only
 (023c), the tree, balanced on placement wires, spread over 125 ps at SS
-once the wires came from the global route, and 023c's detailed routing had
-not ended when these figures were taken. The flow now balances the tree
-again on the global route's wires: tried on 023c's tree database in a
-scratch build, it brought the groups to within 40 ps at SS and the global
-route's repair to +16.4 ps of setup at SS and +10.8 ps of hold at FF. See
-`runs/023-top-clock-zones.rst`.
+once the wires came from the global route. 023c routed clean in 1 h 2
+min. Without its ECO (which would have routed the whole top again), it was
+taken by hand through fill, GDS and views to `signoff`: 20 checks passed,
+DRC, LVS, IR drop (1.94%), clock slew (54.0 ps) and the levels check among
+them, no net is without wires, and the routed checks pass. What failed is
+what the ECO is for (the gated slice scan inputs that equivalence needs,
+hold on `scan_in` paths at -34.7 ps at FF, slew at 114 pins on deal nets)
+and setup at two endpoints (-23.9 ps at SS). The flow now also balances
+the tree again on the global route's wires: tried on 023c's tree database
+in a scratch build, it brought the groups to within 40 ps at SS and the
+global route's repair to +16.4 ps of setup at SS and +10.8 ps of hold at
+FF. See `runs/023-top-clock-zones.rst`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -41,16 +47,16 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top +10.2 ps (run 019), +27.5 ps at global route (run 023b) | sign-off, runs 023, 019; flow |
-| hold at FF | >= 0 | slice +5.0 ps (func and shift); top -17.9 ps (miss, run 019), +2.6 ps at global route (run 023b) | sign-off, runs 023, 019; flow |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 79.0 ps at 16 pins (miss) | sign-off, runs 023, 019 |
-| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps at SS | sign-off, run 023 |
-| top clock insertion at SS (mean of the top's registers) | | 749 ps at global route (run 023b); 1,086 ps (run 020) | `scripts/clock_report.tcl` |
-| slew at SS | 320 ps | slice within; top 730 ps, 122 pins (miss, run 019); 26 pins to 333.6 ps at global route (run 023b) | sign-off, runs 023, 019; flow |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top -23.9 ps at 2 endpoints (miss, run 023c without its ECO) | sign-off, run 023 |
+| hold at FF | >= 0 | slice +5.0 ps (func and shift); top -34.7 ps on `scan_in` paths (miss, run 023c without its ECO) | sign-off, run 023 |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 54.0 ps | sign-off, run 023 |
+| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps; top 52.7 ps | sign-off, run 023 |
+| top clock insertion at SS (mean of the top's registers) | | 733 ps extracted (run 023c); 1,086 ps (run 020, placement estimate) | `scripts/clock_report.tcl`, sign-off |
+| slew at SS | 320 ps | slice within; top 461.7 ps, 114 pins (miss, run 023c without its ECO) | sign-off, run 023 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
-| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/vt_mix.tcl`, runs 019, 021 |
-| Vt mix, routed slice | | LVT 3.8%, RVT 96.2% (with fill) | `scripts/check_routed.tcl`, run 021 |
+| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/check_routed.tcl`, run 023 |
+| Vt mix, routed (with fill) | | slice LVT 3.8%, RVT 96.2%; top LVT 3.9%, RVT 96.1% | `scripts/check_routed.tcl`, run 023 |
 | lanes per slice | 16 to 32 | 32 | synthesis |
 | slice cells (estimate) | 24,000 | 24,224 | synthesis, run 023 |
 | top cells of its own (estimate) | 12,000 | 35,275 | synthesis, run 023 |
@@ -58,39 +64,41 @@ failing test.
 | slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off, run 023 |
 | top die area (locked goal) | 121,200 to 122,400 um2 | 121,773 um2 (780.300 x 156.060 um), 5:1 | floorplan, run 023 |
 | slice utilization (routed) | 53% +-1 | 53.1% | sign-off, run 023 |
-| channels between slices | 12 um | 7.78 um | placed top, run 020 |
-| routing layers | slice M1-M6, top M1-M7 | slice within M6; top 682 nets unrouted (run 019) | `scripts/check_routed.tcl`, runs 021, 019 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top within its bar (run 019) | sign-off, runs 023, 019 |
-| DRC and LVS | clean | slice clean; top 0 DRC markers, LVS open on the 682 nets (run 019) | sign-off, runs 023, 019 |
-| power (workload, TT) | | slice 31.5 mW; top 152.7 mW (run 019) | sign-off, runs 023, 019 |
+| channels between slices | 12 um | 7.78 um | `scripts/check_routed.tcl`, run 023 |
+| routing layers | slice M1-M6, top M1-M7 | slice within M6; top within M7, 0 nets unrouted | `scripts/check_routed.tcl`, run 023 |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top 1.94% | sign-off, run 023 |
+| DRC and LVS | clean | both clean | sign-off, run 023 |
+| power (workload, TT) | | slice 31.5 mW; top 152.4 mW | sign-off, run 023 |
 
 Figures come from the runs named, recorded in `runs/`. Run 023 was built
-with the flow of commit 88dbebf (the top through its global route), after
-which the slice pad fix, the trunk's double-spacing rule and the balance on
-the global route's wires landed; the slice's flow is unchanged since run
-021. Run 019 was made with the flow of commit 6b45044 on an earlier slice
-with the same abstract.
+with the flow of commit 88dbebf through the top's tree, 023c's trunk rule
+was changed by hand on the tree's database to what commit 859c9d7 builds,
+and its routed top went through fill, GDS, views and sign-off by hand in a
+checkout of 859c9d7, without the ECO. The balance on the global route's
+wires and the slice pad fix have not run in a full top build. The slice's
+flow is unchanged since run 021.
 
 Open items:
 
 - The top's clock tree (run 023). Balanced on placement wires, its groups
-  spread over 49 to 125 ps on the global route's wires, and the insertion
-  fell by about a third, not by half. The balance on the global route's
+  spread over 49 to 125 ps on the global route's wires and 76 ps on the
+  extracted ones (023c), and the insertion fell by about a third, not by
+  half. The balance on the global route's
   wires has run once, outside make, and leaves 40 ps between groups and
   63 ps between the slices, whose pads it does not yet move.
-- The top's ECO reroutes the whole top (about 2 h), since the detailed
-  router, given a routed block, routes every net again over the old wires
-  (over 300,000 violations on the slice, with or without guides on the
-  unchanged nets; run 023). Until the repairs move ahead of detailed
-  routing, `make signoff` does not fit a working day.
+- The top's ECO reroutes the whole top (about an hour), since the
+  detailed router, given a routed block, routes every net again over the
+  old wires (over 300,000 violations on the slice, with or without guides
+  on the unchanged nets; run 023). Until the repairs move ahead of detailed
+  routing, `make signoff` does not fit a working day, and no top has yet
+  been through the ECO and sign-off with the zoned tree.
 - The ECO's other fixes (incremental global route of changed nets, port
   hold timed one corner a session with delay cells by deficit, repeaters
   on nets over 200 um) have run on the top only through their repairs
   (run 022).
-- The top's clock slew at 16 pins (run 019), on clock leaves that the tree
-  stage now splits too.
-- Flat timing across both levels (`make flat-timing`, run 019): setup at
-  SS -21.8 ps into a slice and -47.0 ps at the top's own endpoints.
+- Flat timing across both levels (run 023c): setup at SS -23.9 ps at two
+  of the top's endpoints and hold at FF -9.3 ps (func) and -10.8 ps
+  (shift), with five endpoints inside slices at -0.6 to -2.5 ps.
 - The top's own cell count is three times the specification's estimate of
   12,000 (see the specification's levels table); it stays within the
   sign-off size bar.
