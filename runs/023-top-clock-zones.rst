@@ -425,3 +425,53 @@ The first version of the report script read the extraction without
 loading it into the timer, and gave 474 ps at SS. It now writes the SPEF
 and reads it back, as the final stage does, and the figures above are from
 that version.
+
+023c through its ECO
+--------------------
+
+Once the first landing was made, ``make views-reduction_engine`` took
+023c's routed top through the ECO, the reroute check, fill, GDS and views,
+with every earlier stage held by ``make -o`` (14 threads). The ECO gated
+the 32 slice scan inputs, put 16 port hold cells at 12 endpoints, 86
+repeaters and 73 resized drivers on 142 nets for slew, and 18 hold
+buffers, and routed the whole top again in 43 min:
+
+.. code-block:: text
+
+   ECO port hold: 16 delay cells at 12 endpoints
+   ECO: 331 cells new, resized or moved, 651 nets to reroute
+   ECO route: 0 violations
+   ECO route: 0 nets of two pins or more without wires
+   final slow setup: Group Slack ------------------------------------------- clk -0.4
+   final fast hold: Group Slack ------------------------------------------- clk 1.6
+
+``signoff run signoff/reduction_engine.toml -j 11`` (18 min):
+
+.. code-block:: text
+
+   FAIL  clocks       9 of 10 items passed, 836 s
+           fail port_skew/func/FF/clk: 0.056266 ns (at most 0.05555), u_ingress.input_data[154]_reg/CLK at 0.5279, mean 0.4716; 11 of 1093 port registers over
+   OPEN  electrical   7 of 13 items passed, 480 s
+           fail slew/func/SS: 57 pins over; worst u_slice0_scan_in_7_gate/A 0.5206 ns (at most 0.32), _32213_/Y 0.4518 ns (at most 0.32)
+   OPEN  slack        31 of 36 items passed, 481 s
+           fail setup/func/SS: -0.00043 ns (at least 0), u_ingress.release_index[0]_reg/QN to deal_block_b[108]_reg/D; 1 of 22083 endpoints miss
+           fail hold/func/FF: -0.027174 ns (at least 0), scan_in[6] to deal_block_a[56]_reg/SI; 1 of 22083 endpoints miss
+   SIGNOFF FAIL reduction_engine (not signed off): 24 passed; failed: equiv, rtl, clocks; open: slack, electrical, record
+
+Equivalence and the RTL comparison failed only on their pending rows,
+which had nothing left under them. DRC, LVS, routing, parasitics, IR drop
+(1.94%), clock slew (53.2 ps), levels and the goals passed. What is left is
+port skew at FF (11 port registers, 0.8 ps over), one hold endpoint behind
+``scan_in[6]``, one setup endpoint 0.4 ps short, and slew at 57 pins.
+``scripts/check_routed.tcl`` passed on the top (50,176 routed signal nets,
+0 unrouted). Flat timing:
+
+.. code-block:: text
+
+   flat_timing: MISS setup: func SS setup, flat: WNS -0.4 ps, TNS -0.4 ps, 1 failing endpoints
+   flat_timing: MISS hold: func FF hold, flat: WNS -2.8 ps, TNS -8.5 ps, 8 failing endpoints
+   flat_timing: func FF hold, flat, endpoints in u_slice1: WNS -2.8 ps, 3 failing
+
+The scan description was written from the final database (8 chains of
+3,444 flops). The scan shift simulation, the reset simulation and the
+hand-off checks did not run on this build.

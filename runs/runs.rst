@@ -314,3 +314,13 @@ router's markers.
      - 0
      - 87,338
      - 73%
+   * - `023 <023-top-clock-zones.rst>`_
+     - top
+     - 023c through ECO, final, GDS, views and sign-off
+     - -0.4
+     - -0.4
+     - -27.2
+     - 0
+     - 0
+     - 87,369
+     - 73%

@@ -22,24 +22,20 @@ a clean checkout. Every miss is listed in `signoff/pending`.
 Run 023 rebuilt both levels with a new top clock tree. The clock gates are
 copied into the zone of their registers, a trunk of BUFx12 chains runs from
 a fork under the center column to a tap in each zone and to each slice pin,
-and the zones' own trees grow from the taps. On the global route (023b)
-the top's registers arrived at 749 ps at SS (run 020: about 1,086), setup
-was +27.5 ps at SS and hold +2.6 ps at FF (run 020: -25.8 and -27.3), with
-no overflow. Its detailed routing stalled at 82 violations on the trunk's
-double-width wires and was stopped. With the trunk at double spacing only
-(023c), the tree, balanced on placement wires, spread over 125 ps at SS
-once the wires came from the global route. 023c routed clean in 1 h 2
-min. Without its ECO (which would have routed the whole top again), it was
-taken by hand through fill, GDS and views to `signoff`: 20 checks passed,
-DRC, LVS, IR drop (1.94%), clock slew (54.0 ps) and the levels check among
-them, no net is without wires, and the routed checks pass. What failed is
-what the ECO is for (the gated slice scan inputs that equivalence needs,
-hold on `scan_in` paths at -34.7 ps at FF, slew at 114 pins on deal nets)
-and setup at two endpoints (-23.9 ps at SS). The flow now also balances
-the tree again on the global route's wires: tried on 023c's tree database
-in a scratch build, it brought the groups to within 40 ps at SS and the
-global route's repair to +16.4 ps of setup at SS and +10.8 ps of hold at
-FF. See `runs/023-top-clock-zones.rst`.
+and the zones' own trees grow from the taps. The top's registers arrive at
+733 ps at SS on extracted wires (run 020: about 1,086 ps on placement
+wires). At double spacing the trunk routed clean (023c, 1 h 2 min), and
+that top went through its ECO (43 min of rerouting), fill, GDS, views and
+`signoff`: 24 checks passed, DRC, LVS, IR drop (1.94%), clock slew
+(53.2 ps), routing and the levels check among them. It is not signed off:
+port skew at FF is 56.3 ps against 55.55 at 11 port registers, one hold
+endpoint behind `scan_in[6]` misses by 27.2 ps at FF, one setup endpoint by
+0.4 ps at SS, and 57 pins exceed the slew limit. The tree was balanced on
+estimated wires, which the extraction does not bear out (groups 76 ps
+apart at SS); the balance on the global route's wires that the flow now
+runs was tried once outside make (groups within 40 ps). The early stages
+of this top were held by `make -o` across flow changes that do not touch
+them; see `runs/023-top-clock-zones.rst`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
@@ -47,12 +43,12 @@ failing test.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top -23.9 ps at 2 endpoints (miss, run 023c without its ECO) | sign-off, run 023 |
-| hold at FF | >= 0 | slice +5.0 ps (func and shift); top -34.7 ps on `scan_in` paths (miss, run 023c without its ECO) | sign-off, run 023 |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 54.0 ps | sign-off, run 023 |
-| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps; top 52.7 ps | sign-off, run 023 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top -0.4 ps at 1 endpoint (miss) | sign-off, run 023 |
+| hold at FF | >= 0 | slice +5.0 ps (func and shift); top -27.2 ps at 1 endpoint behind `scan_in[6]` (miss) | sign-off, run 023 |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 53.2 ps | sign-off, run 023 |
+| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps; top 56.3 ps at FF, 11 registers (miss) | sign-off, run 023 |
 | top clock insertion at SS (mean of the top's registers) | | 733 ps extracted (run 023c); 1,086 ps (run 020, placement estimate) | `scripts/clock_report.tcl`, sign-off |
-| slew at SS | 320 ps | slice within; top 461.7 ps, 114 pins (miss, run 023c without its ECO) | sign-off, run 023 |
+| slew at SS | 320 ps | slice within; top 520.6 ps, 57 pins (miss) | sign-off, run 023 |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/check_routed.tcl`, run 023 |
@@ -68,15 +64,15 @@ failing test.
 | routing layers | slice M1-M6, top M1-M7 | slice within M6; top within M7, 0 nets unrouted | `scripts/check_routed.tcl`, run 023 |
 | static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top 1.94% | sign-off, run 023 |
 | DRC and LVS | clean | both clean | sign-off, run 023 |
-| power (workload, TT) | | slice 31.5 mW; top 152.4 mW | sign-off, run 023 |
+| power (workload, TT) | | slice 31.5 mW; top 152.4 mW (estimate, typical-only SRAM models) | sign-off, run 023 |
 
-Figures come from the runs named, recorded in `runs/`. Run 023 was built
-with the flow of commit 88dbebf through the top's tree, 023c's trunk rule
-was changed by hand on the tree's database to what commit 859c9d7 builds,
-and its routed top went through fill, GDS, views and sign-off by hand in a
-checkout of 859c9d7, without the ECO. The balance on the global route's
-wires and the slice pad fix have not run in a full top build. The slice's
-flow is unchanged since run 021.
+Figures come from the runs named, recorded in `runs/`. Run 023's top was
+built with the flow of commit 88dbebf through its tree, its trunk rule was
+changed by hand on the tree's database to what later commits build, and it
+went from there through global and detailed routing, the ECO and the later
+stages with the make rules of commit 7765df0. The balance on the global
+route's wires and the slice pad fix have not run in a full top build. The
+slice's flow is unchanged since run 021.
 
 Open items:
 
@@ -90,15 +86,15 @@ Open items:
   detailed router, given a routed block, routes every net again over the
   old wires (over 300,000 violations on the slice, with or without guides
   on the unchanged nets; run 023). Until the repairs move ahead of detailed
-  routing, `make signoff` does not fit a working day, and no top has yet
-  been through the ECO and sign-off with the zoned tree.
+  routing, `make signoff` does not fit a working day, and it has not yet
+  run to its end from a clean checkout.
 - The ECO's other fixes (incremental global route of changed nets, port
   hold timed one corner a session with delay cells by deficit, repeaters
   on nets over 200 um) have run on the top only through their repairs
   (run 022).
-- Flat timing across both levels (run 023c): setup at SS -23.9 ps at two
-  of the top's endpoints and hold at FF -9.3 ps (func) and -10.8 ps
-  (shift), with five endpoints inside slices at -0.6 to -2.5 ps.
+- Flat timing across both levels (run 023): setup at SS -0.4 ps at one
+  of the top's endpoints and hold at FF -2.8 ps, with seven endpoints
+  inside slices at -0.2 to -2.8 ps.
 - The top's own cell count is three times the specification's estimate of
   12,000 (see the specification's levels table); it stays within the
   sign-off size bar.
