@@ -10,9 +10,9 @@ SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
 The slice is signed off (runs 021 and 023). The top is **not signed off**:
-its last full sign-off (run 019) failed on open nets, hold, slew and clock
-slew, and the flow that fixes those causes has not yet produced a final top
-database.
+its last sign-off (run 023) passed DRC, LVS, IR drop, routing and clock
+slew, and missed port skew at FF, one hold and one setup endpoint, and slew
+at 57 pins.
 Every miss stands in the pending list (``signoff/pending``) and under
 "Known limits and open items" below. Until the top is signed off, the views
 of the top are for floorplanning and early integration only.
@@ -351,10 +351,10 @@ SRAM power as 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each
      - static drop (estimate)
    * - top's grid
      - 2.0%
-     - within 2.0% (run 019), figure not recorded
+     - 1.94% (run 023)
    * - slice
      - 0.5%
-     - 0.37% (run 021)
+     - 0.37% (runs 021, 023)
 
 Power on the testbench's sustained workload at TT, at 900 MHz:
 
@@ -364,13 +364,13 @@ Power on the testbench's sustained workload at TT, at 900 MHz:
    * - level
      - power (estimate)
    * - engine, the top's sign-off figure
-     - 152.7 mW (run 019)
+     - 152.4 mW (run 023)
    * - one slice
      - 31.5 mW (run 021), about four fifths of it in the SRAMs (25.8 of 31.4 mW in run 015)
 
 At the top, sign-off counts each slice with the figure of its own run.
 Both figures rest on the SRAMs' typical-only models and are estimates, and
-the top's is from run 019, whose database still had 682 open nets.
+the top's is from run 023, whose top is not signed off.
 
 Test
 ----
@@ -499,9 +499,9 @@ database and fails on any SLVT instance.
      - 96.2%
      - 0 (run 021)
    * - top, routed
-     - not recorded
-     - not recorded
-     - 0 (run 019)
+     - 3.9%
+     - 96.1%
+     - 0 (run 023)
 
 Hand-off checks
 ---------------
@@ -548,48 +548,39 @@ Figures come from the run records, and each names its run.
    * - item
      - figure
      - run
-   * - The top is not signed off. Its last full sign-off left nets without wires.
-     - 682 nets
-     - 019
-   * - Hold at FF missed at the top, on ``out_ready`` into the result FIFO.
-     - -17.9 ps
-     - 019
+   * - The top is not signed off. Port skew at FF is over its bar at 11 port registers.
+     - 56.3 ps against 55.55 ps
+     - 023
+   * - Hold at FF missed at the top, behind ``scan_in[6]``.
+     - -27.2 ps at 1 endpoint
+     - 023
+   * - Setup at SS missed at the top, into a deal register.
+     - -0.4 ps at 1 endpoint
+     - 023
    * - Pins over the 320 ps slew limit at SS at the top.
-     - 122 pins, worst 730 ps
-     - 019
-   * - Clock pins over the 60 ps clock slew bar at TT at the top.
-     - 16 pins at 79.0 ps
-     - 019
-   * - ``make signoff`` from a clean checkout stopped in the top's ECO, so the current flow has given no final top database, GDS or views.
-     - GRT-0703 in the setup repair
-     - 020
-   * - The changed ECO ran through its repairs on the top, but not yet through routing and sign-off.
-     - -17.9 ps of setup at SS before routing, on the first flop of chain 7
-     - 022
+     - 57 pins, worst 520.6 ps
+     - 023
+   * - ``make signoff`` has not run to its end from a clean checkout, and the ECO routes the whole top again.
+     - 43 min of rerouting
+     - 023
    * - The top's clock insertion delay is long, and the 5% derates on it take port margin. The zoned tree of run 023 shortened it by about a third, and has not been routed in detail yet.
      - 749 ps at SS and 462 ps at FF at global route (run 023b), against about 1.1 ns and 0.7 ns (run 020)
      - 023, 020
    * - Balanced on placement wires, the top's tree spreads once the wires come from the global route.
      - group means over 49 ps (023b) and 125 ps (023c) at SS
      - 023
-   * - Flat timing across both levels misses setup at SS.
-     - -21.8 ps into a slice, -47.0 ps at the top's endpoints
-     - 019
-   * - Flat timing across both levels misses hold at FF.
-     - -10.2 ps
-     - 019
-   * - The top's timing models, and so their insertion delays, have not been written by the current flow.
-     - not measured
-     -
-   * - The scan description and the hand-off checks have not yet run on a final top database.
+   * - Flat timing across both levels misses setup at SS and hold at FF.
+     - -0.4 ps setup, -2.8 ps hold (seven endpoints inside slices)
+     - 023
+   * - The hand-off checks have not yet run on a final top through make.
      - not run
      -
-   * - The top's static drop and Vt mix are not in the run records.
-     - within the 2.0% bar, and no SLVT instance
-     - 019
+   * - The top's static drop and Vt mix.
+     - 1.94% against 2.0%; LVT 3.9%, RVT 96.1%, no SLVT
+     - 023
    * - Power and IR drop rest on the SRAMs' typical-only models and on assumed SRAM power.
      - estimates
-     - 019, 021
+     - 021, 023
    * - The top has three times its planned cells of its own.
      - 35,275 against 12,000, within the sign-off size bar
      - 023 (synthesis)
