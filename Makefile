@@ -33,6 +33,9 @@ check-vt: synth place-reduction_slice
 # sign-off runs beside the top's flow, on SLICE_SIGNOFF_CORES of its own.
 SIGNOFF_CORES ?= 8
 SLICE_SIGNOFF_CORES ?= 4
+# A release run adds --record, which writes each level's figures to
+# runs/signoff.csv.
+SIGNOFF_FLAGS ?=
 
 # The scan and reset simulations take the routed netlists here.
 FINAL_NETLISTS = SLICE_NETLIST=$(BUILD)/reduction_slice/views/reduction_slice.v \
@@ -42,14 +45,14 @@ FINAL_NETLISTS = SLICE_NETLIST=$(BUILD)/reduction_slice/views/reduction_slice.v 
 $(BUILD)/signoff/reduction_slice.status: $(call level_views,reduction_slice) \
 		$(BUILD)/reduction_slice/final/final.gds signoff/reduction_slice.toml signoff/reduction_slice.limits.toml
 	mkdir -p $(@D)
-	signoff run signoff/reduction_slice.toml -j $(SLICE_SIGNOFF_CORES) > $(@D)/reduction_slice.log 2>&1; \
+	signoff run signoff/reduction_slice.toml -j $(SLICE_SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(@D)/reduction_slice.log 2>&1; \
 		echo $$? > $@
 	tail -3 $(@D)/reduction_slice.log
 
 signoff: gds views $(BUILD)/signoff/reduction_slice.status
 	@failed=""; \
 	[ "$$(cat $(BUILD)/signoff/reduction_slice.status)" = 0 ] || failed="$$failed reduction_slice"; \
-	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) || failed="$$failed reduction_engine"; \
+	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed reduction_engine"; \
 	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck check-handoff; do \
 		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \
 	done; \

@@ -91,6 +91,14 @@ if {[info exists eco_max_wire_length]} {
     lappend design_options -max_wire_length $eco_max_wire_length
 }
 repair_design {*}$design_options
+# The estimate from placement that repair_design works on missed the routed
+# deal nets, so a level that asks for it has its drivers sized again on the
+# extracted wires (flow/slew_resize.tcl). The limit is the Liberty's
+# default_max_transition, 320 ps.
+if {[info exists slew_resize_margin]} {
+    source flow/slew_resize.tcl
+    resize_slew_drivers 320e-12 $slew_resize_margin
+}
 set_case_analysis 0 [get_ports scan_en]
 
 # Hold on paths from input ports

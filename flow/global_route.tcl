@@ -35,6 +35,12 @@ if {[info exists grt_slew_margin]} {
     lappend repair_options -slew_margin $grt_slew_margin
 }
 repair_design {*}$repair_options
+# repair_design judges slew on its own estimate from placement; a level
+# that asks for it has its drivers sized on the global route's wires too.
+if {[info exists slew_resize_margin]} {
+    source flow/slew_resize.tcl
+    resize_slew_drivers 320e-12 $slew_resize_margin
+}
 set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin

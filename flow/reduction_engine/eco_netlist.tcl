@@ -12,8 +12,9 @@
 # chain's toggling at the slices' pins.
 #
 # Sourced by flow/eco.tcl with the block loaded, before the parasitics are
-# read. The gates are placed at the slice pins and legalized with the
-# ECO's other new cells.
+# read. Each gate is placed halfway between the chain's driver and the slice
+# pin (at the pin, the chain net from the slice before it reached 521 ps of
+# slew at SS in run 023) and legalized with the ECO's other new cells.
 
 set eco_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 if {$eco_gate_master eq "NULL"} {
@@ -39,9 +40,27 @@ foreach inst [$block getInsts] {
         [$gate findITerm A] connect $chain
         [$gate findITerm B] connect $enable
         [$gate findITerm Y] connect $gated
+        # The gate goes halfway between the chain's driver and the slice's
+        # pin, so that neither wire is longer than half the old one.
+        set driver_xy {}
+        foreach other [$chain getITerms] {
+            if {[$other isOutputSignal]} {
+                lassign [$other getAvgXY] valid dx dy
+                set driver_xy [list $dx $dy]
+            }
+        }
+        foreach port [$chain getBTerms] {
+            set box [$port getBBox]
+            set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+        }
+        lassign [$iterm getAvgXY] valid x y
+        if {[llength $driver_xy] == 2} {
+            lassign $driver_xy dx dy
+            set x [expr {($x + $dx) / 2}]
+            set y [expr {($y + $dy) / 2}]
+        }
         $iterm disconnect
         $iterm connect $gated
-        lassign [$iterm getAvgXY] valid x y
         $gate setLocation $x $y
         $gate setPlacementStatus PLACED
         incr eco_gates

@@ -52,6 +52,13 @@ set max_wire_length 200
 # pins stayed 5 to 27 ps over 320 ps after repair at global route (run
 # 023), so that repair works to 10% under the limit.
 set grt_slew_margin 10
+# repair_design judges slew on wires that it estimates from placement again,
+# so the global route stage and the ECO also size drivers by the timer's
+# slew on the session's own wires, to 10% under the limit
+# (flow/slew_resize.tcl). On run 023's extracted top this took 94 drivers
+# (mostly INVx2 to INVx3) and left no pin over the limit but three scan
+# chain nets driven by a slice, which no size of a driver reaches.
+set slew_resize_margin 10
 
 # Scan enable tree
 set fanout_buffer BUFx4_ASAP7_75t_R
