@@ -612,6 +612,20 @@ changed nets again, in two rounds. Once, on run 023c's tree, this brought
 the spread to 40 ps. Paths from the center column
 into the slices get their hold delay from repair at FF.
 
+The global route's estimate is itself off on the trunk. It gives each wire
+the capacitance of a wire at normal spacing, and the trunk runs at double
+spacing. On run 023c's routed top, a 131 um trunk stage had 22.6 fF on the
+estimate against 11.8 fF extracted, and 115 um stages took 72 to 74 ps at
+SS on the estimate against 48 to 52 ps extracted, while the pads and the
+zones' short nets agreed within 3 ps. The registers' arrival at SS came out
+96 to 184 ps later on the estimate than extracted, the more the farther
+the register is from the fork (the comparison is in run 024's record). A
+balance on the estimate therefore leaves the far zones early once
+extracted, and the repairs at global route count on skew that the
+extraction does not bear out: the ingress path from ``release_index`` into
+``deal_block``, the top's critical path, had 89 ps of skew in its favour on
+the estimate and 42 ps extracted.
+
 Clock slew at a register pin must stay within 60 ps at TT. The builder's
 leaves hold at most 20 registers within 30 um, and the tree stage splits
 every leaf whose registers span more than 60 um, as the ECO does, so that

@@ -21,6 +21,21 @@ set trunk_max_pads 40
 set trunk_spacing 120.0
 set trunk_mux_reach 10.0
 
+# Clock wires as the balance on the global route measures them
+# The global route's estimate gives every wire the capacitance of a wire at
+# normal spacing, and the trunk runs at double spacing. On run 023c's routed
+# top a 131 um trunk stage had 22.6 fF on the estimate and 11.8 fF
+# extracted, and the registers' arrivals at SS came out 89 to 184 ps later
+# on the estimate than extracted, the more the farther from the fork. With
+# the capacitance of the clock layers (M4 to M7) taken at 0.7 of the
+# platform's figure for the measurement, the same registers came out 8 to
+# 56 ps late, and the main regions' means within 22 ps of each other (58 at
+# the platform's figure; 39 at 0.52, the trunk's own ratio, which makes
+# the zones' trees at normal spacing too fast). The balance measures on
+# these wires, and every repair after it on the platform's.
+set trunk_clock_layers {M4 M5 M6 M7}
+set trunk_clock_cap_scale 0.7
+
 # Location of an instance terminal or a block pin, in um
 proc trunk_point {object} {
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -715,10 +730,13 @@ proc trunk_net_pins {} {
 # Global routes of changed nets
 # Each is made again under its own name, type and rule inside an
 # incremental round, which the router takes for a new net, as in the ECO.
-proc trunk_reroute {nets} {
+proc trunk_reroute {cells pins {doomed {}}} {
     set block [ord::get_db_block]
     global_route -start_incremental
-    foreach net $nets {
+    foreach pad $doomed {
+        trunk_remove_pad $pad
+    }
+    foreach net [trunk_changed_nets $cells $pins] {
         set name [$net getName]
         set type [$net getSigType]
         set rule [$net getNonDefaultRule]
@@ -737,6 +755,31 @@ proc trunk_reroute {nets} {
         }
     }
     global_route -end_incremental
+}
+
+# Layer capacitance of the clock layers, scaled from the platform's
+proc trunk_clock_layer_rc {scale} {
+    global platform trunk_clock_layers
+    set channel [open $platform/setRC.tcl]
+    set text [read $channel]
+    close $channel
+    set found 0
+    foreach line [split $text \n] {
+        if {![regexp {^\s*set_layer_rc\s+-layer\s+(\S+)\s+-resistance\s+(\S+)\s+-capacitance\s+(\S+)} $line -> layer r c]} continue
+        if {$layer ni $trunk_clock_layers} continue
+        set_layer_rc -layer $layer -resistance $r -capacitance [expr {$c * $scale}]
+        incr found
+    }
+    if {$found != [llength $trunk_clock_layers]} {
+        error "trunk_clock_layer_rc: $platform/setRC.tcl gives $found of the layers $trunk_clock_layers"
+    }
+}
+
+# Global route's estimate with the clock layers at the balance's capacitance
+proc trunk_estimate_clock {} {
+    global trunk_clock_cap_scale
+    trunk_clock_layer_rc $trunk_clock_cap_scale
+    estimate_parasitics -global_routing
 }
 
 # Balance again on the global route's wires
@@ -776,7 +819,7 @@ proc trunk_rebalance {} {
     detailed_placement
     foreach round {1 2} {
         set_propagated_clock [all_clocks]
-        estimate_parasitics -global_routing
+        trunk_estimate_clock
         set cells [trunk_snapshot]
         set pins [trunk_net_pins]
         set groups [trunk_groups]
@@ -786,6 +829,7 @@ proc trunk_rebalance {} {
             [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means]]
         set added 0
         set removed 0
+        set doomed {}
 
         # Zones
         set shift {}
@@ -805,8 +849,7 @@ proc trunk_rebalance {} {
                 set pads [trunk_own_pads $head clk_group_pad*]
                 set count 0
                 foreach pad [lrange $pads 0 [expr {min([llength $pads], round($earliest / $delay)) - 1}]] {
-                    trunk_remove_pad $pad
-                    incr removed
+                    lappend doomed $pad
                     incr count
                 }
                 dict set shift $tap [expr {-$count * $delay}]
@@ -827,20 +870,30 @@ proc trunk_rebalance {} {
             if {$excess > $delay / 2} {
                 set pads [trunk_own_pads $gate clk_group_pad*]
                 foreach pad [lrange $pads 0 [expr {min([llength $pads], round($excess / $delay)) - 1}]] {
-                    trunk_remove_pad $pad
-                    incr removed
+                    lappend doomed $pad
                 }
             } elseif {$excess < -$delay / 2} {
                 incr added [trunk_pad_pin $gate [expr {round(-$excess / $delay)}]]
             }
         }
+        # Pads come out once every insertion is made, inside the global
+        # router's incremental round: a pad taken out of the database ahead
+        # of the next insert_buffer stopped the resizer with EST-0104, and
+        # one taken out outside the round left the router a route of the
+        # deleted net, on which the next estimate crashed (run 024, on its
+        # own tree).
         detailed_placement
-        trunk_reroute [trunk_changed_nets $cells $pins]
+        set doomed [lsort -unique $doomed]
+        set removed [llength $doomed]
+        trunk_reroute $cells $pins $doomed
         puts [format "Clock balance: round %d, %d pads in, %d out" $round $added $removed]
     }
-    estimate_parasitics -global_routing
+    trunk_estimate_clock
     set means [lmap {gate arrivals} [trunk_groups] {trunk_mean $arrivals}]
     puts [format "Clock balance: group means %.1f to %.1f ps, slice registers %s" \
         [tcl::mathfunc::min {*}$means] [tcl::mathfunc::max {*}$means] \
         [join [lmap {pin time} [trunk_slice_arrivals $slice_tree] {format %.1f $time}] " "]]
+    # The repairs that follow take the platform's figures again.
+    trunk_clock_layer_rc 1.0
+    estimate_parasitics -global_routing
 }
