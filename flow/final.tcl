@@ -10,6 +10,22 @@ file mkdir $reports
 # Utilization is read before fill, which would count as cells.
 report_design_area
 
+# Constraints, read once for the stage
+read_constraints func
+
+# Slew on the final wires
+# Drivers within 2% of the limit on the extraction of these wires take the
+# LVT cell of the same size (flow/vt_swap.tcl), which moves no wire. The
+# limit is the Liberty's default_max_transition, 320 ps.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $reports/routed.spef
+foreach view_corner $corners {
+    read_spef -corner $view_corner $reports/routed.spef
+}
+source flow/slew_resize.tcl
+source flow/vt_swap.tcl
+swap_vt_slew_drivers 320e-12 2
+
 # Fill
 # Plain filler cells only, since a decap cell placed after routing can break
 # the spacing to the wires beside it. Both flavours are given, so that a gap
@@ -27,7 +43,6 @@ write_def $build/$level/final/final.def
 # Timing on extracted parasitics
 # The SPEF is read once for each corner: read once for both, it left hold
 # at the fast corner off sign-off's.
-read_constraints func
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $reports/final.spef
 foreach view_corner $corners {

@@ -138,7 +138,8 @@ $(BUILD)/$(1)/reroute/reroute.odb: $(BUILD)/$(1)/reroute/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/reroute.log flow/reroute.tcl
 
 # Fill and the final database, its DEF and netlist
-$(BUILD)/$(1)/final/inputs.sha: FORCE flow/final.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
+$(BUILD)/$(1)/final/inputs.sha: FORCE flow/final.tcl flow/slew_resize.tcl flow/vt_swap.tcl \
+		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
 		constraints/$(1).func.sdc $(BUILD)/$(1)/reroute/reroute.odb $(2)
 	$$(call update_stamp)
 
