@@ -14,13 +14,14 @@ report_design_area
 read_constraints func
 
 # Slew on the final wires
-# Drivers within 2% of the limit on the extraction of these wires take the
-# LVT cell of the same size (flow/vt_swap.tcl), which moves no wire. The
-# limit is the Liberty's default_max_transition, 320 ps.
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $reports/routed.spef
+# Drivers within 2% of the limit on the routed wires take the LVT cell of
+# the same size (flow/vt_swap.tcl), which moves no wire. The limit is the
+# Liberty's default_max_transition, 320 ps. The wires are the ECO's
+# extraction of the same routing, read from its SPEF: an extraction in
+# this session, ahead of write_db, changed the database's wires, and the
+# GDS streamed from it lost 12 wire pieces on M2 (run 024b).
 foreach view_corner $corners {
-    read_spef -corner $view_corner $reports/routed.spef
+    read_spef -corner $view_corner $build/$level/eco/eco.spef
 }
 source flow/slew_resize.tcl
 source flow/vt_swap.tcl

@@ -140,7 +140,7 @@ $(BUILD)/$(1)/reroute/reroute.odb: $(BUILD)/$(1)/reroute/inputs.sha
 # Fill and the final database, its DEF and netlist
 $(BUILD)/$(1)/final/inputs.sha: FORCE flow/final.tcl flow/slew_resize.tcl flow/vt_swap.tcl \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
-		constraints/$(1).func.sdc $(BUILD)/$(1)/reroute/reroute.odb $(2)
+		constraints/$(1).func.sdc $(BUILD)/$(1)/reroute/reroute.odb $(BUILD)/$(1)/eco/eco.odb $(2)
 	$$(call update_stamp)
 
 $(BUILD)/$(1)/final/final.odb: $(BUILD)/$(1)/final/inputs.sha
