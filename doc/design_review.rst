@@ -113,8 +113,8 @@ and the plan.
    * - C2
      - Deal and scan-input nets of 250 to 330 um reach 444 and 730 ps of slew, and flat timing misses by 21.8 ps into slice 0.
      - serious
-     - Repeaters every 200 um from placement on, from the wire's RC at SS; the scan-input gates stand at their slice's pins.
-     - slew at global route; flat timing
+     - Repeaters every 200 um from placement on, from the wire's RC at SS; drivers sized again on the timer's own slew at global route and in the ECO (``flow/slew_resize.tcl``); the scan-input gates halfway along their chain nets.
+     - slew at global route and in sign-off; flat timing (run 024)
    * - C3
      - 297 port endpoints short of hold at FF.
      - serious
@@ -123,13 +123,13 @@ and the plan.
    * - C4
      - The ECO left 682 nets without wires and rerouted whole levels.
      - serious
-     - Incremental global route after the repairs, each changed net made again, and a count of nets without wires that fails the stage.
-     - the ECO on the routed top (run 022 repairs; routing open)
+     - Incremental global route after the repairs, each changed net made again, and a count of nets without wires that fails the stage. The detailed route stays whole: on a routed slice with every other wire kept, the router counted 857,017 violations in its first pass and stopped with a segmentation fault (run 024).
+     - the ECO on the routed top, with its count of unwired nets (run 024); incremental detailed routing open
    * - C5
      - ``make signoff`` never completed from a clean checkout and takes six hours or more.
      - serious
-     - No whole reroutes, the slice's sign-off beside the top's flow, the top's detailed-route hot spots relieved.
-     - the closure run's timeline (open)
+     - The slice's sign-off beside the top's flow, thread counts pinned, the trunk at normal width; the ECO still reroutes the top whole.
+     - the release run's timeline (run 024)
    * - C6
      - The top has 35,268 cells of its own against the 12,000 estimate, 98% of the size bar.
      - minor

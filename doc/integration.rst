@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The reduction engine is a hard macro of 780.300 x 156.060 um (run 020), a
+The reduction engine is a hard macro of 780.300 x 156.060 um (run 024), a
 5:1 strip that holds four hardened slices, 23 SRAMs and the top's own logic.
 The switch places it eight times, once in each pipeline quad, in the channel
 between the quad's packet buffer (north) and its egress scheduler (south).
@@ -9,13 +9,16 @@ It cannot grow toward either neighbour. It runs at 900 MHz on ASAP7 without
 SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
-The slice is signed off (runs 021 and 023). The top is **not signed off**:
-its last sign-off (run 023) passed DRC, LVS, IR drop, routing and clock
-slew, and missed port skew at FF, one hold and one setup endpoint, and slew
-at 57 pins.
-Every miss stands in the pending list (``signoff/pending``) and under
-"Known limits and open items" below. Until the top is signed off, the views
-of the top are for floorplanning and early integration only.
+These notes describe release 1.0 (commit 9e808e2), built from a clean
+checkout by run 024. The slice is signed off. The top is **not signed
+off** in 1.0: its sign-off passed setup, hold, port skew, clock slew, DRC,
+LVS, IR drop, routing and the levels check, and two pins missed the slew
+bar at SS by 1.6 and 0.1 ps. The project's flat timing across both levels
+misses as well. Commit 1333675, after 1.0, swaps those two repeaters to LVT in the final
+stage, and its sign-off on run 024's build (run 024c, redone from the
+final stage) passed at both levels; the views of that build are the ones
+to take once a clean run of it has confirmed them. Every miss stands in the pending list
+(``signoff/pending``) and under "Known limits and open items" below.
 
 Views
 -----
@@ -71,13 +74,13 @@ Outline and placement
    * - figure
      - value
    * - die
-     - 780.300 x 156.060 um, 5:1 (run 020)
+     - 780.300 x 156.060 um, 5:1 (run 024)
    * - core inside the die
      - 0.864 um from the west and east edges, 1.08 um from the north and south edges
    * - slices
      - 162.432 x 117.720 um each, west to east slice 0, slice 2, center column, slice 1, slice 3
    * - channels between slices 0 and 2, and 1 and 3
-     - 7.78 um (run 020)
+     - 7.78 um (run 024)
 
 The engine is placed upright (R0) or mirrored about its vertical axis (MY).
 Mirrored, its clock, reset, test and scan pins face east instead of west. It
@@ -209,22 +212,22 @@ through the same multiplexer and tree, so its insertion delay is that of
      - top, ``clk`` pin to its registers (earliest, mean, latest)
      - slice, clock pin to its registers (mean)
    * - SS
-     - 696, 733, 773 ps (run 023c)
-     - 279 ps (run 023)
+     - 734, 763, 805 ps (run 024)
+     - 279 ps (run 024)
    * - TT
-     - 534, 568, 616 ps (run 023c)
-     - 204 ps (run 023)
+     - 563, 589, 617 ps (run 024)
+     - 204 ps (run 024)
    * - FF
-     - 438, 472, 524 ps (run 023c)
-     - 162 ps (run 023)
+     - 461, 487, 524 ps (run 024)
+     - 162 ps (run 024)
 
 The top's figures come from ``scripts/clock_report.tcl`` on the extracted
-final database of run 023c, without derates, one corner a session. That
-database was routed without its ECO and is not signed off, and its groups
-spread over 76 ps at SS, which the next balance is to close, so the
-figures will move. In ``shift`` the mean is 25 ps later at SS (758 ps).
-Sign-off gives 733 ps at SS as well. The slice's figures are sign-off's clock arrival, the same for
-``clk`` in ``func`` and in ``shift``. ``scripts/check_abstract.tcl`` prints
+final database of run 024's tree (the database of 024b, which differs from
+run 024's by two swapped repeaters), without derates, one corner a
+session; the groups' means lie within 65 ps of each other at SS and 54 ps
+at FF. Sign-off gives the same means (763, 589 and 487 ps), and 788 ps
+at SS from ``scan_clk`` in ``shift``. The slice's figures are sign-off's
+clock arrival, the same for ``clk`` in ``func`` and in ``shift``. ``scripts/check_abstract.tcl`` prints
 the models' own clock tree paths for each corner once they exist.
 
 Reset
@@ -351,10 +354,10 @@ SRAM power as 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each
      - static drop (estimate)
    * - top's grid
      - 2.0%
-     - 1.94% (run 023)
+     - 1.94% (run 024)
    * - slice
      - 0.5%
-     - 0.37% (runs 021, 023)
+     - 0.37% (runs 021, 023, 024)
 
 Power on the testbench's sustained workload at TT, at 900 MHz:
 
@@ -364,13 +367,13 @@ Power on the testbench's sustained workload at TT, at 900 MHz:
    * - level
      - power (estimate)
    * - engine, the top's sign-off figure
-     - 152.4 mW (run 023)
+     - 152.2 mW (run 024)
    * - one slice
      - 31.5 mW (run 021), about four fifths of it in the SRAMs (25.8 of 31.4 mW in run 015)
 
 At the top, sign-off counts each slice with the figure of its own run.
 Both figures rest on the SRAMs' typical-only models and are estimates, and
-the top's is from run 023, whose top is not signed off.
+the top's is from run 024.
 
 Test
 ----
@@ -497,11 +500,11 @@ database and fails on any SLVT instance.
    * - slice, routed (fill included)
      - 3.8%
      - 96.2%
-     - 0 (run 021)
-   * - top, routed
-     - 3.9%
-     - 96.1%
-     - 0 (run 023)
+     - 0 (run 024)
+   * - top, routed (fill included)
+     - 3.8%
+     - 96.2%
+     - 0 (run 024)
 
 Hand-off checks
 ---------------
@@ -548,39 +551,24 @@ Figures come from the run records, and each names its run.
    * - item
      - figure
      - run
-   * - The top is not signed off. Port skew at FF is over its bar at 11 port registers.
-     - 56.3 ps against 55.55 ps
-     - 023
-   * - Hold at FF missed at the top, behind ``scan_in[6]``.
-     - -27.2 ps at 1 endpoint
-     - 023
-   * - Setup at SS missed at the top, into a deal register.
-     - -0.4 ps at 1 endpoint
-     - 023
-   * - Pins over the 320 ps slew limit at SS at the top.
-     - 57 pins, worst 520.6 ps
-     - 023
-   * - ``make signoff`` has not run to its end from a clean checkout, and the ECO routes the whole top again.
-     - 43 min of rerouting
-     - 023
-   * - The top's clock insertion delay is long, and the 5% derates on it take port margin. The zoned tree of run 023 shortened it by about a third, and has not been routed in detail yet.
-     - 749 ps at SS and 462 ps at FF at global route (run 023b), against about 1.1 ns and 0.7 ns (run 020)
-     - 023, 020
-   * - Balanced on placement wires, the top's tree spreads once the wires come from the global route.
-     - group means over 49 ps (023b) and 125 ps (023c) at SS
-     - 023
-   * - Flat timing across both levels misses setup at SS and hold at FF.
-     - -0.4 ps setup, -2.8 ps hold (seven endpoints inside slices)
-     - 023
-   * - The hand-off checks have not yet run on a final top through make.
-     - not run
-     -
+   * - The top is not signed off in 1.0: two placement repeaters exceed the 320 ps slew limit at SS.
+     - 321.6 and 320.1 ps
+     - 024
+   * - Flat timing across both levels misses setup at SS on the reset path into slice 0, which the slice's timing model reads about 50 ps better, and hold at FF inside the slices.
+     - -34.7 ps setup at 1 endpoint; -2.7 ps hold at 7 endpoints (slice alone +5.0 ps)
+     - 024
+   * - The ECO routes the whole top again.
+     - 47 min of the run's 2 h 49 min
+     - 024
+   * - The top's clock tree is balanced on the global route's estimate, which puts the trunk's double-spaced wires at twice their extracted capacitance; measured with the clock layers at 0.7 of it, the estimate came within 8 to 56 ps of the extraction.
+     - mean arrival 763 ps at SS, 487 ps at FF; port skew 41.7 ps against 55.6
+     - 024, 023
    * - The top's static drop and Vt mix.
-     - 1.94% against 2.0%; LVT 3.9%, RVT 96.1%, no SLVT
-     - 023
+     - 1.94% against 2.0%; LVT 3.8%, RVT 96.2%, no SLVT
+     - 024
    * - Power and IR drop rest on the SRAMs' typical-only models and on assumed SRAM power.
      - estimates
      - 021, 023
    * - The top has three times its planned cells of its own.
-     - 35,275 against 12,000, within the sign-off size bar
-     - 023 (synthesis)
+     - 35,268 against 12,000, within the sign-off size bar
+     - 024 (synthesis)

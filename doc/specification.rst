@@ -624,7 +624,19 @@ balance on the estimate therefore leaves the far zones early once
 extracted, and the repairs at global route count on skew that the
 extraction does not bear out: the ingress path from ``release_index`` into
 ``deal_block``, the top's critical path, had 89 ps of skew in its favour on
-the estimate and 42 ps extracted.
+the estimate and 42 ps extracted. The balance therefore measures with the
+clock layers' capacitance at 0.7 of the platform's figure, which brought
+the estimate within 8 to 56 ps of the extraction on the same database, and
+the repairs after it take the platform's figure again.
+
+Built so in release 1.0 (run 024), the tree gave the top's registers a
+mean arrival of 763 ps at SS, 589 ps at TT and 487 ps at FF in sign-off,
+with port registers within 41.7 ps of the mean (bar 55.6 ps) and clock
+slew at most 55.3 ps at TT; every port path met setup at SS and hold at
+FF in both modes. The tree stage's own target came out at 846.8 ps on
+placement wires (run 023b: 714.6 ps), with the slices' branches 125 ps
+later before any pad, and the balance at global route took 115 pads out
+again; the cause of the later branches is not yet read.
 
 Clock slew at a register pin must stay within 60 ps at TT. The builder's
 leaves hold at most 20 registers within 30 um, and the tree stage splits

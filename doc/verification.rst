@@ -47,6 +47,48 @@ below, with ``+period_ns=1.111``. The slice's own sign-off runs
    * - ``mixed``
      - random traffic with random ``out_ready`` and control packets, another seed
 
+Figures
+-------
+
+From the sign-off of release 1.0 (run 024), at each level:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top (``reduction_engine``)
+     - slice (``reduction_slice``)
+   * - bench runs passed
+     - 12 of 12 (``workload`` to ``mixed``)
+     - ``workload`` and ``reset``
+   * - line coverage
+     - 100% (422 of 422)
+     - 100% (134 of 134)
+   * - branch coverage
+     - 100% (166 of 166)
+     - 100% (46 of 46)
+   * - mutants caught, all
+     - 96.7% (29 of 30; 13 set aside by rule and redrawn)
+     - 96.7% (29 of 30; 1 proved equivalent, 2 set aside by rule and redrawn)
+   * - mutants caught, control
+     - 95% (19 of 20; 1 proved equivalent)
+     - 75% (15 of 20)
+   * - throughput, latency (``workload``)
+     - 1000 flits per kcycle at 32 lanes, 17 cycles
+     -
+   * - gate-level simulation of the routed netlist
+     - passed (sign-off's ``gatesim``, 24 items)
+     - passed
+
+Run 024's draw left eight survivors: at the top the state SRAM's write
+enable stuck at 1 and the reset of ``merge_valid`` (both below), and in
+the slice ``!s0_valid`` in ``ram_write``, ``reset_n`` in the reset of
+``r1_valid``, ``result_loaded`` stuck at 1 (twice) and ``result_valid``
+stuck at 1 (all below), and ``reset_n`` stuck at 1 in the enable of the
+result register's clock gate (``u_result_gate``). That last one has not
+been worked through by hand and is open: no test is known yet that
+catches it, and it is not known to be equivalent.
+
 Mutants
 -------
 

@@ -100,7 +100,7 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/repair.log flow/cts_repair.tcl
 
 # Global route
-$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
+$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl flow/slew_resize.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
 		constraints/$(1).func.sdc $(BUILD)/$(1)/cts/cts.odb $(2)
 	$$(call update_stamp)
@@ -118,7 +118,8 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 
 # Timing repair on the routed database, rerouted incrementally
 # Hold on paths from input ports is first timed one corner a session.
-$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl flow/eco_clock.tcl $$(wildcard flow/$(1)/eco_*.tcl) \
+$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl flow/eco_clock.tcl flow/slew_resize.tcl \
+		$$(wildcard flow/$(1)/eco_*.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
 	$$(call update_stamp)
 

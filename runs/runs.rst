@@ -324,3 +324,43 @@ router's markers.
      - 0
      - 87,369
      - 73%
+   * - `024 <024-release-9e808e2.rst>`_
+     - slice
+     - final, GDS, views, sign-off (PASS), clean checkout
+     - +29.6
+     - 0
+     - +5.0
+     - 0
+     - 0
+     - 9,865
+     - 53%
+   * - `024 <024-release-9e808e2.rst>`_
+     - top
+     - global route, balanced and repaired
+     - +13.0
+     -
+     - +7.8
+     - 0
+     -
+     -
+     -
+   * - `024 <024-release-9e808e2.rst>`_
+     - top
+     - ECO, final, GDS, views and sign-off (2 slew pins), clean checkout
+     - +14.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 87,335
+     - 73%
+   * - `024 <024-release-9e808e2.rst>`_
+     - top
+     - 024c: final stage onward on run 024's build, LVT swap, sign-off (PASS)
+     - +14.8
+     - 0
+     - +12.1
+     - 0
+     - 0
+     - 87,335
+     - 73%

@@ -2,20 +2,20 @@ name,figure,value
 reduction_engine,bench_ingress_flits_per_kcycle,1000
 reduction_engine,bench_lanes,32
 reduction_engine,bench_result_latency_cycles,17
-reduction_engine,cell_area_um2,7511.18
-reduction_engine,core_area_um2,121500
-reduction_engine,die_area_um2,123465
-reduction_engine,excepted_endpoints,62
+reduction_engine,cell_area_um2,7250.27
+reduction_engine,core_area_um2,119822
+reduction_engine,die_area_um2,121774
+reduction_engine,excepted_endpoints,60
 reduction_engine,exceptions,5
-reduction_engine,hold_slack_ns,-0.019403
+reduction_engine,hold_slack_ns,0.012078
 reduction_engine,ingress_flits_per_kcycle_at_32_lanes,1000
 reduction_engine,multicycles,3
 reduction_engine,period_ns,1.111
-reduction_engine,power_mw,152.741
-reduction_engine,setup_slack_ns,0.010207
+reduction_engine,power_mw,152.201
+reduction_engine,setup_slack_ns,0.01484
 reduction_engine,synth_cells,35268
-reduction_engine,timed_endpoints,55413
-reduction_engine,wire_length_um,583488
+reduction_engine,timed_endpoints,55536
+reduction_engine,wire_length_um,580720
 reduction_slice,bench_ingress_flits_per_kcycle,1000
 reduction_slice,bench_lanes,32
 reduction_slice,bench_result_latency_cycles,17
@@ -24,10 +24,10 @@ reduction_slice,core_area_um2,18571
 reduction_slice,die_area_um2,19121.5
 reduction_slice,excepted_endpoints,0
 reduction_slice,exceptions,1
-reduction_slice,hold_slack_ns,0.006761
+reduction_slice,hold_slack_ns,0.004965
 reduction_slice,period_ns,1.111
-reduction_slice,power_mw,31.4629
-reduction_slice,setup_slack_ns,0.031413
+reduction_slice,power_mw,31.4652
+reduction_slice,setup_slack_ns,0.029589
 reduction_slice,synth_cells,24224
 reduction_slice,timed_endpoints,24044
-reduction_slice,wire_length_um,212899
+reduction_slice,wire_length_um,212927

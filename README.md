@@ -8,99 +8,108 @@ contributed, the engine rounds the sum back to INT8 blocks and sends it out.
 It is built on ASAP7 without SLVT cells at 900 MHz, as a 5:1 strip with four
 hardened slices, and is placed eight times on the switch.
 
-![Routed top level, run 019](doc/images/reduction_engine_routed.png)
+![Routed top level, run 024 (024c)](doc/images/reduction_engine_routed.png)
+
+## Release 1.0
+
+Release 1.0 is commit 9e808e2. `make signoff` ran to its end from a clean
+checkout of it in 2 h 49 min (run 024, `runs/024-release-9e808e2.rst`),
+and `make views` built every hand-off view from that build: GDS, LEF
+abstract, Liberty at SS, TT and FF, gate netlist, SPEF at each corner,
+the SDC of each mode and the STIL scan description, for both levels. The
+figures below are from that run. The integration notes
+(`doc/integration.rst`) are written for the chip team.
+
+The slice is **signed off** (SIGNOFF PASS). The top is **not signed off**
+in 1.0: setup, hold, port skew, clock slew, DRC, LVS, IR drop, routing
+and the levels check passed, and two pins missed the slew bar at SS, by
+1.6 and 0.1 ps (placement repeaters that the ECO's reroute lengthened).
+Sign-off's verdict was FAIL, since three pending rows for run 023's misses
+had nothing left under them. The project's flat timing also misses (see
+Open items). `signoff/pending` at this commit holds what still misses after
+run 024c: flat timing.
+
+**After 1.0:** commit 1333675 swaps a driver whose net comes within 2% of
+the slew limit on the routed wires to the LVT cell of its own size in the
+final stage, which moves no wire. `make signoff` on run 024's build,
+redoing the final stage onward at both levels (run 024c, not a clean
+checkout), gave **SIGNOFF PASS at both levels**: the top passed all 28
+checks with setup +14.8 ps at SS, hold +12.1 ps at FF and no pin over the
+slew limit. The project's flat timing still misses, so `make signoff`
+ends failed on `flat-timing`, and no clean checkout of that commit has
+run yet. The first attempt at the swap (024b) extracted the wires ahead
+of writing the database, which broke the routing of both levels (LVS and
+DRC failed); the record gives both.
 
 ## Status
-
-The slice is **signed off**: `signoff` passed all 29 checks on the slice
-rebuilt in run 023 (SIGNOFF PASS), as it had in run 021. The top is **not
-signed off**. Its last full `signoff` run is run 019 (682 nets without
-wires, hold -17.9 ps at FF, slew at 122 pins, clock slew at 16 pins;
-setup +10.2 ps passed), and `make signoff` has not yet run to its end from
-a clean checkout. Every miss is listed in `signoff/pending`.
-
-Run 023 rebuilt both levels with a new top clock tree. The clock gates are
-copied into the zone of their registers, a trunk of BUFx12 chains runs from
-a fork under the center column to a tap in each zone and to each slice pin,
-and the zones' own trees grow from the taps. The top's registers arrive at
-733 ps at SS on extracted wires (run 020: about 1,086 ps on placement
-wires). At double spacing the trunk routed clean (023c, 1 h 2 min), and
-that top went through its ECO (43 min of rerouting), fill, GDS, views and
-`signoff`: 24 checks passed, DRC, LVS, IR drop (1.94%), clock slew
-(53.2 ps), routing and the levels check among them. It is not signed off:
-port skew at FF is 56.3 ps against 55.55 at 11 port registers, one hold
-endpoint behind `scan_in[6]` misses by 27.2 ps at FF, one setup endpoint by
-0.4 ps at SS, and 57 pins exceed the slew limit. The tree was balanced on
-estimated wires, which the extraction does not bear out (groups 76 ps
-apart at SS); the balance on the global route's wires that the flow now
-runs was tried once outside make (groups within 40 ps). The early stages
-of this top were held by `make -o` across flow changes that do not touch
-them; see `runs/023-top-clock-zones.rst`.
 
 **RTL freeze** is declared at commit 6bb7aba, the last commit that changed
 `rtl/`. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-| target | limit | measured | source |
+| target | limit | measured (run 024) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top -0.4 ps at 1 endpoint (miss) | sign-off, run 023 |
-| hold at FF | >= 0 | slice +5.0 ps (func and shift); top -27.2 ps at 1 endpoint behind `scan_in[6]` (miss) | sign-off, run 023 |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 53.2 ps | sign-off, run 023 |
-| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps; top 56.3 ps at FF, 11 registers (miss) | sign-off, run 023 |
-| top clock insertion at SS (mean of the top's registers) | | 733 ps extracted (run 023c); 1,086 ps (run 020, placement estimate) | `scripts/clock_report.tcl`, sign-off |
-| slew at SS | 320 ps | slice within; top 520.6 ps, 57 pins (miss) | sign-off, run 023 |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.6 ps; top +14.8 ps | sign-off |
+| hold at FF, func and shift | >= 0 | slice +5.0 ps; top +12.1 ps | sign-off |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.2 ps; top 55.3 ps | sign-off |
+| port registers from the mean clock arrival | 55.6 ps | slice 28.6 ps; top 41.7 ps | sign-off |
+| top clock insertion (mean of the top's registers) | | 763 ps at SS, 589 at TT, 487 at FF | sign-off |
+| slew at SS | 320 ps | slice within; top 321.6 ps at 2 pins in 1.0 (miss), none over in 024c | sign-off |
+| flat timing across both levels | >= 0 | setup -34.7 ps at 1 endpoint, hold -2.7 ps at 7 endpoints inside slices (miss) | `make flat-timing` |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
-| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/check_routed.tcl`, run 023 |
-| Vt mix, routed (with fill) | | slice LVT 3.8%, RVT 96.2%; top LVT 3.9%, RVT 96.1% | `scripts/check_routed.tcl`, run 023 |
+| line and branch coverage | 90% | 100% and 100% at both levels | sign-off |
+| mutants caught | 85% (control 70%) | top 96.7% (95%); slice 96.7% (75%) | sign-off |
+| SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/check_routed.tcl` |
+| Vt mix, routed (with fill) | | slice LVT 3.8%, RVT 96.2%; top LVT 3.8%, RVT 96.2% | `scripts/check_routed.tcl` |
 | lanes per slice | 16 to 32 | 32 | synthesis |
-| slice cells (estimate) | 24,000 | 24,224 | synthesis, run 023 |
-| top cells of its own (estimate) | 12,000 | 35,275 | synthesis, run 023 |
+| slice cells (estimate) | 24,000 | 24,224 | synthesis |
+| top cells of its own (estimate) | 12,000 | 35,268 | synthesis |
+| cells over both levels (estimate) | about 108,000 | 122,011 (sign-off's count of both levels) | sign-off |
 | SRAMs | 23 | 23 | synthesis |
-| slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off, run 023 |
-| top die area (locked goal) | 121,200 to 122,400 um2 | 121,773 um2 (780.300 x 156.060 um), 5:1 | floorplan, run 023 |
-| slice utilization (routed) | 53% +-1 | 53.1% | sign-off, run 023 |
-| channels between slices | 12 um | 7.78 um | `scripts/check_routed.tcl`, run 023 |
-| routing layers | slice M1-M6, top M1-M7 | slice within M6; top within M7, 0 nets unrouted | `scripts/check_routed.tcl`, run 023 |
-| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top 1.94% | sign-off, run 023 |
-| DRC and LVS | clean | both clean | sign-off, run 023 |
-| power (workload, TT) | | slice 31.5 mW; top 152.4 mW (estimate, typical-only SRAM models) | sign-off, run 023 |
-
-Figures come from the runs named, recorded in `runs/`. Run 023's top was
-built with the flow of commit 88dbebf through its tree, its trunk rule was
-changed by hand on the tree's database to what later commits build, and it
-went from there through global and detailed routing, the ECO and the later
-stages with the make rules of commit 7765df0. The balance on the global
-route's wires and the slice pad fix have not run in a full top build. The
-slice's flow is unchanged since run 021.
+| slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off |
+| top die area (locked goal) | 121,200 to 122,400 um2 | 121,774 um2 (780.300 x 156.060 um), 5:1 | sign-off |
+| slice utilization (routed) | 53% +-1 | 53.1% | sign-off |
+| channels between slices | 12 um | 7.78 um | `scripts/check_routed.tcl` |
+| routing layers | slice M1-M6, top M1-M7 | slice within M6; top within M7, 0 nets unrouted | `scripts/check_routed.tcl` |
+| static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top 1.94% | sign-off |
+| DRC and LVS | clean | both clean | sign-off |
+| scan | 8 chains | 8 chains of 3,444 to 3,449 flops shifted through | `make scan-sim`, `make check-handoff` |
+| power (workload, TT) | | slice 31.5 mW; top 152.2 mW (estimate, typical-only SRAM models) | sign-off |
+| `make signoff` from a clean checkout | about 5 h | 2 h 49 min on 14 threads | run 024 |
 
 Open items:
 
-- The top's clock tree (run 023). Balanced on placement wires, its groups
-  spread over 49 to 125 ps on the global route's wires and 76 ps on the
-  extracted ones (023c), and the insertion fell by about a third, not by
-  half. The balance on the global route's
-  wires has run once, outside make, and leaves 40 ps between groups and
-  63 ps between the slices, whose pads it does not yet move.
-- The top's ECO reroutes the whole top (about an hour), since the
-  detailed router, given a routed block, routes every net again over the
-  old wires (over 300,000 violations on the slice, with or without guides
-  on the unchanged nets; run 023). Until the repairs move ahead of detailed
-  routing, `make signoff` does not fit a working day, and it has not yet
-  run to its end from a clean checkout.
-- The ECO's other fixes (incremental global route of changed nets, port
-  hold timed one corner a session with delay cells by deficit, repeaters
-  on nets over 200 um) have run on the top only through their repairs
-  (run 022).
-- Flat timing across both levels (run 023): setup at SS -0.4 ps at one
-  of the top's endpoints and hold at FF -2.8 ps, with seven endpoints
-  inside slices at -0.2 to -2.8 ps.
+- Slew at SS: two placement repeaters of the top at 321.6 and 320.1 ps
+  (run 024). The ECO sizes drivers on the wires before its reroute, and
+  the reroute lengthened these two nets. From commit 1333675 the final stage
+  swaps such drivers to LVT in place; run 024c passed slew at both levels
+  on run 024's build.
+- Flat timing (run 024): the reset path from the center column into
+  slice 0 misses setup at SS by 34.7 ps in the flat design, which the
+  slice's timing model reads about 50 ps better, and seven hold endpoints
+  inside the slices miss by 0.2 to 2.7 ps, 4 to 8 ps worse than in the
+  slice alone (+5.0 ps). The slice needs more hold margin and the reset
+  path to slice 0 a shorter route or a register nearer the slice.
+- The ECO still routes the whole top again (47 min in run 024): the
+  detailed router, given a routed block with the changed nets taken out,
+  counted 857,017 violations in its first pass on the slice and then
+  stopped with a segmentation fault (run 024).
+- The top's clock is balanced on the global route's estimate, which puts
+  the trunk's double-spaced wires at twice their extracted capacitance;
+  the balance now measures with the clock layers' capacitance at 0.7,
+  which brought the estimate within 8 to 56 ps of the extraction on run
+  023c. Port hold cells placed at the end of a long wire add little
+  delay, and the ECO's whole reroute moves a port path by about 15 ps
+  (run 024 record).
 - The top's own cell count is three times the specification's estimate of
   12,000 (see the specification's levels table); it stays within the
   sign-off size bar.
-- Eight mutants survive the testbench at the two levels; each is
-  equivalent at the engine's ports under the interface rules (see
-  Verification, section Mutants, in `doc/`).
+- Run 024's draw of mutants left eight survivors at the two levels. Seven
+  are equivalent at the engine's ports under the interface rules (see
+  Verification, sections Figures and Mutants, in `doc/`); one, `reset_n`
+  stuck at 1 in the enable of the slice's result clock gate, has not been
+  worked through and has no test that catches it yet.
 
 ## Layout
 
