@@ -321,7 +321,16 @@ the reset path into slice 0; hold -2.7 ps at FF in func and shift at 7
 endpoints inside the slices). The routed checks, the floorplan check, the
 scan shift simulation, the reset simulation and the hand-off checks passed
 at both levels, and ``make signoff`` ended with ``make signoff: failed:
-flat-timing`` after 36 min.
+flat-timing`` after 36 min. ``make check-handoff-fault`` on the same build
+saw each hand-off check refuse its bad input:
+
+.. code-block:: text
+
+   handoff check refused the top with two flops of chain 5 swapped
+   handoff check refused the top without a simulation log
+   handoff check refused the slice with in_valid on M4
+   handoff check refused the slice with a VDD strap cut short
+   handoff check refused the slice's fast model without its maximum clock tree path
 
 Clock wires on the estimate and extracted
 -----------------------------------------
