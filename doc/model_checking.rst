@@ -20,7 +20,7 @@ named error.
    * - ``slot_protocol``
      - 2 slots, workers 0 and 1, worker counts 1 and 2, 2 payload flits
      - 1,152,780
-     - 28 s
+     - 19 s
    * - ``slice_pipeline``
      - 3 SRAM entries
      - 864,695
@@ -250,11 +250,12 @@ register holds the same entry and version, and R1 takes the result
 register first. The invariant "result register shadows the write-hold
 register" holds in the model, and fails when blocks may arrive every
 cycle. The write-hold input of the R1 select can therefore never be
-selected, no test can reach it, and its mutants would survive. We propose
-that R1 selects from the result register and the SRAM only, and that the
-write-hold register only writes. Where the path is kept, its compare must
-be qualified by the register being full, as the variant
-``hold_forwards_after_drain`` shows.
+selected, no test can reach it, and its mutants would survive. The RTL
+therefore selects in R1 from the result register and the SRAM only, and
+the write-hold register only writes (specification, Slice). The model
+keeps the path of the plan, so that the invariant above is checked on it.
+Where such a path is kept, its compare must be qualified by the register
+being full, as the variant ``hold_forwards_after_drain`` shows.
 
 The remaining variants show that the slice model fails where it should. A
 revisit after four cycles (``revisit_after_four``) makes R1 miss the latest

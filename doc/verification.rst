@@ -81,13 +81,12 @@ From the sign-off of release 1.0 (run 024), at each level:
      - passed
 
 Run 024's draw left eight survivors: at the top the state SRAM's write
-enable stuck at 1 and the reset of ``merge_valid`` (both below), and in
-the slice ``!s0_valid`` in ``ram_write``, ``reset_n`` in the reset of
-``r1_valid``, ``result_loaded`` stuck at 1 (twice) and ``result_valid``
-stuck at 1 (all below), and ``reset_n`` stuck at 1 in the enable of the
-result register's clock gate (``u_result_gate``). That last one has not
-been worked through by hand and is open: no test is known yet that
-catches it, and it is not known to be equivalent.
+enable stuck at 1 and the reset of ``merge_valid``, and in the slice
+``!s0_valid`` in ``ram_write``, the reset of ``r1_valid``, the reset of
+``n1_valid`` (which sign-off names as ``reset_n`` stuck at 1 in the logic of
+``u_result_gate.enable``, since ``n1_valid`` is that clock gate's enable),
+``result_loaded`` stuck at 1 (twice) and ``result_valid`` stuck at 1. Each
+is worked through below.
 
 Mutants
 -------
@@ -132,9 +131,9 @@ In the slice:
   entry. A slice's blocks come two cycles apart from one packet, for entries
   ``2 * slot`` and ``2 * slot + 1`` in that order, so the blocks at ``t`` and
   ``t + 7`` are for different entries.
-- The resets of ``r1_valid`` and ``n1_valid`` removed. Each is loaded from
-  the stage before it, which is reset, so it is 0 from the second cycle of
-  reset on. A block inside the slice at reset then only loads one more data
+- The resets of ``r1_valid`` and ``n1_valid`` removed (mutants 102 and 106 of
+  run 024). Each is loaded from the stage before it, which is reset, so it
+  is 0 from the second cycle of reset on. A block inside the slice at reset then only loads one more data
   register, either one whose valid bit is 0 or the result register, which
   is not forwarded before the next result replaces it and reaches the round
   stage only with ``out_valid``.

@@ -94,6 +94,23 @@ proc read_constraints {mode} {
     if {[string trim $findings] ne ""} {
         error "$file leaves timing open:\n$findings"
     }
+
+    # Setup into the slices, flow only
+    # A level's settings can give the slices' clock pins a larger setup
+    # uncertainty than the SDC's, so that repair leaves room for what the
+    # slice's timing model reads too well. Sign-off reads the SDC alone.
+    global slice_clock_setup_uncertainty
+    if {$mode eq "func" && [info exists slice_clock_setup_uncertainty]} {
+        set clock_pins {}
+        foreach cell [get_cells -filter "ref_name == reduction_slice" *] {
+            lappend clock_pins [get_pins [get_full_name $cell]/clk]
+        }
+        if {[llength $clock_pins] == 0} {
+            error "no slice clock pins for the setup uncertainty"
+        }
+        set_clock_uncertainty -setup $slice_clock_setup_uncertainty $clock_pins
+        puts "Constraints: setup uncertainty $slice_clock_setup_uncertainty ps at [llength $clock_pins] slice clock pins"
+    }
 }
 
 # Timing at every corner of the session

@@ -78,6 +78,16 @@ set clock_cluster_diameter 30
 set setup_margin 10
 set hold_margin 15
 
+# Setup into the slices
+# The slice's timing model read the reset input 49.5 ps better than flat
+# timing did (run 024: +14.8 ps against -34.7 ps on core_rst_n_reg into
+# u_slice0). Its arcs are single figures taken at an ideal input edge, and
+# the top drove that pin with a 103 ps edge into the slice's 157 ps hold
+# cell. Repair therefore takes the slices' clock pins with 70 ps more setup
+# uncertainty than the SDC's 30 ps. Every other slice input had 159 ps or
+# more to spare on the model, so only the reset paths are touched.
+set slice_clock_setup_uncertainty 100
+
 # Routing
 set min_routing_layer M2
 set min_clock_layer M4
