@@ -123,8 +123,8 @@ and the plan.
    * - C4
      - The ECO left 682 nets without wires and rerouted whole levels.
      - serious
-     - Incremental global route after the repairs, each changed net made again, and a count of nets without wires that fails the stage. The detailed route stays whole: on a routed slice with every other wire kept, the router counted 857,017 violations in its first pass and stopped with a segmentation fault (run 024).
-     - the ECO on the routed top, with its count of unwired nets (run 024); incremental detailed routing open
+     - Incremental global route after the repairs, each changed net made again, and a count of nets without wires that fails the stage. The detailed route stays whole: four ways of keeping the unchanged nets' wires on a routed slice (guides kept or taken off, the incremental round started before or after the repairs) each ran the router's first pass up to 850,000 violations or more, and two of them ended in a segmentation fault (runs 024 and 025).
+     - the ECO on the routed top, with its count of unwired nets (runs 024 and 025); incremental detailed routing open
    * - C5
      - ``make signoff`` never completed from a clean checkout and takes six hours or more.
      - serious

@@ -26,13 +26,13 @@ Levels and memories
      - module
      - instances
      - own cells (estimate)
-     - own cells (synthesized, run 023)
+     - own cells (synthesized, run 025)
      - SRAMs
    * - top
      - ``reduction_engine``
      - 1
      - 12,000
-     - 35,275
+     - 35,268
      - ``fakeram7_128x64`` (worker bitmaps), 2 x ``fakeram7_64x256`` (result FIFO)
    * - partition
      - ``reduction_slice``
@@ -463,6 +463,49 @@ carries the rounded halves back. ``in_*`` pins sit on the north edge over the
 center column and ``out_*`` pins on the south edge under it. Signals route on
 M1 to M7; M8 and M9 carry power.
 
+As built (run 024's final databases), the die is 780.300 x 156.060 um,
+5.0:1, and a slice is 162.432 x 117.720 um. The slices stand upright (R0)
+on one row band, 21.6 um above the south edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - x (um)
+     - width (um)
+   * - west margin
+     - 0 to 18.144
+     - 18.144
+   * - slice 0
+     - 18.144 to 180.576
+     - 162.432
+   * - channel
+     - 180.576 to 188.352
+     - 7.776
+   * - slice 2
+     - 188.352 to 350.784
+     - 162.432
+   * - center column
+     - 350.784 to 446.688
+     - 95.904
+   * - slice 1
+     - 446.688 to 609.120
+     - 162.432
+   * - channel
+     - 609.120 to 616.896
+     - 7.776
+   * - slice 3
+     - 616.896 to 779.328
+     - 162.432
+
+The south band under the slices is 21.6 um high and the north band over
+them 16.74 um. The result FIFO's SRAMs stand in the south part of the
+center column (x 352.8 to 444.7 um, y 21.6 to 68.4 um), facing each other,
+and the bitmap SRAM in its north-east corner (y 116.6 to 138.2 um).
+The center column came out 6 um wider than planned because the slices'
+width is solved for 53% and the strip for 5:1, and the column takes what
+is left.
+
 Clock, reset and scan
 ---------------------
 
@@ -647,6 +690,25 @@ The chip team balances its own clock against the engine's insertion delay.
 The integration notes give the latency from ``clk`` and ``scan_clk`` to the
 registers at SS, TT and FF (shortest, mean and longest), and each corner's
 timing model carries the shortest and longest clock tree path.
+
+Timing across the slice pins
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The top's flow and sign-off time the slices through their timing models,
+and the project's flat timing of both netlists checks the two together.
+A model gives one figure per arc, taken at an ideal input edge. In run 024
+it read the reset path from ``core_rst_n_reg`` into slice 0 49.5 ps better
+than the flat netlist, where the top drove the slice's ``rst_n`` pin with a
+103 ps edge into the slice's 157 ps input hold cell (flat setup -34.7 ps at
+SS). The top's repair stages therefore take 100 ps of setup uncertainty at
+the slices' clock pins, 70 ps more than the SDC. Every other slice input
+had 159 ps or more to spare on the model, so only the reset paths change,
+and sign-off reads the SDC alone.
+
+Inside the flat design the slice's own hold came out up to 7.7 ps worse
+than in the slice alone (run 024, on write data into mantissa SRAM 2, whose
+clock pin is about 110 ps later than its registers'), so the slice's ECO
+repairs hold to 18 ps (the top's ECO to 15 ps).
 
 Clock gates (ICG cells behind the wrapper ``clock_gate``) enable each slice
 stage on its valid bit, and the wide registers of the top on their load
