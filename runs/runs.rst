@@ -364,3 +364,43 @@ router's markers.
      - 0
      - 87,335
      - 73%
+   * - `025 <025-release-ba951f0.rst>`_
+     - slice
+     - ECO hold margin 18 ps, final, views and sign-off (PASS), clean checkout
+     - +29.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     -
+     -
+   * - `025 <025-release-ba951f0.rst>`_
+     - top
+     - detailed route (0 violations), ECO, final, views; sign-off FAIL, failing check not read (build lost)
+     - +2.8 (global route)
+     -
+     - +0.9 (global route)
+     -
+     - 0
+     -
+     -
+   * - `026 <026-release-a221ec4.rst>`_
+     - slice
+     - ECO, final, views; sign-off running when the session ended
+     - +30.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     -
+     -
+   * - `026 <026-release-a221ec4.rst>`_
+     - top
+     - placement (stopped by the end of the session)
+     -
+     -
+     -
+     -
+     -
+     -
+     -

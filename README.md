@@ -35,11 +35,21 @@ final stage, which moves no wire. `make signoff` on run 024's build,
 redoing the final stage onward at both levels (run 024c, not a clean
 checkout), gave **SIGNOFF PASS at both levels**: the top passed all 28
 checks with setup +14.8 ps at SS, hold +12.1 ps at FF and no pin over the
-slew limit. The project's flat timing still misses, so `make signoff`
-ends failed on `flat-timing`, and no clean checkout of that commit has
-run yet. The first attempt at the swap (024b) extracted the wires ahead
-of writing the database, which broke the routing of both levels (LVS and
-DRC failed); the record gives both.
+slew limit. The project's flat timing still missed there. The first attempt
+at the swap (024b) extracted the wires ahead of writing the database, which
+broke the routing of both levels (LVS and DRC failed); the record gives both.
+
+Commit ba951f0 takes the flat timing misses at their causes: the slice's
+ECO repairs hold to 18 ps, and the top's flow (not its sign-off) takes
+100 ps of setup uncertainty at the slices' clock pins. Run 025
+(`runs/025-release-ba951f0.rst`), a clean checkout of that commit, signed
+off the slice (setup +29.5 ps, hold +13.4 ps) and routed the top with 0
+violations, and then ended with `make signoff: failed: reduction_engine`.
+The machine holding that build and log was replaced before the top's
+failing check was read, so **which check failed is not known**, and no
+clean checkout has yet passed both levels. Run 026, a clean checkout of
+commit a221ec4 (same flow), was started to read it and was stopped by the
+end of its session before the top's sign-off (`runs/026-release-a221ec4.rst`).
 
 ## Status
 
@@ -86,15 +96,17 @@ Open items:
   swaps such drivers to LVT in place; run 024c passed slew at both levels
   on run 024's build.
 - Flat timing (run 024): the reset path from the center column into
-  slice 0 misses setup at SS by 34.7 ps in the flat design, which the
-  slice's timing model reads about 50 ps better, and seven hold endpoints
-  inside the slices miss by 0.2 to 2.7 ps, 4 to 8 ps worse than in the
-  slice alone (+5.0 ps). The slice needs more hold margin and the reset
-  path to slice 0 a shorter route or a register nearer the slice.
-- The ECO still routes the whole top again (47 min in run 024): the
-  detailed router, given a routed block with the changed nets taken out,
-  counted 857,017 violations in its first pass on the slice and then
-  stopped with a segmentation fault (run 024).
+  slice 0 missed setup at SS by 34.7 ps in the flat design, and seven hold
+  endpoints inside the slices by 0.2 to 2.7 ps. Commit ba951f0 repairs
+  both in the flow; in run 025 `make flat-timing` passed (its exit status
+  in `make signoff`; the figures were lost with the build), and the top
+  there did not pass sign-off, so the flat result is not yet on a
+  signed-off build.
+- The ECO still routes the whole top again (47 min in run 024): four ways
+  of keeping the unchanged nets' wires (guides kept or taken off, the
+  incremental round started before or after the repairs) each ran the
+  router's first pass on the slice to 850,000 violations or more, and two
+  ended in a segmentation fault (runs 024 and 025).
 - The top's clock is balanced on the global route's estimate, which puts
   the trunk's double-spaced wires at twice their extracted capacitance;
   the balance now measures with the clock layers' capacitance at 0.7,
@@ -105,11 +117,11 @@ Open items:
 - The top's own cell count is three times the specification's estimate of
   12,000 (see the specification's levels table); it stays within the
   sign-off size bar.
-- Run 024's draw of mutants left eight survivors at the two levels. Seven
-  are equivalent at the engine's ports under the interface rules (see
-  Verification, sections Figures and Mutants, in `doc/`); one, `reset_n`
-  stuck at 1 in the enable of the slice's result clock gate, has not been
-  worked through and has no test that catches it yet.
+- Run 024's draw of mutants left eight survivors at the two levels. Each
+  is worked through in Verification, sections Figures and Mutants, in
+  `doc/`; the last, the reset of `n1_valid` (mutant 106), is equivalent at
+  the engine's ports for the same reason as that of `r1_valid` (mutant 102).
+- Run 025's top failed a sign-off check that was not read (build lost).
 
 ## Layout
 
