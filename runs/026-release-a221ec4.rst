@@ -25,8 +25,10 @@ Timeline (times of the stage logs, from the start at 0:00):
    1:03  slice final stage, GDS and views; slice sign-off starts
    1:20  top placement running
 
-The slice repeated run 025's figures to the picosecond, as it should at a
-fixed thread count:
+The slice's ECO gave the same counts and slack as the trial of the 18 ps
+hold margin on run 024's routed slice (run 025's record), which began from
+the same routed slice at another thread count; run 025's own ECO log was
+lost with its build:
 
 .. code-block:: text
 
