@@ -386,8 +386,8 @@ router's markers.
      -
    * - `026 <026-release-a221ec4.rst>`_
      - slice
-     - ECO, final, views; sign-off running when the session ended
-     - +30.5
+     - ECO, final, views and sign-off (PASS), clean checkout
+     - +29.5
      - 0
      - +13.4
      - 0
@@ -396,7 +396,7 @@ router's markers.
      -
    * - `026 <026-release-a221ec4.rst>`_
      - top
-     - placement (stopped by the end of the session)
+     - clock tree; global route running when the session ended
      -
      -
      -
