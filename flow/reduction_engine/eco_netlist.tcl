@@ -15,11 +15,44 @@
 # read. Each gate is placed halfway between the chain's driver and the slice
 # pin (at the pin, the chain net from the slice before it reached 521 ps of
 # slew at SS in run 023) and legalized with the ECO's other new cells.
+# Halfway in a straight line can fall on a slice, and the legalizer then
+# moves the gate to the nearest free row. In run 027 that put the gate of
+# u_slice3/scan_in[1] 232 um from its driver in the center column (338 ps
+# at SS). The gate therefore goes to the free point, outside every macro,
+# whose longer wire to the driver or to the pin is shortest.
 
 set eco_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 if {$eco_gate_master eq "NULL"} {
     error "eco_netlist: AND2x2_ASAP7_75t_R is not in the loaded libraries"
 }
+# Macro outlines, with the halo
+set halo [expr {round($macro_halo * $dbu)}]
+set macro_boxes {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+        [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+}
+set core [$block getCoreArea]
+
+proc eco_centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+set grid_step [expr {round(2.0 * $dbu)}]
+
+proc free_point {x y} {
+    global macro_boxes
+    foreach box $macro_boxes {
+        lassign $box x0 y0 x1 y1
+        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set eco_gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "reduction_slice"} continue
@@ -53,11 +86,25 @@ foreach inst [$block getInsts] {
             set box [$port getBBox]
             set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        lassign [$iterm getAvgXY] valid x y
+        lassign [$iterm getAvgXY] valid px py
+        set x $px
+        set y $py
         if {[llength $driver_xy] == 2} {
             lassign $driver_xy dx dy
-            set x [expr {($x + $dx) / 2}]
-            set y [expr {($y + $dy) / 2}]
+            set best -1
+            for {set gx [$core xMin]} {$gx <= [$core xMax]} {incr gx $grid_step} {
+                for {set gy [$core yMin]} {$gy <= [$core yMax]} {incr gy $grid_step} {
+                    set to_driver [expr {abs($gx - $dx) + abs($gy - $dy)}]
+                    set to_pin [expr {abs($gx - $px) + abs($gy - $py)}]
+                    set longer [expr {max($to_driver, $to_pin)}]
+                    set cost [expr {$longer * 4 + $to_driver + $to_pin}]
+                    if {$best >= 0 && $cost >= $best} continue
+                    if {![free_point $gx $gy]} continue
+                    set best $cost
+                    set x $gx
+                    set y $gy
+                }
+            }
         }
         $iterm disconnect
         $iterm connect $gated
@@ -70,3 +117,64 @@ if {$eco_gates != 32} {
     error "eco_netlist: $eco_gates slice scan inputs gated, where four slices have 32"
 }
 puts "ECO netlist: $eco_gates slice scan inputs gated by scan_en"
+
+# Clock leaf buffers far from their registers
+# The tree places a leaf buffer at a branch point, which can lie well away
+# from its registers. Run 027's top had 22 clock pins over 60 ps at TT
+# (65.0 ps worst), all on two leaves of the merge gate whose buffers sat 35
+# and 38 um from the centre of registers that lie within 12 um of each
+# other. A leaf buffer more than the cluster diameter from its registers'
+# centre is moved there, with its dummy loads, and legalized as a changed
+# cell. Leaves whose registers spread wider are split by flow/eco_clock.tcl.
+set reach_limit [expr {$clock_cluster_diameter * $dbu}]
+set split_limit [expr {2 * $clock_cluster_diameter * $dbu}]
+set leaf_buffers_moved 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || [$net isSpecial]} continue
+    set driver ""
+    set registers {}
+    set dummies {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set driver [$iterm getInst]
+            continue
+        }
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock]} continue
+        set role dummy
+        foreach pin [$inst getITerms] {
+            if {[$pin isOutputSignal] && [$pin getNet] ne "NULL"} {
+                set role [expr {[[$pin getNet] getSigType] eq "CLOCK" ? "clock" : "register"}]
+            }
+        }
+        if {$role eq "register"} {
+            lappend registers $inst
+        } elseif {$role eq "dummy"} {
+            lappend dummies $inst
+        }
+    }
+    if {$driver eq "" || [llength $registers] == 0} continue
+    if {![string match BUF* [[$driver getMaster] getName]]} continue
+    set xs [lmap inst $registers {lindex [eco_centre $inst] 0}]
+    set ys [lmap inst $registers {lindex [eco_centre $inst] 1}]
+    set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
+                    [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$span > $split_limit} continue
+    set cx [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
+    set cy [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    lassign [eco_centre $driver] bx by
+    if {abs($cx - $bx) + abs($cy - $by) <= $reach_limit} continue
+    set shift_x [expr {round($cx - $bx)}]
+    set shift_y [expr {round($cy - $by)}]
+    foreach inst [concat [list $driver] $dummies] {
+        lassign [$inst getLocation] ix iy
+        $inst setLocation [expr {$ix + $shift_x}] [expr {$iy + $shift_y}]
+        $inst setPlacementStatus PLACED
+        # A moved cell of the same master is otherwise held in place by the
+        # legalization in flow/eco.tcl.
+        lset cell_before([$inst getName]) 0 moved
+    }
+    incr leaf_buffers_moved
+}
+puts "ECO netlist: $leaf_buffers_moved clock leaf buffers moved to their registers"

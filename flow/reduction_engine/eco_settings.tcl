@@ -28,7 +28,7 @@ set eco_port_delay_cells {
 }
 
 # Slew
-# Slew is repaired to 5% under the limits: the slice's ECO without a margin
+# Slew is repaired under the limits with a margin: the slice's ECO without a margin
 # left a pin at 320.0 ps against 320 once rerouted (run 012), and with it at
 # 301 ps (run 013). The repair judges slew on wires estimated from
 # placement, which put the deal nets (an inverter in the north band driving
@@ -37,7 +37,13 @@ set eco_port_delay_cells {
 # longer than 200 um are cut by repeaters whatever the estimate says. At
 # 120 um the repair warned that wires under 203 um gain delay from it, and
 # put 1,170 buffers on 640 nets (run 020).
-set eco_slew_margin 5
+# The ECO's whole reroute lengthens some nets again. In run 027 a placement
+# buffer's net of 12 loads over 138 um came to 295 ps on the routed wires,
+# took a larger driver, and after the reroute had 8% more wire and 335 ps,
+# since its slew is set by the wire and not by the driver. The repair
+# therefore works to 20% under the limit on the extracted wires, where it
+# cuts such nets with buffers.
+set eco_slew_margin 20
 set eco_max_wire_length 200
 
 # Clock leaves in the bands longer than twice the cluster diameter are split
