@@ -15,16 +15,21 @@
 # read. Each gate is placed halfway between the chain's driver and the slice
 # pin (at the pin, the chain net from the slice before it reached 521 ps of
 # slew at SS in run 023) and legalized with the ECO's other new cells.
-# Halfway in a straight line can fall on a slice, and the legalizer then
-# moves the gate to the nearest free row. In run 027 that put the gate of
-# u_slice3/scan_in[1] 232 um from its driver in the center column (338 ps
-# at SS). The gate therefore goes to the free point, outside every macro,
-# whose longer wire to the driver or to the pin is shortest.
+# Halfway can fall on a slice, and the legalizer then moves the gate to
+# the nearest free row. In run 027 that put the gate of u_slice3/scan_in[1]
+# 232 um from its driver in the center column (338 ps at SS), and the
+# ECO's repair timed that net on the old wires to the slice pin. Where the
+# gate's free spot is more than the flow's 200 um repeater spacing from the
+# driver, a buffer goes halfway along that wire too. Moving the gate
+# itself away from the slice does not work, since its enable input shares
+# the scan enable net of the slice's own registers (run 027b: 28 pins up to
+# 439 ps on that net).
 
 set eco_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 if {$eco_gate_master eq "NULL"} {
     error "eco_netlist: AND2x2_ASAP7_75t_R is not in the loaded libraries"
 }
+
 # Macro outlines, with the halo
 set halo [expr {round($macro_halo * $dbu)}]
 set macro_boxes {}
@@ -34,24 +39,38 @@ foreach inst [$block getInsts] {
     lappend macro_boxes [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
         [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
 }
-set core [$block getCoreArea]
 
 proc eco_centre {inst} {
     set box [$inst getBBox]
     return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
-set grid_step [expr {round(2.0 * $dbu)}]
 
-proc free_point {x y} {
+# Nearest point outside every macro, as the legalizer finds it
+proc free_spot {x y} {
     global macro_boxes
     foreach box $macro_boxes {
         lassign $box x0 y0 x1 y1
-        if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
-            return 0
+        if {$x <= $x0 || $x >= $x1 || $y <= $y0 || $y >= $y1} continue
+        set best {}
+        foreach spot [list [list [expr {$x0 - 1}] $y] [list [expr {$x1 + 1}] $y] \
+                          [list $x [expr {$y0 - 1}]] [list $x [expr {$y1 + 1}]]] {
+            lassign $spot sx sy
+            set move [expr {abs($sx - $x) + abs($sy - $y)}]
+            if {[llength $best] == 0 || $move < [lindex $best 0]} {
+                set best [list $move $sx $sy]
+            }
         }
+        return [lrange $best 1 2]
     }
-    return 1
+    return [list $x $y]
 }
+
+set eco_repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+if {$eco_repeater_master eq "NULL"} {
+    error "eco_netlist: BUFx4_ASAP7_75t_R is not in the loaded libraries"
+}
+set repeater_limit [expr {$max_wire_length * $dbu}]
+set eco_repeaters 0
 
 set eco_gates 0
 foreach inst [$block getInsts] {
@@ -86,24 +105,24 @@ foreach inst [$block getInsts] {
             set box [$port getBBox]
             set driver_xy [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
         }
-        lassign [$iterm getAvgXY] valid px py
-        set x $px
-        set y $py
+        lassign [$iterm getAvgXY] valid x y
         if {[llength $driver_xy] == 2} {
             lassign $driver_xy dx dy
-            set best -1
-            for {set gx [$core xMin]} {$gx <= [$core xMax]} {incr gx $grid_step} {
-                for {set gy [$core yMin]} {$gy <= [$core yMax]} {incr gy $grid_step} {
-                    set to_driver [expr {abs($gx - $dx) + abs($gy - $dy)}]
-                    set to_pin [expr {abs($gx - $px) + abs($gy - $py)}]
-                    set longer [expr {max($to_driver, $to_pin)}]
-                    set cost [expr {$longer * 4 + $to_driver + $to_pin}]
-                    if {$best >= 0 && $cost >= $best} continue
-                    if {![free_point $gx $gy]} continue
-                    set best $cost
-                    set x $gx
-                    set y $gy
-                }
+            set x [expr {($x + $dx) / 2}]
+            set y [expr {($y + $dy) / 2}]
+            # Repeater on a chain wire longer than the repeater spacing
+            lassign [free_spot $x $y] fx fy
+            if {abs($fx - $dx) + abs($fy - $dy) > $repeater_limit} {
+                set repeater [odb::dbInst_create $block $eco_repeater_master ${name}_repeater]
+                set repeated [odb::dbNet_create $block ${name}_repeater_net]
+                [$repeater findITerm A] connect $chain
+                [$repeater findITerm Y] connect $repeated
+                [$gate findITerm A] disconnect
+                [$gate findITerm A] connect $repeated
+                lassign [free_spot [expr {($fx + $dx) / 2}] [expr {($fy + $dy) / 2}]] rx ry
+                $repeater setLocation [expr {round($rx)}] [expr {round($ry)}]
+                $repeater setPlacementStatus PLACED
+                incr eco_repeaters
             }
         }
         $iterm disconnect
@@ -116,7 +135,7 @@ foreach inst [$block getInsts] {
 if {$eco_gates != 32} {
     error "eco_netlist: $eco_gates slice scan inputs gated, where four slices have 32"
 }
-puts "ECO netlist: $eco_gates slice scan inputs gated by scan_en"
+puts "ECO netlist: $eco_gates slice scan inputs gated by scan_en, $eco_repeaters chain repeaters"
 
 # Clock leaf buffers far from their registers
 # The tree places a leaf buffer at a branch point, which can lie well away
