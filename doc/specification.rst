@@ -684,7 +684,13 @@ again; the cause of the later branches is not yet read.
 Clock slew at a register pin must stay within 60 ps at TT. The builder's
 leaves hold at most 20 registers within 30 um, and the tree stage splits
 every leaf whose registers span more than 60 um, as the ECO does, so that
-the limit holds before routing.
+the limit holds before routing. A leaf buffer can still sit at a branch
+point well away from its registers: in run 027 two leaves of the merge
+gate had their buffers 35 and 38 um from registers lying within 12 um of
+each other, and 22 clock pins reached 65.0 ps at TT. The top's ECO
+therefore moves a leaf buffer that is more than 30 um from the centre of
+its registers to that centre, with its dummy loads (seven leaves on run
+027's routed top).
 
 The chip team balances its own clock against the engine's insertion delay.
 The integration notes give the latency from ``clk`` and ``scan_clk`` to the

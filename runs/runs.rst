@@ -404,3 +404,23 @@ router's markers.
      -
      -
      -
+   * - `027 <027-release-62e86af.rst>`_
+     - slice
+     - ECO, final, views and sign-off (PASS), clean checkout
+     - +29.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 9,894
+     - 53%
+   * - `027 <027-release-62e86af.rst>`_
+     - top
+     - sign-off FAIL: slew at 3 pins (337.7 ps), clock-pin slew at 22 pins (65.0 ps at TT), clean checkout
+     - +9.7
+     - 0
+     - +13.3
+     - 0
+     - 0
+     - 87,327
+     - 73%

@@ -41,15 +41,40 @@ broke the routing of both levels (LVS and DRC failed); the record gives both.
 
 Commit ba951f0 takes the flat timing misses at their causes: the slice's
 ECO repairs hold to 18 ps, and the top's flow (not its sign-off) takes
-100 ps of setup uncertainty at the slices' clock pins. Run 025
-(`runs/025-release-ba951f0.rst`), a clean checkout of that commit, signed
-off the slice (setup +29.5 ps, hold +13.4 ps) and routed the top with 0
-violations, and then ended with `make signoff: failed: reduction_engine`.
-The machine holding that build and log was replaced before the top's
-failing check was read, so **which check failed is not known**, and no
-clean checkout has yet passed both levels. Run 026, a clean checkout of
-commit a221ec4 (same flow), was started to read it and was stopped by the
-end of its session before the top's sign-off (`runs/026-release-a221ec4.rst`).
+100 ps of setup uncertainty at the slices' clock pins. Run 025, a clean
+checkout of that commit, ended with the top's sign-off failed and its
+failing check unread (build lost); run 026 was stopped by its session's
+end.
+
+**Run 027** (`runs/027-release-62e86af.rst`), a clean checkout of commit
+62e86af with the same flow, ran `make signoff` to its end in 2 h 58 min.
+The slice is **signed off** again. The top is **not signed off**: it
+routed with 0 violations and passed every sign-off check but two, slew
+at SS (3 pins, worst 337.7 ps against 320) and clock-pin slew at TT
+(22 pins, worst 65.0 ps against 60). Flat timing passed for the first
+time on a clean build (setup +8.8 ps, hold +2.4 ps), as did the routed
+checks, the scan shift and reset simulations and the hand-off checks.
+
+| run 027 (62e86af, clean checkout) | slice | top |
+|---|---|---|
+| sign-off | PASS | FAIL (electrical, clocks) |
+| setup at SS | +29.5 ps | +9.7 ps |
+| hold at FF, func and shift | +13.4 ps | +13.3 ps |
+| slew at SS, limit 320 ps | within | 337.7 ps at 3 pins (miss) |
+| clock-pin slew at TT, limit 60 ps | within | 65.0 ps at 22 pins (miss) |
+| port skew, limit 55.6 ps | within | 46.8 ps |
+| static IR drop | within | 1.94% |
+| power (workload, TT) | 31.5 mW | 152.4 mW (estimate, typical-only SRAM models) |
+| flat timing | setup +8.8 ps, hold +2.4 ps | |
+
+Both misses come from the top's ECO: a slice scan-input gate that the
+legalizer moved 232 um from its driver, a net that the ECO's whole
+reroute laid 8% longer, and two clock leaves whose buffers sat 35 and
+38 um from their registers. Commits db56cbf and b3d8ee1 change the top's
+ECO for them (a repeater on a chain wire over 200 um, leaf buffers moved
+to their registers, slew repaired to 20% under the limit). Their effect through sign-off is measured by run 027c, on run 027's build
+from the top's ECO onward (not a clean checkout).
+Both rows stand in `signoff/pending` with their figures.
 
 ## Status
 
@@ -94,12 +119,13 @@ Open items:
   (run 024). The ECO sizes drivers on the wires before its reroute, and
   the reroute lengthened these two nets. From commit 1333675 the final stage
   swaps such drivers to LVT in place; run 024c passed slew at both levels
-  on run 024's build.
+  on run 024's build. Run 027 missed again at 3 pins (337.7 ps), for the
+  causes given above, and at 22 clock pins at TT (65.0 ps).
 - Flat timing (run 024): the reset path from the center column into
   slice 0 missed setup at SS by 34.7 ps in the flat design, and seven hold
   endpoints inside the slices by 0.2 to 2.7 ps. Commit ba951f0 repairs
-  both in the flow; in run 025 `make flat-timing` passed (its exit status
-  in `make signoff`; the figures were lost with the build), and the top
+  both in the flow. In run 027, a clean checkout, `make flat-timing`
+  passed with setup +8.8 ps at SS and hold +2.4 ps at FF, but the top
   there did not pass sign-off, so the flat result is not yet on a
   signed-off build.
 - The ECO still routes the whole top again (47 min in run 024): four ways
@@ -121,7 +147,8 @@ Open items:
   is worked through in Verification, sections Figures and Mutants, in
   `doc/`; the last, the reset of `n1_valid` (mutant 106), is equivalent at
   the engine's ports for the same reason as that of `r1_valid` (mutant 102).
-- Run 025's top failed a sign-off check that was not read (build lost).
+- The top misses slew at SS (337.7 ps at 3 pins) and clock-pin slew at TT
+  (65.0 ps at 22 pins) in run 027; see above.
 
 ## Layout
 
