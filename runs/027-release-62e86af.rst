@@ -198,3 +198,58 @@ stay.
 
 Run 027c ran the same ``make`` command in run 027's clone after commit
 b3d8ee1, redoing the top from its ECO onward and both sign-offs.
+
+The ECO routed with 0 violations, and the final stage found no net within
+2% of the slew limit. The top then signed off:
+
+.. code-block:: text
+
+   ECO netlist: 32 slice scan inputs gated by scan_en, 1 chain repeaters
+   ECO netlist: 7 clock leaf buffers moved to their registers
+   [INFO RSZ-0038] Inserted 146 buffers in 144 nets.
+   ECO: 402 cells new, resized or moved, 802 nets to reroute
+   ECO route: 0 violations
+   eco slow setup: Group Slack ------------------------------------------- clk 8.9
+   eco fast hold: Group Slack ------------------------------------------- clk 12.3
+   PASS  electrical   13 of 13 items passed, 601 s
+   PASS  clocks       10 of 10 items passed, 932 s
+   SIGNOFF PASS reduction_engine: 28 passed; not applicable: lock, frozen, antenna, rebuilt, faults, record
+
+.. list-table::
+   :header-rows: 1
+
+   * - top
+     - 027 (clean checkout)
+     - 027c
+   * - sign-off
+     - FAIL (electrical, clocks)
+     - PASS
+   * - setup at SS
+     - +9.7 ps
+     - +13.4 ps
+   * - hold at FF, func and shift
+     - +13.3 ps
+     - +11.8 ps
+   * - worst slew at SS
+     - 337.7 ps (3 pins over 320)
+     - within
+   * - clock-pin slew at TT
+     - 65.0 ps (22 pins over 60)
+     - 57.4 ps
+   * - port skew
+     - 46.8 ps
+     - 47.1 ps
+   * - IR drop
+     - 1.94%
+     - 1.94%
+
+The slice's stages were unchanged, so its sign-off of run 027 stood and
+was not run again. Flat timing, the routed checks and the scan, reset
+and hand-off checks were still running on this build when this record
+was written, so they are not reported for 027c. Run 027c is not a clean
+checkout. The ECO's own slew report, written in its session after the
+extraction was read back, still listed the three pins of run 027 at
+their old figures, while a fresh session on the same database and
+extraction found none over the limit (gate input 260.0 ps, place18018/A
+140.0 ps); that report is therefore not to be trusted after a reroute.
+

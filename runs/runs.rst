@@ -424,3 +424,13 @@ router's markers.
      - 0
      - 87,327
      - 73%
+   * - `027 <027-release-62e86af.rst>`_
+     - top
+     - 027c: ECO onward on run 027's build with commits db56cbf and b3d8ee1, sign-off (PASS)
+     - +13.4
+     - 0
+     - +11.8
+     - 0
+     - 0
+     -
+     - 73%

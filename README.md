@@ -72,9 +72,13 @@ legalizer moved 232 um from its driver, a net that the ECO's whole
 reroute laid 8% longer, and two clock leaves whose buffers sat 35 and
 38 um from their registers. Commits db56cbf and b3d8ee1 change the top's
 ECO for them (a repeater on a chain wire over 200 um, leaf buffers moved
-to their registers, slew repaired to 20% under the limit). Their effect through sign-off is measured by run 027c, on run 027's build
-from the top's ECO onward (not a clean checkout).
-Both rows stand in `signoff/pending` with their figures.
+to their registers, slew repaired to 20% under the limit). Run 027c redid the top from its ECO onward on run 027's build with
+those commits (not a clean checkout) and gave **SIGNOFF PASS at the top**
+(setup +13.4 ps, hold +11.8 ps, clock-pin slew 57.4 ps at TT, no pin
+over the slew limit), beside the slice's PASS from run 027. The design
+is still not signed off: that needs one clean `make signoff` of the
+current commit with both levels passing, which has not yet run. The
+project's own checks were not read on 027c's build.
 
 ## Status
 
