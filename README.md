@@ -124,7 +124,8 @@ Open items:
   the reroute lengthened these two nets. From commit 1333675 the final stage
   swaps such drivers to LVT in place; run 024c passed slew at both levels
   on run 024's build. Run 027 missed again at 3 pins (337.7 ps), for the
-  causes given above, and at 22 clock pins at TT (65.0 ps).
+  causes given above, and at 22 clock pins at TT (65.0 ps); run 027c
+  passed both on that build.
 - Flat timing (run 024): the reset path from the center column into
   slice 0 missed setup at SS by 34.7 ps in the flat design, and seven hold
   endpoints inside the slices by 0.2 to 2.7 ps. Commit ba951f0 repairs
@@ -151,8 +152,10 @@ Open items:
   is worked through in Verification, sections Figures and Mutants, in
   `doc/`; the last, the reset of `n1_valid` (mutant 106), is equivalent at
   the engine's ports for the same reason as that of `r1_valid` (mutant 102).
-- The top misses slew at SS (337.7 ps at 3 pins) and clock-pin slew at TT
-  (65.0 ps at 22 pins) in run 027; see above.
+- The top missed slew at SS (337.7 ps at 3 pins) and clock-pin slew at TT
+  (65.0 ps at 22 pins) in run 027, a clean checkout; run 027c passed both
+  on run 027's build after the ECO fixes. No clean checkout of the fixes
+  has run yet.
 
 ## Layout
 
