@@ -114,7 +114,7 @@ and the plan.
      - Deal and scan-input nets of 250 to 330 um reach 444 and 730 ps of slew, and flat timing misses by 21.8 ps into slice 0.
      - serious
      - Repeaters every 200 um from placement on, from the wire's RC at SS; drivers sized again on the timer's own slew at global route and in the ECO (``flow/slew_resize.tcl``); the scan-input gates halfway along their chain nets, with a repeater where the legalized gate lands more than 200 um from its driver (run 027: 232 um and 337.7 ps into slice 3); the ECO's slew repair to 20% under the limit on the extracted wires.
-     - slew at global route and in sign-off; flat timing (run 024; run 027 passed flat timing and missed slew at 3 pins)
+     - slew at global route and in sign-off; flat timing (run 024; run 027 passed flat timing and missed slew at 3 pins; run 028, a clean checkout, passed both, worst slew 299.6 ps at SS, flat setup +7.7 ps)
    * - C3
      - 297 port endpoints short of hold at FF.
      - serious
@@ -129,7 +129,7 @@ and the plan.
      - ``make signoff`` never completed from a clean checkout and takes six hours or more.
      - serious
      - The slice's sign-off beside the top's flow, thread counts pinned, the trunk at normal width; the ECO still reroutes the top whole.
-     - the release run's timeline (run 024, 2 h 49 min; run 027, 2 h 58 min)
+     - the release run's timeline (run 024, 2 h 49 min; run 027, 2 h 58 min; run 028, 3 h 11 min with both levels signed off)
    * - C6
      - The top has 35,268 cells of its own against the 12,000 estimate, 98% of the size bar.
      - minor

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The reduction engine is a hard macro of 780.300 x 156.060 um (run 024), a
+The reduction engine is a hard macro of 780.300 x 156.060 um (run 028), a
 5:1 strip that holds four hardened slices, 23 SRAMs and the top's own logic.
 The switch places it eight times, once in each pipeline quad, in the channel
 between the quad's packet buffer (north) and its egress scheduler (south).
@@ -9,16 +9,12 @@ It cannot grow toward either neighbour. It runs at 900 MHz on ASAP7 without
 SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
-These notes describe release 1.0 (commit 9e808e2), built from a clean
-checkout by run 024. The slice is signed off. The top is **not signed
-off** in 1.0: its sign-off passed setup, hold, port skew, clock slew, DRC,
-LVS, IR drop, routing and the levels check, and two pins missed the slew
-bar at SS by 1.6 and 0.1 ps. The project's flat timing across both levels
-misses as well. Commit 1333675, after 1.0, swaps those two repeaters to LVT in the final
-stage, and its sign-off on run 024's build (run 024c, redone from the
-final stage) passed at both levels; the views of that build are the ones
-to take once a clean run of it has confirmed them. Every miss stands in the pending list
-(``signoff/pending``) and under "Known limits and open items" below.
+These notes describe release 1.1 (commit cd84036), built from a clean
+checkout by run 028. Both levels are signed off (SIGNOFF PASS), and the
+project's own checks passed on the same build: flat timing across both
+levels, the routed checks, the scan shift and reset simulations and the
+hand-off checks. What is still open stands under "Known limits and open
+items" below.
 
 Views
 -----
@@ -74,13 +70,13 @@ Outline and placement
    * - figure
      - value
    * - die
-     - 780.300 x 156.060 um, 5:1 (run 024)
+     - 780.300 x 156.060 um, 5:1 (run 028)
    * - core inside the die
      - 0.864 um from the west and east edges, 1.08 um from the north and south edges
    * - slices
      - 162.432 x 117.720 um each, west to east slice 0, slice 2, center column, slice 1, slice 3
    * - channels between slices 0 and 2, and 1 and 3
-     - 7.78 um (run 024)
+     - 7.78 um (run 028)
 
 The engine is placed upright (R0) or mirrored about its vertical axis (MY).
 Mirrored, its clock, reset, test and scan pins face east instead of west. It
@@ -212,23 +208,28 @@ through the same multiplexer and tree, so its insertion delay is that of
      - top, ``clk`` pin to its registers (earliest, mean, latest)
      - slice, clock pin to its registers (mean)
    * - SS
-     - 734, 763, 805 ps (run 024)
-     - 279 ps (run 024)
+     - 765, 810, 835 ps (run 028)
+     - 280 ps (run 028)
    * - TT
-     - 563, 589, 617 ps (run 024)
-     - 204 ps (run 024)
+     - 604, 627, 660 ps (run 028)
+     - 204 ps (run 028)
    * - FF
-     - 461, 487, 524 ps (run 024)
-     - 162 ps (run 024)
+     - 495, 519, 560 ps (run 028)
+     - 162 ps (run 028)
 
 The top's figures come from ``scripts/clock_report.tcl`` on the extracted
-final database of run 024's tree (the database of 024b, which differs from
-run 024's by two swapped repeaters), without derates, one corner a
-session; the groups' means lie within 65 ps of each other at SS and 54 ps
-at FF. Sign-off gives the same means (763, 589 and 487 ps), and 788 ps
-at SS from ``scan_clk`` in ``shift``. The slice's figures are sign-off's
-clock arrival, the same for ``clk`` in ``func`` and in ``shift``. ``scripts/check_abstract.tcl`` prints
-the models' own clock tree paths for each corner once they exist.
+final database of run 028, without derates, one corner a session. The 147
+groups' means lie within 51 ps of each other at SS and 58 ps at FF.
+Sign-off gives the same means (810, 627 and 519 ps), and 835 ps at SS
+from ``scan_clk`` in ``shift``. The slice's figures are sign-off's clock
+arrival, the same for ``clk`` in ``func`` and in ``shift``.
+
+Take the insertion delay from this table, not from the top's timing
+models. Their minimum and maximum clock tree paths do not follow the
+tree: 507.9 to 842.4 ps at SS, 415.5 to 448.8 ps at TT, and 486.9 to
+394.8 ps at FF, where the minimum exceeds the maximum (run 028,
+``scripts/check_abstract.tcl``). The slice's models, which only the top
+reads, are consistent with its tree. The cause is open.
 
 Reset
 -----
@@ -354,10 +355,10 @@ SRAM power as 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each
      - static drop (estimate)
    * - top's grid
      - 2.0%
-     - 1.94% (run 024)
+     - 1.94% (run 028)
    * - slice
      - 0.5%
-     - 0.37% (runs 021, 023, 024)
+     - 0.37% (runs 021 to 028)
 
 Power on the testbench's sustained workload at TT, at 900 MHz:
 
@@ -367,13 +368,13 @@ Power on the testbench's sustained workload at TT, at 900 MHz:
    * - level
      - power (estimate)
    * - engine, the top's sign-off figure
-     - 152.2 mW (run 024)
+     - 152.4 mW (run 028)
    * - one slice
-     - 31.5 mW (run 021), about four fifths of it in the SRAMs (25.8 of 31.4 mW in run 015)
+     - 31.5 mW (run 028), about four fifths of it in the SRAMs (25.8 of 31.4 mW in run 015)
 
 At the top, sign-off counts each slice with the figure of its own run.
 Both figures rest on the SRAMs' typical-only models and are estimates, and
-the top's is from run 024.
+both are from run 028.
 
 Test
 ----
@@ -407,7 +408,7 @@ shift and capture at 10 ns. The eight chains run from ``scan_in[k]`` to
 ``k`` of each slice, and leaves each slice through a lockup latch that is
 open while the clock is low. Each chain ends in a top flop beside its
 ``scan_out`` pin, so ``scan_out`` changes only after the rising edge. In run
-009 the chains held 3,436 to 3,441 flops each, 545 or 546 of them in each
+028 the chains held 3,444 to 3,449 flops each, 545 or 546 of them in each
 slice segment. The description of a build gives the exact lengths.
 
 The shift waveform is the one that the scan shift simulation drives, and
@@ -500,11 +501,11 @@ database and fails on any SLVT instance.
    * - slice, routed (fill included)
      - 3.8%
      - 96.2%
-     - 0 (run 024)
+     - 0 (run 028)
    * - top, routed (fill included)
-     - 3.8%
-     - 96.2%
-     - 0 (run 024)
+     - 3.5%
+     - 96.5%
+     - 0 (run 028)
 
 Hand-off checks
 ---------------
@@ -551,24 +552,24 @@ Figures come from the run records, and each names its run.
    * - item
      - figure
      - run
-   * - The top is not signed off in 1.0: two placement repeaters exceed the 320 ps slew limit at SS.
-     - 321.6 and 320.1 ps
-     - 024
-   * - Flat timing across both levels misses setup at SS on the reset path into slice 0, which the slice's timing model reads about 50 ps better, and hold at FF inside the slices.
-     - -34.7 ps setup at 1 endpoint; -2.7 ps hold at 7 endpoints (slice alone +5.0 ps)
-     - 024
+   * - The top's timing models give clock tree paths that do not follow the tree (at FF the minimum exceeds the maximum). Use the insertion delays under Clocks.
+     - 507.9 to 842.4 ps at SS, 415.5 to 448.8 ps at TT, 486.9 to 394.8 ps at FF, against mean arrivals of 810, 627 and 519 ps
+     - 028
    * - The ECO routes the whole top again.
-     - 47 min of the run's 2 h 49 min
-     - 024
+     - 50 min of the run's 3 h 11 min
+     - 028
+   * - The top's detailed route does not repeat exactly on 14 threads, so a clean run of the same commit can end a few picoseconds apart.
+     - first pass at 18,886 violations against 19,070; setup +7.7 ps against +9.7 ps at SS
+     - 028, 027
    * - The top's clock tree is balanced on the global route's estimate, which puts the trunk's double-spaced wires at twice their extracted capacitance; measured with the clock layers at 0.7 of it, the estimate came within 8 to 56 ps of the extraction.
-     - mean arrival 763 ps at SS, 487 ps at FF; port skew 41.7 ps against 55.6
-     - 024, 023
+     - mean arrival 810 ps at SS, 519 ps at FF; port registers within 37.9 ps of the mean against 55.6
+     - 028, 023
    * - The top's static drop and Vt mix.
-     - 1.94% against 2.0%; LVT 3.8%, RVT 96.2%, no SLVT
-     - 024
+     - 1.94% against 2.0%; LVT 3.5%, RVT 96.5%, no SLVT
+     - 028
    * - Power and IR drop rest on the SRAMs' typical-only models and on assumed SRAM power.
      - estimates
-     - 021, 023
+     - 028
    * - The top has three times its planned cells of its own.
      - 35,268 against 12,000, within the sign-off size bar
-     - 024 (synthesis)
+     - 028 (synthesis)

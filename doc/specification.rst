@@ -26,7 +26,7 @@ Levels and memories
      - module
      - instances
      - own cells (estimate)
-     - own cells (synthesized, run 025)
+     - own cells (synthesized, run 028)
      - SRAMs
    * - top
      - ``reduction_engine``
@@ -463,7 +463,7 @@ carries the rounded halves back. ``in_*`` pins sit on the north edge over the
 center column and ``out_*`` pins on the south edge under it. Signals route on
 M1 to M7; M8 and M9 carry power.
 
-As built (run 024's final databases), the die is 780.300 x 156.060 um,
+As built (run 028's final databases), the die is 780.300 x 156.060 um,
 5.0:1, and a slice is 162.432 x 117.720 um. The slices stand upright (R0)
 on one row band, 21.6 um above the south edge:
 
@@ -679,7 +679,11 @@ slew at most 55.3 ps at TT; every port path met setup at SS and hold at
 FF in both modes. The tree stage's own target came out at 846.8 ps on
 placement wires (run 023b: 714.6 ps), with the slices' branches 125 ps
 later before any pad, and the balance at global route took 115 pads out
-again; the cause of the later branches is not yet read.
+again; the cause of the later branches is not yet read. Release 1.1
+(run 028, a clean checkout) gave a mean arrival of 810 ps at SS, 627 ps
+at TT and 519 ps at FF, port registers within 37.9 ps of the mean and
+clock slew at most 56.5 ps at TT, with the 147 groups' means within 51 ps
+of each other at SS.
 
 Clock slew at a register pin must stay within 60 ps at TT. The builder's
 leaves hold at most 20 registers within 30 um, and the tree stage splits
@@ -689,13 +693,17 @@ point well away from its registers: in run 027 two leaves of the merge
 gate had their buffers 35 and 38 um from registers lying within 12 um of
 each other, and 22 clock pins reached 65.0 ps at TT. The top's ECO
 therefore moves a leaf buffer that is more than 30 um from the centre of
-its registers to that centre, with its dummy loads (seven leaves on run
-027's routed top).
+its registers to that centre, with its dummy loads (seven leaves on the
+routed top in runs 027 and 028). Run 028 signed off with no clock pin over
+the limit.
 
 The chip team balances its own clock against the engine's insertion delay.
 The integration notes give the latency from ``clk`` and ``scan_clk`` to the
-registers at SS, TT and FF (shortest, mean and longest), and each corner's
-timing model carries the shortest and longest clock tree path.
+registers at SS, TT and FF (shortest, mean and longest). Each corner's
+timing model carries a shortest and longest clock tree path too, but at the
+top those figures do not follow the tree (run 028: 486.9 and 394.8 ps at
+FF, the shortest above the longest), so the integration notes' table is the
+one to use.
 
 Timing across the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

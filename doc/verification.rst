@@ -50,7 +50,8 @@ below, with ``+period_ns=1.111``. The slice's own sign-off runs
 Figures
 -------
 
-From the sign-off of release 1.0 (run 024), at each level:
+From the sign-off of release 1.1 (run 028), at each level. Release 1.0
+(run 024) gave the same figures.
 
 .. list-table::
    :header-rows: 1
@@ -80,7 +81,7 @@ From the sign-off of release 1.0 (run 024), at each level:
      - passed (sign-off's ``gatesim``, 24 items)
      - passed
 
-Run 024's draw left eight survivors: at the top the state SRAM's write
+Runs 024 and 028 drew the same mutants and left the same eight survivors: at the top the state SRAM's write
 enable stuck at 1 and the reset of ``merge_valid``, and in the slice
 ``!s0_valid`` in ``ram_write``, the reset of ``r1_valid``, the reset of
 ``n1_valid`` (which sign-off names as ``reset_n`` stuck at 1 in the logic of

@@ -434,3 +434,23 @@ router's markers.
      - 0
      -
      - 73%
+   * - `028 <028-release-cd84036.rst>`_
+     - slice
+     - ECO, final, views and sign-off (PASS), clean checkout
+     - +29.5
+     - 0
+     - +13.4
+     - 0
+     - 0
+     - 9,894
+     - 53%
+   * - `028 <028-release-cd84036.rst>`_
+     - top
+     - ECO, final, views and sign-off (PASS), clean checkout; flat timing and own checks passed
+     - +7.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 87,337
+     - 73%
