@@ -70,7 +70,7 @@ check-handoff-fault: scan-sim $(BUILD)/reduction_engine/views/reduction_engine.s
 		$(BUILD)/reduction_engine/views/reduction_engine.stil $(BUILD)/reduction_engine/stitch/chains.txt \
 		$(HANDOFF_FAULT)/no_simulation/run.log $(BUILD)/reduction_slice/stitch/chains.txt, \
 		^check_scan: FAIL cannot read .*no_simulation/run.log, the top without a simulation log)
-	for fault in pin supply insertion; do \
+	for fault in pin supply insertion order; do \
 		LEVEL=reduction_slice FAULT=$$fault BUILD=$(BUILD) OUT=$(HANDOFF_FAULT)/$$fault $(OPENROAD) \
 			scripts/handoff_fault.tcl || exit 1; \
 	done
@@ -81,3 +81,6 @@ check-handoff-fault: scan-sim $(BUILD)/reduction_engine/views/reduction_engine.s
 	$(call handoff_refuses,insertion,LEVEL=reduction_slice BUILD=$(BUILD) VIEWS=$(HANDOFF_FAULT)/insertion \
 		$(OPENROAD) scripts/check_abstract.tcl, ^check_abstract: MISS models/fast: .*max_clock_tree_path, \
 		the slice's fast model without its maximum clock tree path)
+	$(call handoff_refuses,order,LEVEL=reduction_slice BUILD=$(BUILD) VIEWS=$(HANDOFF_FAULT)/order \
+		$(OPENROAD) scripts/check_abstract.tcl, ^check_abstract: MISS models/fast: .*above its max_clock_tree_path, \
+		the slice's fast model with its clock tree paths swapped)

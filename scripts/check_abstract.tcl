@@ -285,8 +285,8 @@ result supply [expr {[llength $problems] == 0}] $message
 # Timing models
 # Each corner's Liberty is read line by line into groups and attributes.
 # The clock port of the function mode must carry the insertion delay of
-# the level's tree (the minimum and maximum clock tree paths), and every
-# input of the abstract a capacitance.
+# the level's tree (the minimum and maximum clock tree paths, in that
+# order), and every input of the abstract a capacitance.
 proc read_liberty {path} {
     set stack {}
     set number 0
@@ -391,6 +391,9 @@ foreach corner {slow typical fast} {
             } else {
                 lappend insertion [format %.1f $value]
             }
+        }
+        if {[llength $insertion] == 2 && [lindex $insertion 0] > [lindex $insertion 1]} {
+            lappend problems "$clock_port min_clock_tree_path [lindex $insertion 0] ps above its max_clock_tree_path [lindex $insertion 1] ps"
         }
     }
 

@@ -111,7 +111,19 @@ switch $fault {
         write_file $path $changed
         puts "handoff_fault: max_clock_tree_path of $path turned into a second min_clock_tree_path"
     }
+    order {
+        # The fast model with its two clock tree paths swapped
+        copy_views
+        set path $out/${level}_fast.lib
+        set text [read_file $path]
+        set changed [string map {max_clock_tree_path min_clock_tree_path min_clock_tree_path max_clock_tree_path} $text]
+        if {$changed eq $text} {
+            error "handoff_fault: no clock tree path in $path"
+        }
+        write_file $path $changed
+        puts "handoff_fault: min_clock_tree_path and max_clock_tree_path of $path swapped"
+    }
     default {
-        error "handoff_fault: FAULT must be chain, pin, supply or insertion"
+        error "handoff_fault: FAULT must be chain, pin, supply, insertion or order"
     }
 }
