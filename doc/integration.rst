@@ -13,8 +13,10 @@ These notes describe release 1.1 (commit cd84036), built from a clean
 checkout by run 028. Both levels are signed off (SIGNOFF PASS), and the
 project's own checks passed on the same build: flat timing across both
 levels, the routed checks, the scan shift and reset simulations and the
-hand-off checks. What is still open stands under "Known limits and open
-items" below.
+hand-off checks. The top's timing models are those of commit 2f6a849,
+written on run 028's build (run 028b), since the models of cd84036 carry
+wrong clock tree paths (see Clocks). What is still open stands under
+"Known limits and open items" below.
 
 Views
 -----
@@ -224,12 +226,16 @@ Sign-off gives the same means (810, 627 and 519 ps), and 835 ps at SS
 from ``scan_clk`` in ``shift``. The slice's figures are sign-off's clock
 arrival, the same for ``clk`` in ``func`` and in ``shift``.
 
-Take the insertion delay from this table, not from the top's timing
-models. Their minimum and maximum clock tree paths do not follow the
-tree: 507.9 to 842.4 ps at SS, 415.5 to 448.8 ps at TT, and 486.9 to
-394.8 ps at FF, where the minimum exceeds the maximum (run 028,
-``scripts/check_abstract.tcl``). The slice's models, which only the top
-reads, are consistent with its tree. The cause is open.
+The top's timing models give the earliest and latest arrival at its
+registers as their minimum and maximum clock tree paths, with the SDC's 5%
+derates as on their port arcs: 697.1 to 884.5 ps at SS, 555.1 to 699.9 ps
+at TT and 462.6 to 595.8 ps at FF (run 028b). ``write_timing_model`` ends
+a clock tree path at a slice's clock pin and leaves out the slice's own
+tree, so ``flow/timing_model.tcl`` writes these two figures again from the
+registers' arrivals, counting a slice's registers as its pin's arrival plus
+its own model's paths. Models written by release 1.1's commit itself
+(run 028) lack that step and carry wrong figures (486.9 ps minimum above
+394.8 ps maximum at FF): take the models of commit 2f6a849 or later.
 
 Reset
 -----
@@ -552,9 +558,9 @@ Figures come from the run records, and each names its run.
    * - item
      - figure
      - run
-   * - The top's timing models give clock tree paths that do not follow the tree (at FF the minimum exceeds the maximum). Use the insertion delays under Clocks.
-     - 507.9 to 842.4 ps at SS, 415.5 to 448.8 ps at TT, 486.9 to 394.8 ps at FF, against mean arrivals of 810, 627 and 519 ps
-     - 028
+   * - The top's timing models of release 1.1's commit give clock tree paths that do not follow the tree. Commit 2f6a849 corrects them; its models were built on run 028's build, and no clean checkout of it has run ``make signoff``.
+     - before: 486.9 to 394.8 ps at FF; after: 462.6 to 595.8 ps
+     - 028, 028b
    * - The ECO routes the whole top again.
      - 50 min of the run's 3 h 11 min
      - 028

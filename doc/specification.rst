@@ -700,10 +700,10 @@ the limit.
 The chip team balances its own clock against the engine's insertion delay.
 The integration notes give the latency from ``clk`` and ``scan_clk`` to the
 registers at SS, TT and FF (shortest, mean and longest). Each corner's
-timing model carries a shortest and longest clock tree path too, but at the
-top those figures do not follow the tree (run 028: 486.9 and 394.8 ps at
-FF, the shortest above the longest), so the integration notes' table is the
-one to use.
+timing model carries the shortest and longest clock tree path too. At the
+top, ``write_timing_model`` stops that path at the slices' clock pins, so
+the flow writes both figures again from the registers' arrivals (run 028b:
+462.6 to 595.8 ps at FF, where run 028's models read 486.9 and 394.8 ps).
 
 Timing across the slice pins
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~

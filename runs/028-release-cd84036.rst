@@ -169,15 +169,74 @@ What this run leaves open
 -------------------------
 
 - The ECO still routes the whole top again (50 min here).
-- The top's timing models give clock tree paths that do not follow the
+- The top's timing models gave clock tree paths that do not follow the
   tree: 507.9 to 842.4 ps at SS, 415.5 to 448.8 ps at TT and 486.9 to
   394.8 ps at FF (the minimum above the maximum), where sign-off reads a
   mean register arrival of 810, 627 and 519 ps. ``check_abstract.tcl``
-  checks only that each model has both paths. The slice's models
-  (214.6 to 291.5 ps at SS around a mean of 280) are plausible. The cause
-  has not been found. The integration notes give the measured arrivals.
+  checked only that each model has both paths. Run 028b below corrects
+  them.
 - The top's detailed route does not repeat exactly on 14 threads, so a
   later clean run of the same commit can end a few picoseconds apart.
 - The ECO's own slew report, taken in the ECO's session after the
   extraction is read back, showed stale figures in run 027c. It was not
   looked at again here.
+
+028b: the top's timing models corrected
+---------------------------------------
+
+A probe on the final database at FF, with the timing model's constraints,
+showed where the figures came from:
+
+.. code-block:: text
+
+   rise -> rise
+       min     max
+    462.57         network latency u_config_counters.counter[41]_reg/CLK
+            414.56 network latency u_slice1/clk
+      0.00  181.19 internal clock latency
+   ---------------
+    462.57  595.75 latency
+
+``report_clock_latency`` counts the slice model's own tree behind its
+clock pin, but ``write_timing_model`` ends the path at the pin and wrote
+394.8 ps as the maximum, close to the network latency at a slice pin,
+and a minimum 24 ps above the earliest register's arrival. Commit 2f6a849
+rewrites the two clock tree paths of the top's models from the registers'
+arrivals in the same session, a slice's registers counting as its clock
+pin plus its model's own paths, and adds to ``check_abstract.tcl`` a miss
+when a minimum lies above its maximum. The check refused run 028's
+models before the correction:
+
+.. code-block:: text
+
+   check_abstract: MISS models/fast: clk insertion 486.9 to 394.8 ps (minimum and maximum clock tree path), 544 of 544 inputs with capacitance (0.86 to 19.64 fF); clk min_clock_tree_path 486.9 ps above its max_clock_tree_path 394.8 ps
+
+``make -j3 views`` then ran in run 028's clone at 2f6a849 (not a clean
+checkout). Only the timing models of both levels were written again: every
+stage's inputs hashed as before, and the slices' models came out the same,
+so no stage of either level ran again. In the top's models only the
+clock tree paths changed:
+
+.. code-block:: text
+
+   timing_model: min_clock_tree_path at slow, rise 697.1 ps, fall 747.2 ps, over 10125 clock pins
+   timing_model: max_clock_tree_path at slow, rise 884.5 ps, fall 1005.0 ps, over 10125 clock pins
+   timing_model: min_clock_tree_path at typical, rise 555.1 ps, fall 591.7 ps, over 10125 clock pins
+   timing_model: max_clock_tree_path at typical, rise 699.9 ps, fall 760.9 ps, over 10125 clock pins
+   timing_model: min_clock_tree_path at fast, rise 462.6 ps, fall 485.5 ps, over 10125 clock pins
+   timing_model: max_clock_tree_path at fast, rise 595.8 ps, fall 640.5 ps, over 10125 clock pins
+
+The figures carry the SDC's 5% derates, as the models' port arcs do, so
+they lie outside the underated arrivals of the integration notes (765 to
+835 ps at SS for the top's registers). ``make check-handoff`` and
+``make check-handoff-fault`` passed on that build, the latter with a new
+case, the slice's fast model with its two clock tree paths swapped:
+
+.. code-block:: text
+
+   check_abstract: ok   models/fast: clk insertion 462.6 to 595.8 ps (minimum and maximum clock tree path), 544 of 544 inputs with capacitance (0.86 to 19.64 fF)
+   check_abstract: reduction_engine abstract and timing models agree with the database
+   handoff check refused the slice's fast model with its clock tree paths swapped
+
+Sign-off was not run again, since it reads the slices' models and not
+the top's. No clean checkout of 2f6a849 has run ``make signoff``.

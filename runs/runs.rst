@@ -454,3 +454,13 @@ router's markers.
      - 0
      - 87,337
      - 73%
+   * - `028 <028-release-cd84036.rst>`_
+     - top
+     - 028b: timing models written again on run 028's build with commit 2f6a849, hand-off checks (PASS)
+     - +7.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     - 87,337
+     - 73%

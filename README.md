@@ -12,9 +12,8 @@ hardened slices, and is placed eight times on the switch.
 
 ## Release 1.1
 
-Release 1.1 is commit cd84036; later commits change only documents and
-run records. `make signoff` ran to its end from a clean
-checkout of it in 3 h 11 min (run 028, `runs/028-release-cd84036.rst`)
+Release 1.1 is commit cd84036. `make signoff` ran to its end from a
+clean checkout of it in 3 h 11 min (run 028, `runs/028-release-cd84036.rst`)
 and gave **SIGNOFF PASS at both levels**. The project's own checks passed
 on the same build: flat timing across both levels, the routed checks, the
 scan shift simulation through all eight chains, the four-state reset
@@ -24,6 +23,15 @@ gate netlist, SPEF at each corner, the SDC of each mode and the STIL scan
 description, for both levels. The design is **signed off**, and
 `signoff/pending` is empty. The figures below are from run 028. The
 integration notes (`doc/integration.rst`) are written for the chip team.
+
+**After 1.1:** the top's timing models from cd84036 carry wrong clock
+tree paths (486.9 ps minimum above 394.8 ps maximum at FF), since
+`write_timing_model` stops them at the slices' clock pins. Commit 2f6a849
+writes them again from the registers' arrivals, and the hand-off check now
+refuses a minimum above its maximum. On run 028's build (run 028b, not a
+clean checkout) only the timing models were written again, and they read
+697.1 to 884.5 ps at SS and 462.6 to 595.8 ps at FF; the hand-off checks
+passed. The chip team should take the top's models of 2f6a849 or later.
 
 Release 1.0 (commit 9e808e2, run 024) had the slice signed off and the top
 not, for two placement repeaters 1.6 and 0.1 ps over the slew limit, and
@@ -73,12 +81,10 @@ failing test.
 
 Open items:
 
-- The top's timing models give clock tree paths that do not follow the
-  tree: 507.9 to 842.4 ps at SS, 415.5 to 448.8 ps at TT and 486.9 to
-  394.8 ps at FF, the minimum above the maximum (run 028), against mean
-  register arrivals of 810, 627 and 519 ps. The hand-off check only sees
-  that both paths are there. The cause is not yet found, and the
-  integration notes give the measured insertion delays to use instead.
+- The top's timing models of commit cd84036 give clock tree paths that
+  do not follow the tree (486.9 ps minimum above 394.8 ps maximum at FF,
+  run 028). Commit 2f6a849 corrects them (see After 1.1); no clean
+  checkout of it has run `make signoff` yet.
 - The ECO still routes the whole top again (50 min in run 028): four ways
   of keeping the unchanged nets' wires (guides kept or taken off, the
   incremental round started before or after the repairs) each ran the
