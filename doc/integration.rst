@@ -539,13 +539,14 @@ them on both levels after the scan shift simulation.
      - the supply pins are straps on the level's pin layer (M6 in a slice, M9 at the top) that run across the core, and every bump point of the drop analysis lies on a strap of its rail
    * -
      - models
-     - each corner's timing model gives the clock pin's minimum and maximum clock tree path, and a capacitance on every input of the abstract
+     - each corner's timing model gives the clock pin's minimum and maximum clock tree path, the minimum not above the maximum, and a capacitance on every input of the abstract
 
 Either check fails when an input is missing or has a line that it cannot
 read. ``make check-handoff-fault`` shows each of them refusing a bad input:
 the top with two flops of chain 5 swapped, the top without a simulation log,
 and a slice whose abstract has ``in_valid`` on M4, a ``VDD`` strap cut short,
-or a fast model without its maximum clock tree path.
+a fast model without its maximum clock tree path, or one with its two
+clock tree paths swapped.
 
 Known limits and open items
 ---------------------------
