@@ -580,3 +580,23 @@ Figures come from the run records, and each names its run.
    * - The top has three times its planned cells of its own.
      - 35,268 against 12,000, within the sign-off size bar
      - 028 (synthesis)
+
+Release 1.2
+-----------
+
+Release 1.2 adds a per-slot abort (``SLOT_ABORT`` at 0x02, ``ABORTS`` at
+0x18), planned as a functional ECO on release 1.1's routed top and given in
+"Reduction engine interface", section Registers. No build of it is
+recorded yet. Three points of it concern the switch and later releases:
+
+- The switch's recovery software must fence the failed worker's path into
+  the engine, and every other path of the job, and drain them before it
+  writes ``SLOT_ABORT``. A packet of the aborted round that arrives after
+  the write is taken as a contribution to the restarted round.
+- A single slot cannot drop its last completed round, because only a
+  ``WORKER_COUNT`` write or a reset forgets it, for every slot at once. A
+  new job on a slot must start with the round bit after that of the slot's
+  last result, as a continuing job does. Release 1.2 leaves this open.
+- Release 1.1 has no spare cells. The release 1.2 ECO places its new cells
+  where fill cells were, and any later fix to the engine will need new base
+  layers as well, not a metal change alone.

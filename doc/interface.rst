@@ -293,6 +293,11 @@ Registers
      - write
      -
      - any write clears every counter; reads as 0
+   * - 0x02
+     - ``SLOT_ABORT``
+     - write
+     -
+     - ends the open round of the slot in bits [6:0] of the value, without a result. Bits [31:7] are ignored, and a read returns 0.
    * - 0x10
      - ``DATA_ACCEPTED``
      - read
@@ -333,6 +338,17 @@ Registers
      - read
      - 0
      - data packets dropped for the last completed round bit
+   * - 0x18
+     - ``ABORTS``
+     - read
+     - 0
+     - accepted writes of ``SLOT_ABORT``, including those for a slot without an open round
+
+``SLOT_ABORT`` and ``ABORTS`` exist from release 1.2, and they change two
+behaviours of release 1.1. In release 1.1 a write to 0x02 goes to an
+unused address and changes nothing, and a read of 0x18 returns 0. In release 1.2 the write
+ends the open round of the slot in bits [6:0] of its value and counts in
+0x18, and the read returns ``ABORTS``.
 
 Counters are 32 bits and wrap. A read of any other address returns 0. A write
 to a read-only or unused address changes nothing. A write of
@@ -342,6 +358,45 @@ An accepted write of ``WORKER_COUNT`` ends every open round without a
 result, forgets every slot's last completed round, and holds ``in_ready``
 low while the bitmaps are swept. ``in_ready`` falls at most two cycles after
 the write is accepted and rises again at most 140 cycles after it. Contributions received before it are lost.
+
+A write of ``SLOT_ABORT`` ends the open round of one slot without a result
+and keeps that slot's last completed round. Contributions to the round
+received before the write are lost, and the next accepted data packet for
+the slot is the first of a new round. Every other slot, the worker count
+and the other counters are unchanged. An abort of a slot without an open
+round changes nothing but counter 0x18. The abort itself never lowers
+``in_ready``, though ``in_ready`` can still be low for back-pressure, a
+reset or a sweep.
+
+The abort does not count as a reuse of the slot, so workers restart the
+aborted round with its own round bit and must not toggle it. Because the
+slot's last completed round is kept, a late retransmission of that round is
+dropped as stale (counter 0x17), but only until the restarted round
+completes. After that it would be taken as the first contribution to the
+next round, as with any retransmission (Packets in).
+
+The abort can meet the completion of its round, when the last worker's
+packet is accepted just before the write. The result is then sent, and a
+restart with the round's bit would be stale. Output flits leave in the
+order of their input packets, so every result of a round completed by a
+packet accepted before the abort leaves ahead of the response to any read
+sent after the abort. The software therefore follows the abort with a read
+(of 0x18, for example). Let ``s`` and ``b`` be the slot and the round bit
+of the round that the abort was meant for. If a result for slot ``s`` with
+round bit ``b`` arrives ahead of the read's response, the round completed
+and needs no restart, and the slot's next round uses the toggled bit.
+Otherwise the workers restart the round with ``b``.
+
+The switch's recovery software must fence and drain the failed worker's
+path into the engine, and every other path of the job, before it writes
+``SLOT_ABORT``. A packet of the aborted round that arrives after the write
+cannot be told from a restart and is taken as a contribution to the new
+round.
+
+Only a ``WORKER_COUNT`` write or a reset forgets a slot's last completed
+round, and both act on every slot. A new job on a slot must therefore start
+with the round bit after that of the slot's last result, as a continuing
+job does, or its first packets are dropped as stale.
 
 Where requests meet
 -------------------
@@ -358,7 +413,7 @@ Where requests meet
    * - a data packet just after a ``WORKER_COUNT`` write, header accepted before ``in_ready`` falls
      - decided after the sweep, against the new count
    * - a read among data packets
-     - the response counts exactly the packets ahead of the read (counters 0x10 to 0x15 and 0x17)
+     - the response counts exactly the packets ahead of the read (counters 0x10 to 0x15, 0x17 and 0x18)
    * - a read that breaks a data packet
      - the framing error of the broken packet is ahead of the read and is counted in the response
    * - a ``COUNTER_CLEAR`` that breaks a data packet
@@ -373,6 +428,36 @@ Where requests meet
      - nothing changes but counter 0x15, even if it was from the last worker
    * - a duplicate data packet that breaks
      - counted only as a framing error; the open round is untouched
+   * - a data packet for slot ``s``, not from the last worker, accepted just before a ``SLOT_ABORT`` of ``s``
+     - added to the open round and lost with it. A packet dropped as stale, duplicate or out of range is counted as before.
+   * - a data packet for ``s`` whose header is accepted in the cycle after a ``SLOT_ABORT`` of ``s``
+     - the first contribution of a new round, unless stale or out of range
+   * - the packet that completes the round of ``s``, accepted just before a ``SLOT_ABORT`` of ``s``
+     - the result is sent, and the abort changes nothing but counter 0x18. A restart with that round bit is stale. The result arrives ahead of the response to a read sent after the abort.
+   * - a packet of the aborted round that arrives after the ``SLOT_ABORT``
+     - taken as a contribution to the new round, or dropped as a duplicate of a restarted packet of its worker
+   * - a ``SLOT_ABORT`` of ``s`` that breaks a data packet
+     - the broken packet is dropped and counted in 0x15 as before, and the abort then ends the open round of ``s``
+   * - a ``SLOT_ABORT`` of ``s`` accepted before a result of ``s`` has reached the result FIFO
+     - the result is sent unchanged
+   * - a ``SLOT_ABORT`` offered while ``in_ready`` is low for back-pressure
+     - held at the pins like any flit, and accepted once the FIFO has drained and ``in_ready`` rises. It then acts as at any other time.
+   * - a ``SLOT_ABORT`` accepted in the cycle after an accepted ``WORKER_COUNT`` write, before ``in_ready`` falls
+     - counted in 0x18, and the sweep ends every open round anyway
+   * - a ``SLOT_ABORT`` just before an accepted ``WORKER_COUNT`` write
+     - the same final state as with the abort just after the write
+   * - a reset during or just after a ``SLOT_ABORT``
+     - every bitmap is swept and 0x18 is 0, whether or not the abort took effect
+   * - two ``SLOT_ABORT`` writes back to back, for one slot or two
+     - each ends its slot's open round and is counted
+   * - a read of 0x18 just after a ``SLOT_ABORT``
+     - the response counts the abort
+   * - a ``COUNTER_CLEAR`` just after a ``SLOT_ABORT``
+     - 0x18 is cleared with the rest
+   * - a ``SLOT_ABORT`` just after a ``COUNTER_CLEAR``
+     - 0x18 reads 1
+   * - a ``SLOT_ABORT`` of ``s`` amid back-to-back data packets for ``s`` and ``s + 1``
+     - the round of ``s + 1`` is untouched, and the engine keeps taking one flit per cycle
 
 Back-pressure
 -------------

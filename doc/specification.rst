@@ -317,6 +317,326 @@ packets ahead of it, except the exponent saturations. Those are counted as
 each result block leaves its round stage, ten cycles or more after its
 packet completed.
 
+Per-slot abort (release 1.2)
+----------------------------
+
+The switch's job-recovery software must be able to end one slot's open
+round when a worker of that job fails, and leave the other 127 slots alone.
+In release 1.1 only a write of the worker count ends a round, and it ends
+the open round of every slot. Release 1.2 adds the write-only register
+``SLOT_ABORT`` (0x02) and the counter ``ABORTS`` (0x18), both given in
+"Reduction engine interface". This section is the plan of release 1.2.
+Everything else in this document describes release 1.1, which stays as it
+is and can still be built.
+
+Two behaviours of release 1.1 change. In release 1.1 a write to 0x02 goes
+to an unused address and changes nothing, and a read of 0x18 returns 0. In
+release 1.2 the write ends the open round of the slot in bits [6:0] of its
+value and counts in 0x18, and the read returns ``ABORTS``.
+
+Operation
+~~~~~~~~~
+
+A configuration write to ``SLOT_ABORT`` carries the slot in bits [6:0] of
+its value. The slot controller writes zero to that slot's bitmap, which
+ends the open round without a result. The contributions so far are lost,
+and the next accepted data packet for the slot is ``first`` and opens a new
+round. The other slots, the worker count and every counter except
+``ABORTS`` keep their values. ``ABORTS`` counts every accepted write to
+0x02. An abort of a slot that has no open round changes nothing else.
+
+The slices are not changed. The aborted round's partials stay in their
+SRAMs, but the next data packet for the slot finds the bitmap empty, so it
+is ``first`` and every slice ignores the stored partial, as at the start of
+any round. A block of the aborted round that is still in a slice is no
+different from the last block of a completed round. The new round's first
+visit to that entry comes at least five cycles later, and ``first`` makes
+R1 ignore both the SRAM and the result register. The ``first`` block also
+clears the saturation flag, and the new round inherits no saturation from
+the aborted one. The aborted round sends no result and never counts in
+``SATURATIONS``.
+
+The abort leaves the slot's last completed round (its valid bit and round
+bit) as it is. Every packet of the aborted round was accepted against that
+record, so the aborted round's bit differs from the recorded one, or no
+round has completed since the last sweep. Keeping the record gives three
+outcomes:
+
+- A restart of the aborted round, with the aborted round's bit, is
+  accepted. The abort does not count as a reuse of the slot, so the workers
+  do not toggle the bit for the restart.
+- A late retransmission of the round completed before the aborted one is
+  still dropped as stale, but only until the restarted round completes.
+  That completion records the restarted round's bit, and the retransmission
+  would then open the next round. This is release 1.1's window for
+  retransmissions, counted from the restart, since the aborted attempt
+  never completed.
+- A data packet of the aborted round that was sent before the abort but
+  arrives after it carries the same round bit as a restart. The engine
+  cannot tell the two apart and adds the late packet to the new round.
+
+Clearing the record instead would let that late retransmission open the
+new round, and recording the aborted round as completed would drop the
+restart as stale.
+
+The third outcome is a requirement on the switch. Before it writes the
+abort, the recovery software must fence the failed worker's path into the
+engine, and every other path of the job, and drain them, so that no packet
+of the aborted round is still on its way. The engine has no means of its
+own to catch such a packet, and release 1.2 adds none.
+
+For example, with a worker count of 4, slot 9 has completed a round with
+round bit 0, and workers 0 and 2 have contributed to the next round with
+round bit 1. Worker 3's host fails. The software fences and drains the
+job's paths and writes 9 to ``SLOT_ABORT``. Slot 9's bitmap is now empty
+and its last completed round is still bit 0. The workers restart with round
+bit 1, and worker 0's packet is the first of the new round. A
+retransmission of the round with bit 0 that arrives late is dropped as
+stale until the restarted round completes.
+
+Restarting a round
+~~~~~~~~~~~~~~~~~~
+
+An abort can meet the completion of its round. If the last worker's packet
+is accepted just before the abort, the round completes, its result is sent
+and the abort finds no open round. A restart with the round's bit would
+then be dropped as stale, and the abort alone does not show the software
+which of the two happened. No register is added for this, because the
+output order already tells. Output flits leave in the order of their input
+packets, so every result of a round completed by a packet accepted before
+the abort leaves ahead of the response to any read sent after the abort.
+
+The software therefore writes the abort and then a read, of ``ABORTS`` for
+example. Let ``s`` and ``b`` be the slot and the round bit of the round
+that the abort was meant for. If a result for slot ``s`` with round bit
+``b`` leaves ahead of the read's response, the round completed and needs no
+restart, and the slot's next round takes the toggled bit. Otherwise the
+abort found the round open, and the workers restart it with ``b``.
+
+Nothing but a ``WORKER_COUNT`` write or a reset forgets a slot's last
+completed round, and both act on every slot. A single slot therefore cannot
+drop its record, and a new job on a slot must start with the round bit after
+that of the slot's last result, as a continuing job does. A new job that
+started with the recorded bit would have its first packets dropped as
+stale. Release 1.2 keeps this limit, because lifting it would change the
+protocol beyond the abort.
+
+Cycles
+~~~~~~
+
+Let ``t`` be the cycle in which the abort is in the input register. Ingress
+already decodes ``header_write``, ``register_address`` and
+``register_value`` in that cycle for every write, and release 1.2 takes
+these three signals into the slot controller as well. At the end of ``t``
+the controller registers ``abort_pending`` (set when ``header_write`` is
+high and ``register_address`` is 0x02, reset to 0) and ``abort_slot``
+(``register_value``). In cycle ``t + 1`` it writes zero to the bitmap of
+``abort_slot``. ``ABORTS`` counts in cycle ``t``, at the write's place in
+the stream like the other counters.
+
+The bitmap SRAM's controls become:
+
+.. code-block:: text
+
+   abort_write    = abort_pending && !sweep_busy
+   bitmap_write   = sweep_busy || write_back || abort_write
+   bitmap_enable  = bitmap_write || bitmap_read
+   bitmap_address = abort_write ? abort_slot : (sweep_busy ? sweep_index : header_slot)
+   bitmap_data    = (sweep_busy || abort_write) ? 0 : next_bitmap
+
+The SRAM samples its controls, address and write data at the rising edge
+that ends the cycle in which they are driven, and read data is valid in the
+next cycle. A data packet's read is asserted while its payload flit 0 is
+in the input register, at the address ``header_slot``, which the
+controller registered from the packet's header. Its write-back is asserted
+in the cycle after payload flit 3.
+
+For example, worker 0 has contributed to slot 9's open round. A data packet
+P from worker 2 for slot 9, an abort of slot 9 and a data packet Q from
+worker 0 for slot 9 then arrive back to back and use the SRAM as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - cycle
+     - input register
+     - bitmap SRAM
+   * - ``t - 4``
+     - payload flit 0 of P
+     - read of slot 9, which holds worker 0
+   * - ``t - 1``
+     - payload flit 3 of P
+     - idle
+   * - ``t``
+     - abort of slot 9
+     - write-back of P, workers 0 and 2
+   * - ``t + 1``
+     - header of Q
+     - zero written to slot 9
+   * - ``t + 2``
+     - payload flit 0 of Q
+     - read of slot 9, which is empty, so Q is ``first``
+
+The zero is in the SRAM from the edge that ends ``t + 1``, and Q's read
+address is sampled one edge later. There is no bypass around the SRAM,
+and none is needed, because every write, the write-back included, is in
+the SRAM at the end of its own cycle, before any later read samples its
+address. The architecture plan had a read at the header and a bypass from
+the write-back register, and both would fail here. A bypass would hand Q the write-back of P (workers 0 and 2) in place
+of the zero, so Q would be dropped as a duplicate and the restarted round
+would add onto the aborted partial. A read at Q's header would sample its
+address at the edge of the zero write.
+
+The SRAM has a single port, and in release 1.1 it has three users: the read
+while payload flit 0 of a data packet is in the input register, the
+write-back in the cycle after payload flit 3, and the sweep. Cycle ``t + 1``
+is never taken by the first two. A read in ``t + 1`` would need payload
+flit 0 in the input register at ``t + 1``, but after a write ingress
+expects a header. A write-back in ``t + 1`` would need payload flit 3 at
+``t``, where the abort is. The nearest uses are therefore the write-back at
+``t``, when the abort directly follows a packet, and the read at ``t + 2``,
+when a data header directly follows the abort. The write-back lands before
+the zero, and the read sees the zero. The abort is itself a packet, so it
+can never fall between a packet's read and its write-back. A packet that it
+breaks has no write-back.
+
+During a sweep the abort writes nothing. The sweep writes in every one of
+its cycles, and it clears every bitmap while no data packet is decided, so
+the abort's zero would add nothing. ``sweep_busy`` can be high in ``t + 1``
+only for an abort accepted in the cycle after an accepted ``WORKER_COUNT``
+write (the one flit that can follow such a write before ``in_ready``
+falls), or when a reset takes effect at ``t``, which clears
+``abort_pending``.
+
+``ABORTS`` is a ninth counter in ``config_counters``, 32 bits wide, and
+wraps. It counts at ``t`` on the same decode as ``abort_pending``
+(``header_write && register_address == 0x02``), and it is cleared by
+``COUNTER_CLEAR`` and by reset. A read of 0x18 returns its count. The read
+value of 0x10 to 0x17 adds the increment of the read's own cycle, but a read
+and an abort are both headers, so ``ABORTS`` never counts in a read's cycle
+and nothing is added.
+
+The abort adds these registers:
+
+.. list-table::
+   :header-rows: 1
+
+   * - register
+     - bits
+     - module
+   * - ``abort_pending``
+     - 1
+     - ``slot_controller``
+   * - ``abort_slot``
+     - 7
+     - ``slot_controller``
+   * - ``ABORTS`` count
+     - 32
+     - ``config_counters``
+   * - total
+     - 40
+     -
+
+The ``in_ready`` equation does not change. The abort itself never lowers
+``in_ready``, so it costs the input stream no cycle, but ``in_ready`` can
+still be low around an abort for back-pressure, a reset or a sweep, as in
+release 1.1.
+
+Where an abort meets other traffic
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+In these cases the abort is for slot ``s`` and is in the input register at
+cycle ``t``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - case
+     - inside the engine, and outcome
+   * - a data packet for ``s`` accepted just before the abort, not from the last worker
+     - Its write-back at ``t`` sets the worker's bit and the zero at ``t + 1``
+       clears it. The packet is added to the open round and lost with it. A
+       packet dropped as stale, duplicate or out of range has no
+       write-back and is counted as in release 1.1.
+   * - a data packet for ``s`` with its header at ``t + 1``
+     - Its read at ``t + 2`` finds the bitmap empty, so it is the first
+       contribution of a new round unless it is stale or out of range. The
+       slices load it as a new partial.
+   * - the packet that completes ``s``'s round, just before the abort
+     - Its write-back at ``t`` clears the bitmap and records its round bit,
+       and the result is sent. The zero at ``t + 1`` changes nothing, so only
+       ``ABORTS`` counts. A restart with that round bit is stale. The
+       software tells this case by the result ahead of its read (Restarting
+       a round).
+   * - a late packet of the aborted round, after the abort
+     - It is taken as a contribution to the new round, or dropped as a
+       duplicate of a restarted packet. The recovery software's fence and
+       drain must keep it out.
+   * - an abort that breaks a data packet (``in_sop`` where a payload flit was expected)
+     - The broken packet is dropped with a framing error at ``t`` and has no
+       write-back, as in release 1.1. The zero at ``t + 1`` then ends ``s``'s
+       open round.
+   * - an abort accepted before a result of ``s`` reaches the result FIFO
+     - The result has left the slot controller and is sent unchanged, from
+       the FIFO or past it.
+   * - an abort offered while ``in_ready`` is low for back-pressure
+     - The abort waits at the pins like any flit. Once the FIFO holds a flit,
+       ``in_ready`` stays low until it is empty, so the abort is accepted
+       after the FIFO has drained and then acts as at any other time.
+   * - an abort accepted in the cycle after an accepted ``WORKER_COUNT`` write
+     - ``sweep_busy`` is high at ``t + 1``, so nothing is written. The abort
+       is counted, and the sweep ends every open round anyway.
+   * - an abort just before an accepted ``WORKER_COUNT`` write
+     - The zero is written at ``t + 1`` and the sweep starts at ``t + 2``.
+       The final state is that of the abort just after the write.
+   * - a reset during or just after the abort
+     - Reset clears ``abort_pending`` and ``ABORTS``, and the sweep clears
+       every bitmap, whether or not the zero was written.
+   * - two aborts back to back, for one slot or two
+     - The second is in the input register at ``t + 1`` and writes at
+       ``t + 2``, which is free for the same reason. Each acts and counts.
+   * - a read of 0x18 just after the abort
+     - The abort counted at ``t``, so the response includes it.
+   * - a ``COUNTER_CLEAR`` just after the abort, or an abort just after a clear
+     - The clear at ``t + 1`` sets ``ABORTS`` to 0. An abort in the cycle
+       after a clear counts 1.
+   * - an abort of ``s`` amid back-to-back data packets for ``s`` and ``s + 1``
+     - Only ``s``'s bitmap is written, and ``in_ready`` stays high. The round
+       of ``s + 1`` is untouched, and one flit per cycle is kept.
+
+Delivery
+~~~~~~~~
+
+Release 1.2 is a functional ECO on release 1.1's routed top. The slices
+are not touched. The top keeps its pins, their order and its outline, and
+no cell of release 1.1 is moved. Release 1.1's RTL, reference model,
+testbench and flow scripts stay as they are, so make still builds release
+1.1's database. The changes to the RTL (the slot controller, the counters
+and their connections at the top), to the reference model and to the
+testbench are patches in ``eco/abort/`` that make applies to a copy.
+
+The ECO itself is a script on release 1.1's routed top. Release 1.1 has no
+spare cells, so the new cells take the place of fill cells, and the ECO
+changes the base layers as well as the metal. Each new register enters a
+scan chain in front of the released chain register nearest to it, which
+then takes its scan input from the new register. A chain therefore grows
+by the number of new registers that land in it, and the new lengths are
+recorded in the chain record and in the ECO's run record.
+
+The ECO is signed off with ``signoff/reduction_engine_eco.toml``. It
+includes the locked limits, with their goals, and the top's common
+settings, as the release's own configuration does. Its ``[frozen]`` table
+holds the ports, pins, pin order, outline, placement and clock tree to
+release 1.1's final database. Fill cells may give way to the new cells, and
+the new registers and their clock gate may join the released clock tree.
+
+The abort enters the slot protocol's Murphi model before the RTL patch, and
+``make model`` checks that model twice, as release 1.1 with the abort off
+and as release 1.2 with it on. The slice pipeline model is unchanged,
+because the slices are unchanged. A restarted round enters them with
+``first`` set, which that model already has (see Model checking). No run
+of release 1.2's testbench or of the ECO is recorded yet.
+
 Arithmetic
 ----------
 
