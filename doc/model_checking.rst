@@ -6,9 +6,10 @@ in Murphi with rumur before their RTL is trusted. The protocol model works
 at the level of messages (flits and internal steps), the pipeline model
 cycle by cycle. Both are in ``murphi/``. ``make model`` translates each
 to C, compiles it with ``cc -O2 -mcx16`` and runs it, and fails on any
-error or when a model has no result within 300 s. ``make model-findings``
-runs the variants listed under Findings, each of which must fail with its
-named error.
+error or when a model has no result within 300 s. The slot protocol is
+checked twice, as release 1.1 has it and with release 1.2's per-slot abort
+(see Per-slot abort). ``make model-findings`` runs the variants listed under
+Findings and Per-slot abort, each of which must fail with its named error.
 
 .. list-table::
    :header-rows: 1
@@ -16,18 +17,27 @@ named error.
    * - model
      - size
      - states
+     - rules fired
      - time
-   * - ``slot_protocol``
+   * - ``slot_protocol`` (release 1.1)
      - 2 slots, workers 0 and 1, worker counts 1 and 2, 2 payload flits
      - 1,152,780
-     - 19 s
+     - 9,366,242
+     - 26 s
+   * - ``slot_protocol_abort`` (release 1.2)
+     - the same, with ``SLOT_ABORT``
+     - 2,368,940
+     - 16,475,810
+     - 55 s
    * - ``slice_pipeline``
      - 3 SRAM entries
      - 864,695
-     - 3 s
+     - 3,031,067
+     - 2 s
 
 The figures are from the last ``make model`` run (rumur v2025.02.02, four
-threads). The variants take about 30 s together.
+threads), which took 92 s with translation and compilation. The 15
+variants take 106 s together in ``make model-findings``.
 
 Slot protocol
 -------------
@@ -261,3 +271,209 @@ The remaining variants show that the slice model fails where it should. A
 revisit after four cycles (``revisit_after_four``) makes R1 miss the latest
 partial, and a slice without the write-hold register (``no_write_hold``)
 leaves an old partial in the SRAM.
+
+Per-slot abort
+--------------
+
+Release 1.2 adds ``SLOT_ABORT`` (register 0x02), a configuration write that
+ends the open round of the slot in bits [6:0] of its value and leaves the
+slot's last completed round as it is. The slot protocol model has it as one
+more message, switched by the constant ``ABORT``. The file keeps it off,
+which is release 1.1, and ``make model`` checks a copy with ``ABORT: true``
+as ``slot_protocol_abort``. With the abort off, the model reaches exactly
+the states and fires exactly the rules that it did before the abort was
+added (1,152,780 and 9,366,242), so release 1.1 is still checked as it was.
+
+The abort is two rules. The header is accepted like any other flit whenever
+``in_ready`` allows it, breaks a data packet that it interrupts, and sets
+``abort_pending`` and ``abort_slot``. The bitmap write then clears the
+slot's bitmap and drops its partial, or does nothing while the sweep runs.
+It happens before the second flit after the header is accepted, which is
+the model's form of the write in cycle t+1 (``ABORT_SLACK`` is 1). The
+workers restart the aborted round with its round bit, may still retransmit
+the round that completed before it, and send no packet of the aborted round
+after the abort.
+
+These checks were added. Each of the first four fails in one of the
+variants below, and so does the third cover property. No variant breaks
+the drain condition, so its new term has not been seen to fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - property
+     - check
+   * - ownership
+     - A packet of the aborted round counts as a packet of another round, so
+       it must never be accepted.
+   * - data
+     - A result holds no contribution that the workers gave up by an abort
+       or a worker-count write. Together with the partial check and the
+       completion rule, the result is exactly the contributions of one
+       round.
+   * - abort
+     - At every abort bitmap write, every other slot (bitmap, partial, last
+       completed round, sweep) is unchanged, and so is the named slot's
+       last completed round.
+   * - abort timing
+     - No decision is taken while an abort bitmap write is pending.
+   * - deadlock
+     - The drained state also needs no pending abort.
+   * - coverage
+     - An abort ends an open round, meets the sweep, has a data header of
+       its slot between its header and its write, and arrives while a
+       result waits in the FIFO. The four cover properties hold trivially
+       when ``ABORT`` is false.
+
+What the model had to decide:
+
+- The abort's header and its bitmap write are separate steps. At most one
+  flit is accepted between them, because the RTL writes the bitmap in the
+  cycle after the header is in the input register. That flit is never
+  payload flit 0 of a data packet, so no decision can fall between them. A
+  second abort right behind the first carries the first one's write, as
+  the single ``abort_pending`` register does.
+- An abort can be the one flit that is accepted after a worker-count write
+  before ``in_ready`` falls. Its write does nothing while the sweep runs.
+- The write header's own slot field is ignored. The model keeps the named
+  slot apart from the slot that the write goes to, so that the abort check
+  can compare them.
+- The slices are not modelled. The next data packet after an abort sees an
+  empty bitmap and is ``first``, which the slice pipeline model already
+  covers, since it lets a ``first`` block arrive on an entry whose round is
+  still open. That model was not changed.
+- The counters (``ABORTS`` included), reset and the counter clear are left
+  out, as for release 1.1. What the specification says of an abort against
+  reset and the counters is not checked here, and no case below tests it.
+  The testbench's abort run covers both.
+
+**Findings.** The abort model with the defaults finds no error. Each
+variant in the table fails with its named error. The first three change
+the workers and show rules that the interface specification must state.
+The next four change the engine and show that the checks catch a wrong
+abort. The last one checks the model itself: with the write in the same
+step as the header, no flit can come between them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - error
+     - test
+   * - ``late_aborted_packet``
+     - packet of another round accepted
+     - ``murphi_abort_late_packet.txt``, ``abort_late_packet.case``
+   * - ``abort_behind_result``
+     - contribution of the open round dropped as stale
+     - ``murphi_abort_restart_after_completion.txt``,
+       ``abort_restart_after_completion.case``
+   * - ``restart_next_round_bit``
+     - contribution of the open round dropped as stale
+     - ``murphi_abort_restart_after_completion.txt``,
+       ``abort_restart_round_bit.case``
+   * - ``abort_write_late`` (``ABORT_SLACK`` 2)
+     - decision made while an abort write is pending
+     - ``murphi_abort_late_packet.txt``, ``abort_restart_next_cycle.case``
+   * - ``abort_keeps_bitmap``
+     - result holds a contribution of another round
+     - ``murphi_abort_mid_round.txt``, ``abort_mid_round.case``
+   * - ``abort_clears_last_round``
+     - abort changes the last completed round
+     - ``murphi_abort_stale_retransmission.txt``,
+       ``abort_stale_retransmission.case``
+   * - ``abort_slot_from_header``
+     - abort touches another slot
+     - ``murphi_abort_header_slot_field.txt``,
+       ``abort_header_slot_field.case``
+   * - ``abort_write_with_header`` (``ABORT_SLACK`` 0)
+     - cover "a data header for the slot comes before the abort bitmap
+       write" not hit
+     - none, it changes only the model
+
+The case files are in ``tests/cases`` and listed in ``index_abort``, which
+release 1.2's testbench reads. They are not in ``index``, since release 1.1
+has no abort. ``abort_after_count_write.case`` has no counterexample behind
+it and shows the outcome of an abort just after and just before a
+worker-count write. Two pairs of variants give the same trace, so the traces
+are five files.
+
+**Late packet of the aborted round.** A packet that was sent before the
+abort but arrives after it carries the round bit of the restart, and the
+engine takes it into the new round. The shortest trace needs no
+contribution before the abort::
+
+   SLOT_ABORT slot 1                  no open round
+   data slot 1, worker 0, round 0     sent before the abort
+   abort bitmap write
+   payload flit 0                     accepted, first
+   Assertion failed: packet of another round accepted
+
+This is the outcome that the specification gives, and the engine cannot
+tell such a packet from a restart. The interface therefore asks the
+switch's recovery software to fence and drain the failed worker's path,
+and every path of the job, before it writes the abort. ``abort_late_packet.case`` shows the outcome at the
+pins with three workers: the late packet is part of the restarted round's
+result, and the restart's own packet from that worker is dropped as a
+duplicate.
+
+**Abort behind the result.** Recovery software can send the abort while the
+last packet of the round is already on its way. The round then completes,
+the abort finds no open round, and a restart with the round bit that the
+software believes open is stale::
+
+   data slot 1, worker 0, round 0     accepted, first
+   data slot 1, worker 1, round 0     accepted, last, result
+   SLOT_ABORT slot 1                  meant for the round that completed
+   data slot 1, worker 0, round 0     restart with that round bit
+   abort bitmap write
+   payload flit 0                     stale
+   Assertion failed: contribution of the open round dropped as stale
+
+The abort itself gives no output, so the workers cannot see which case
+they are in from the abort. Output flits keep the order of the input
+packets, and the specification therefore has a read placed right after the
+abort tell it: a result of the slot ahead of the read's response means that
+the round completed, and the next round uses the other round bit.
+``abort_restart_after_completion.case`` places a read of ``ABORTS`` right
+behind the abort. A restart that toggles the round bit
+(``restart_next_round_bit``) fails in the same trace, and is stale in every
+slot that has completed a round but accepted in one that has not.
+``abort_restart_round_bit.case`` shows both. The specification
+therefore says that the restart keeps the aborted round's round bit.
+
+**Late abort write.** If the bitmap write came two flits after the header,
+the decision of a data packet right behind the abort would read the bitmap
+first::
+
+   SLOT_ABORT slot 1
+   data slot 1, worker 0, round 0     header right behind the abort
+   payload flit 0                     abort bitmap write still pending
+   Assertion failed: decision made while an abort write is pending
+
+In the RTL, a write one cycle late meets the packet's bitmap read at t+2 on
+the single SRAM port. Any later, the read sees the aborted round, so a
+restarted worker is a duplicate, and the packet's write-back puts the
+aborted contributions back. The write in cycle t+1 that the
+specification gives is therefore a requirement, and the ECO may not add a
+register stage to ``abort_write``. ``abort_restart_next_cycle.case`` sends the
+restart's header with 0, 1 and 2 idle cycles after the abort, which itself
+follows an accepted contribution without a gap.
+
+**Wrong aborts.** ``abort_keeps_bitmap`` leaves the bitmap as it is, and the
+restarted round completes with the aborted round's contribution in it.
+``abort_clears_last_round`` forgets the last completed round, as a
+worker-count write does, and the check fails at the abort's write. A
+retransmission of that round would then be accepted, which
+``abort_stale_retransmission.case`` tests. ``abort_slot_from_header``
+takes the slot from the header's slot field instead of the value and
+clears another slot's round. ``abort_header_slot_field.case`` gives that
+field a slot with an open round and sets value bits above [6:0].
+
+**Runs of the cases.** Release 1.2's testbench and reference model are not
+there yet, so no case has been run against the abort. The cases were run on
+release 1.1's testbench and RTL, with their ``check 0x18`` lines taken out
+(release 1.1 knows no ``ABORTS``). All of them parse. The six directed cases
+and the one trace whose outcome needs the abort fail at their first
+``expect``, and the others pass, because their outcome is the same whether
+or not the abort acts (``abort_after_count_write.case``,
+``abort_restart_after_completion.case`` and four traces).

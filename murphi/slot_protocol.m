@@ -9,10 +9,20 @@ const
   SKID_DEPTH: 2;
   TAGS: 16;
 
+  -- release 1.2 per-slot abort, off for release 1.1
+  ABORT: false;
+  ABORT_SLACK: 1;
+
   -- traffic and design variants, each must fail
   LATE_REPLAY: false;
   REPLAY_ACROSS_COUNT_WRITE: false;
   BYPASS_ON_SRAM_EMPTY: false;
+  LATE_ABORTED_PACKET: false;
+  RESTART_WITH_NEXT_ROUND_BIT: false;
+  ABORT_BEHIND_RESULT: false;
+  ABORT_CLEARS_BITMAP: true;
+  ABORT_CLEARS_LAST_ROUND: false;
+  ABORT_SLOT_FROM_HEADER: false;
 
 type
   slot_t: scalarset(SLOTS);
@@ -26,6 +36,7 @@ type
   fifo_index_t: 0..FIFO_DEPTH;
   skid_index_t: 0..SKID_DEPTH;
   left_t: 0..PAYLOAD_FLITS;
+  slack_t: 0..ABORT_SLACK;
 
   framing_t: enum { SKIP, HEADER, PAYLOAD };
   outcome_t: enum { STALE, OUT_OF_RANGE, DUPLICATE, ACCEPTED };
@@ -38,12 +49,14 @@ type
     tag: tag_t;
   end;
 
+  -- lost marks contributions of a round that the workers have given up
   slot_state_t: record
     bitmap: bitmap_t;
     last_valid: boolean;
     last_round: boolean;
     partial: partial_t;
     sweeping: boolean;
+    lost: bitmap_t;
   end;
 
   -- packet held in the packet buffer
@@ -52,6 +65,7 @@ type
     worker: worker_t;
     round: boolean;
     age: age_t;
+    aborted: boolean;
     decided: boolean;
     outcome: outcome_t;
     first: boolean;
@@ -63,6 +77,7 @@ type
   traffic_t: record
     round: boolean;
     history: age_t;
+    aborted: boolean;
   end;
 
 var
@@ -73,6 +88,13 @@ var
   payload_index: payload_t;
   packet: packet_t;
   grace: boolean;
+
+  -- abort_target is the slot that the write names, abort_slot the one the
+  -- bitmap write goes to
+  abort_pending: boolean;
+  abort_slot: slot_t;
+  abort_target: slot_t;
+  abort_flits: slack_t;
 
   pipe: array [0..PIPE_DEPTH-1] of flit_t;
   pipe_count: pipe_index_t;
@@ -122,9 +144,20 @@ begin
   return !sweeping() & fifo_empty();
 end;
 
+-- The abort's bitmap write comes at most ABORT_SLACK flits after its header.
+function accepting(): boolean;
+begin
+  return (in_ready() | grace) & !(abort_pending & abort_flits = ABORT_SLACK);
+end;
+
 function drained(): boolean;
 begin
-  return pipe_count = 0 & fifo_empty() & !output_valid & !sweeping();
+  return pipe_count = 0 & fifo_empty() & !output_valid & !sweeping() & !abort_pending;
+end;
+
+function of_open_round(): boolean;
+begin
+  return packet.age = 0 & !packet.aborted;
 end;
 
 -- Egress
@@ -196,6 +229,7 @@ var
   complete: boolean;
 begin
   assert !sweeping() "decision made during the sweep";
+  assert !abort_pending "decision made while an abort write is pending";
   s := packet.slot;
   w := packet.worker;
   packet.decided := true;
@@ -222,10 +256,10 @@ begin
 
   -- ownership
   if packet.outcome = ACCEPTED then
-    assert packet.age = 0 "packet of another round accepted";
+    assert of_open_round() "packet of another round accepted";
   endif;
   if packet.outcome = STALE then
-    assert packet.age != 0 "contribution of the open round dropped as stale";
+    assert !of_open_round() "contribution of the open round dropped as stale";
   endif;
 end;
 
@@ -253,11 +287,15 @@ begin
       slots[s].partial := (slots[s].partial + value(w)) % 4;
     endif;
     slots[s].bitmap[w] := true;
+    slots[s].lost[w] := !of_open_round();
     assert slots[s].partial = sum(slots[s].bitmap)
       "partial differs from the accepted contributions";
     if packet.last then
+      assert forall v: worker_t do !slots[s].lost[v] endforall
+        "result holds a contribution of another round";
       for v: worker_t do
         slots[s].bitmap[v] := false;
+        slots[s].lost[v] := false;
       endfor;
       undefine slots[s].partial;
       slots[s].last_valid := true;
@@ -270,6 +308,7 @@ begin
       if traffic[s].history < (LATE_REPLAY ? 2 : 1) then
         traffic[s].history := traffic[s].history + 1;
       endif;
+      traffic[s].aborted := false;
     endif;
   endif;
 end;
@@ -290,14 +329,71 @@ begin
   endif;
 end;
 
+procedure give_up(s: slot_t);
+begin
+  for w: worker_t do
+    slots[s].lost[w] := slots[s].bitmap[w];
+  endfor;
+end;
+
 procedure start_sweep();
 begin
   for s: slot_t do
     slots[s].sweeping := true;
+    give_up(s);
     if !REPLAY_ACROSS_COUNT_WRITE then
       traffic[s].history := 0;
+      traffic[s].aborted := false;
     endif;
   endfor;
+end;
+
+procedure take_flit();
+begin
+  grace := false;
+  if abort_pending then
+    abort_flits := abort_flits + 1;
+  endif;
+end;
+
+-- Abort
+
+-- The bitmap write is skipped during a sweep, which clears the slot anyway.
+procedure abort_write();
+var
+  before: array [slot_t] of slot_state_t;
+  s: slot_t;
+  target: slot_t;
+begin
+  before := slots;
+  s := abort_slot;
+  target := abort_target;
+  if !sweeping() then
+    if ABORT_CLEARS_BITMAP then
+      for w: worker_t do
+        slots[s].bitmap[w] := false;
+        slots[s].lost[w] := false;
+      endfor;
+      undefine slots[s].partial;
+    endif;
+    if ABORT_CLEARS_LAST_ROUND then
+      slots[s].last_valid := false;
+      undefine slots[s].last_round;
+    endif;
+  endif;
+  abort_pending := false;
+  undefine abort_slot;
+  undefine abort_target;
+  undefine abort_flits;
+
+  for t: slot_t do
+    if t != target then
+      assert slots[t] = before[t] "abort touches another slot";
+    endif;
+  endfor;
+  assert slots[target].last_valid = before[target].last_valid
+         & (!slots[target].last_valid | slots[target].last_round = before[target].last_round)
+    "abort changes the last completed round";
 end;
 
 startstate
@@ -311,13 +407,21 @@ begin
     undefine slots[s].last_round;
     undefine slots[s].partial;
     slots[s].sweeping := false;
+    for w: worker_t do
+      slots[s].lost[w] := false;
+    endfor;
     traffic[s].round := false;
     traffic[s].history := 0;
+    traffic[s].aborted := false;
   endfor;
   framing := SKIP;
   undefine payload_index;
   undefine packet;
   grace := false;
+  abort_pending := false;
+  undefine abort_slot;
+  undefine abort_target;
+  undefine abort_flits;
   undefine pipe;
   pipe_count := 0;
   undefine fifo;
@@ -333,33 +437,50 @@ end;
 
 -- Input flits
 
+procedure start_packet(s: slot_t; w: worker_t; age: age_t; aborted: boolean);
+begin
+  take_flit();
+  take_header();
+  framing := PAYLOAD;
+  payload_index := 0;
+  undefine packet;
+  packet.slot := s;
+  packet.worker := w;
+  packet.age := age;
+  packet.aborted := aborted;
+  packet.round := (age % 2 = 1) ? !traffic[s].round : traffic[s].round;
+  packet.decided := false;
+end;
+
 ruleset s: slot_t; w: worker_t; age: age_t do
   rule "data header"
-    (in_ready() | grace) & age <= traffic[s].history
+    accepting() & age <= traffic[s].history
   ==>
   begin
-    grace := false;
-    take_header();
-    framing := PAYLOAD;
-    payload_index := 0;
-    undefine packet;
-    packet.slot := s;
-    packet.worker := w;
-    packet.age := age;
-    packet.round := (age % 2 = 1) ? !traffic[s].round : traffic[s].round;
-    packet.decided := false;
+    start_packet(s, w, age, false);
+  end;
+endruleset;
+
+-- A packet of an aborted round that was sent before the abort. The restarted
+-- round has the same round bit.
+ruleset s: slot_t; w: worker_t do
+  rule "late data header of the aborted round"
+    accepting() & traffic[s].aborted
+  ==>
+  begin
+    start_packet(s, w, 0, true);
   end;
 endruleset;
 
 -- The pipe stands for the fixed path from release to merge, which drains one
 -- flit per cycle, so a packet completes only when its output flits fit.
 rule "payload flit"
-  (in_ready() | grace)
+  accepting()
   & !(framing = PAYLOAD & payload_index = PAYLOAD_FLITS - 1
       & packet.decided & pipe_count + outputs() > PIPE_DEPTH)
 ==>
 begin
-  grace := false;
+  take_flit();
   switch framing
   case SKIP:
   case HEADER:
@@ -379,12 +500,12 @@ end;
 
 ruleset c: 0..WORKERS do
   rule "worker count write"
-    (in_ready() | grace)
+    accepting()
   ==>
   var was_ready: boolean;
   begin
     was_ready := in_ready();
-    grace := false;
+    take_flit();
     take_header();
     framing := HEADER;
     if c >= 1 then
@@ -396,22 +517,64 @@ ruleset c: 0..WORKERS do
 endruleset;
 
 rule "read"
-  (in_ready() | grace) & pipe_count < PIPE_DEPTH
+  accepting() & pipe_count < PIPE_DEPTH
 ==>
 begin
-  grace := false;
+  take_flit();
   take_header();
   framing := HEADER;
   release(RESPONSE);
 end;
 
 rule "unknown header"
-  (in_ready() | grace)
+  accepting()
 ==>
 begin
-  grace := false;
+  take_flit();
   take_header();
   framing := SKIP;
+end;
+
+-- SLOT_ABORT names slot s in its value. Its header's own slot field is
+-- ignored, except in the variant that decodes it by mistake. With behind, the
+-- round that the abort is meant for has just completed, unseen by the
+-- workers, who restart it with its round bit.
+ruleset s: slot_t; field: slot_t; behind: boolean do
+  rule "SLOT_ABORT write"
+    ABORT & accepting()
+    & (ABORT_SLOT_FROM_HEADER | field = s)
+    & (!behind | (ABORT_BEHIND_RESULT & traffic[s].history > 0
+                  & forall w: worker_t do !slots[s].bitmap[w] endforall))
+  ==>
+  begin
+    if abort_pending then
+      abort_write();
+    endif;
+    take_flit();
+    take_header();
+    framing := HEADER;
+    abort_pending := true;
+    abort_target := s;
+    abort_slot := ABORT_SLOT_FROM_HEADER ? field : s;
+    abort_flits := 0;
+
+    -- workers
+    give_up(s);
+    if behind | RESTART_WITH_NEXT_ROUND_BIT then
+      traffic[s].round := !traffic[s].round;
+      traffic[s].history := 0;
+    endif;
+    if LATE_ABORTED_PACKET then
+      traffic[s].aborted := true;
+    endif;
+  end;
+endruleset;
+
+rule "abort bitmap write"
+  abort_pending
+==>
+begin
+  abort_write();
 end;
 
 rule "in_ready low, no flit"
@@ -435,6 +598,9 @@ ruleset s: slot_t do
     undefine slots[s].last_round;
     undefine slots[s].partial;
     slots[s].sweeping := false;
+    for w: worker_t do
+      slots[s].lost[w] := false;
+    endfor;
   end;
 endruleset;
 
@@ -520,3 +686,17 @@ invariant "bitmap holds only workers below the count"
 
 liveness "engine drains"
   drained();
+
+-- Abort coverage, hit trivially without the abort
+cover "an abort ends an open round"
+  !ABORT | (abort_pending & !sweeping()
+            & exists w: worker_t do slots[abort_slot].bitmap[w] endexists);
+
+cover "an abort meets the sweep"
+  !ABORT | (abort_pending & sweeping());
+
+cover "a data header for the slot comes before the abort bitmap write"
+  !ABORT | (abort_pending & framing = PAYLOAD & packet.slot = abort_slot);
+
+cover "an abort while a result waits in the FIFO"
+  !ABORT | (abort_pending & fifo_count > 0);
