@@ -2,7 +2,11 @@
 # Every stage depends on a content stamp of its inputs (update_stamp in
 # flow/synth.mk), never on their dates.
 
-OPENROAD = openroad -threads $(THREADS) -no_init -no_splash -exit
+# Every stage runs with address space randomization off. The global
+# router's incremental round breaks ties between nets in an order that
+# follows their addresses, so with it on two builds of one commit parted at
+# the top's global route (run 030).
+OPENROAD = setarch $(shell uname -m) -R openroad -threads $(THREADS) -no_init -no_splash -exit
 PHYSICAL_COMMON = flow/common.tcl $(BUILD)/cells/cells.tcl
 CORNER_NAMES := slow typical fast
 MODES := func shift
