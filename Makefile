@@ -19,6 +19,7 @@ include flow/physical.mk
 include flow/checks.mk
 include flow/handoff.mk
 -include murphi/model.mk
+include eco/abort/abort.mk
 
 # Vt mix of every netlist and placed database
 check-vt: synth place-reduction_slice
@@ -28,9 +29,10 @@ check-vt: synth place-reduction_slice
 		| openroad -threads $(THREADS) -no_init -no_splash
 
 # Full sign-off: every level from RTL to GDS and views, then signoff on the
-# slice and the top, and the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed. Under make -j2 the slice's
-# sign-off runs beside the top's flow, on SLICE_SIGNOFF_CORES of its own.
+# slice and the top, the project's own checks, and the release 1.2 ECO with
+# its checks. Every step runs, and the target fails at the end if any of them
+# failed. Under make -j2 the slice's sign-off runs beside the top's flow, on
+# SLICE_SIGNOFF_CORES of its own, and the top's beside the ECO's routing.
 SIGNOFF_CORES ?= 8
 SLICE_SIGNOFF_CORES ?= 4
 # A release run adds --record, which writes each level's figures to
@@ -41,7 +43,7 @@ SIGNOFF_FLAGS ?=
 FINAL_NETLISTS = SLICE_NETLIST=$(BUILD)/reduction_slice/views/reduction_slice.v \
 	TOP_NETLIST=$(BUILD)/reduction_engine/views/reduction_engine.v
 
-# The slice's verdict is its exit status, kept for the recipe below.
+# A level's verdict is its exit status, kept for the recipe below.
 $(BUILD)/signoff/reduction_slice.status: $(call level_views,reduction_slice) \
 		$(BUILD)/reduction_slice/final/final.gds signoff/reduction_slice.toml signoff/reduction_slice.limits.toml
 	mkdir -p $(@D)
@@ -49,13 +51,23 @@ $(BUILD)/signoff/reduction_slice.status: $(call level_views,reduction_slice) \
 		echo $$? > $@
 	tail -3 $(@D)/reduction_slice.log
 
-signoff: gds views $(BUILD)/signoff/reduction_slice.status
+$(BUILD)/signoff/reduction_engine.status: $(call level_views,reduction_engine) $(BUILD)/reduction_engine/final/final.gds \
+		$(BUILD)/signoff/reduction_slice.status signoff/reduction_engine.toml signoff/reduction_engine.common.toml \
+		signoff/reduction_engine.limits.toml
+	mkdir -p $(@D)
+	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) > $(@D)/reduction_engine.log 2>&1; \
+		echo $$? > $@
+	tail -3 $(@D)/reduction_engine.log
+
+signoff: gds views $(BUILD)/signoff/reduction_slice.status $(BUILD)/signoff/reduction_engine.status
 	@failed=""; \
-	[ "$$(cat $(BUILD)/signoff/reduction_slice.status)" = 0 ] || failed="$$failed reduction_slice"; \
-	signoff run signoff/reduction_engine.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || failed="$$failed reduction_engine"; \
+	for level in $(LEVELS); do \
+		[ "$$(cat $(BUILD)/signoff/$$level.status)" = 0 ] || failed="$$failed $$level"; \
+	done; \
 	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck check-handoff; do \
 		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
@@ -75,6 +87,9 @@ ci-function:
 		-j $(CI_CORES) --out $(BUILD)/ci/reduction_engine.function
 	signoff run signoff/reduction_slice.toml --only lock,design \
 		-j $(CI_CORES) --out $(BUILD)/ci/reduction_slice.function
+	$(MAKE) eco-source
+	signoff run signoff/reduction_engine_eco.toml --only lock,design,bench,coverage,mutants \
+		-j $(CI_CORES) --out $(BUILD)/ci/reduction_engine_eco.function
 
 ci-flow: check-vt check-vt-fault check-cells-fault
 	LEVEL=reduction_slice ODB=$(BUILD)/reduction_slice/place/place.odb \

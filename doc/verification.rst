@@ -139,6 +139,195 @@ In the slice:
   is not forwarded before the next result replaces it and reaches the round
   stage only with ``out_valid``.
 
+Release 1.2 runs
+----------------
+
+Release 1.2 adds ``SLOT_ABORT`` and ``ABORTS`` (see "Reduction engine
+interface", Registers). Its reference model and testbench are the patches
+``eco/abort/model.patch`` and ``eco/abort/tb.patch``, which ``make
+eco-source`` applies with the RTL patch to a copy in ``build/eco/src``.
+Release 1.1's bench is unchanged and still reads only ``tests/cases/index``.
+
+In the model an abort writes zero to the slot's bitmap and leaves its last
+completed round alone, so the next accepted packet for the slot is ``first``
+and a retransmission of the completed round stays stale. ``ABORTS`` is a
+ninth counter. It counts every accepted write to 0x02, is cleared by
+``COUNTER_CLEAR`` and by reset, and a read of 0x18 returns it.
+
+The bench still has twelve runs. ``workers1`` and ``gaps`` are now one run,
+``workers1_gaps``, which does both parts as before with a reset between
+them, and ``abort`` is new. The other runs change in three places. Every
+counter dump also reads 0x18, ``cases`` runs ``tests/cases/index_abort``
+after ``tests/cases/index``, and random configuration writes no longer pick
+0x02. That last change keeps aborts out of release 1.1's runs, which
+therefore pass on either RTL. The unused addresses of ``control`` are now
+0x03, 0x0F, 0x18 (read-only), 0x19, 0x20, 0x80 and 0xFF.
+
+The ``abort`` run keeps ``out_ready`` high until its back-pressure part.
+In its first six parts it fails on any fall of ``in_ready`` outside the
+sweeps of its own ``WORKER_COUNT`` writes. In every run the monitor also
+fails when ``in_ready`` is low in the six cycles after an abort while no
+sweep or reset is under way and the FIFO has had time to drain. Most parts clear the counters first, check the counts that
+we worked out by hand against the model, and read them from the engine,
+so the model itself is held to the interface as well as the RTL.
+
+.. list-table::
+   :header-rows: 1
+
+   * - part
+     - what it drives
+     - rows of "Where requests meet"
+   * - idle
+     - aborts of slots without an open round (slot 127 with all upper value bits set, one header with random unnamed bits), a read of 0x02, an abort of a slot whose round has completed
+     - none (no open round)
+   * - restart
+     - the worked example restarted after an aborted contribution of either worker, a saturated round aborted (``SATURATIONS`` stays 0), and the specification's example with a late retransmission that is stale
+     - packet just before the abort
+   * - traffic
+     - back-to-back packets for slots 44 and 45 at three workers, with seven aborts of 44 (two back to back), one flit per cycle measured and the figures printed
+     - back-to-back traffic for ``s`` and ``s + 1``, two aborts back to back
+   * - neighbours
+     - packets right before and right after the abort (accepted, stale, duplicate, out of range), and the completing packet followed by the abort after 0 to 20 idle cycles, then a stale restart
+     - packet just before, header in the cycle after, completing packet before
+   * - counters
+     - reads of 0x18, ``COUNTER_CLEAR`` right after and right before an abort, two aborts for one slot and for two, and a read, an abort, an unknown type, an ignored ``WORKER_COUNT`` write and a data header each in the cycle after an abort
+     - read of 0x18, clear after, abort after a clear, two aborts back to back
+   * - framing
+     - aborts that break the last worker's packet at each length and a packet of another slot, an abort flit without ``in_sop`` (a framing error, no abort) and one after an unknown type
+     - abort that breaks a data packet
+   * - count write
+     - an abort in the cycle after a ``WORKER_COUNT`` write, and one just before it, with the same traffic after both; then open rounds in all 128 slots, the write and an abort, and every slot's worker 0 again
+     - abort after and before a ``WORKER_COUNT`` write
+   * - back-pressure
+     - ``out_ready`` low until ``in_ready`` falls, aborts offered while the FIFO holds results of their slots and while a slot has an open round
+     - result in the FIFO under back-pressure
+   * - reset
+     - ``rst_n`` falling at eight points from before the abort's transfer to after its bitmap write, lengths 4 to 6 cycles, then ``ABORTS`` and duplicates checked; once more with open rounds in all 128 slots
+     - reset during or just after an abort
+   * - random
+     - random traffic at counts 3, 1 and 4 with 10% aborts, duplicates, stale and out-of-range packets, broken packets, control packets and random ``out_ready``
+     - reads among data packets (0x18)
+
+The part ``count write`` needs an abort accepted in the cycle right after
+the write, and fails if none was. The interface only bounds the fall of
+``in_ready`` at two cycles after the write, while the specification's plan
+has it fall in the second, so this check follows the plan.
+
+Results
+~~~~~~~
+
+Release 1.2 was run with ``signoff run signoff/reduction_engine_eco.toml
+--only design,bench`` on the patched sources. Both groups passed (14 of 14
+and 16 of 16 items), with figures of 1000 flits per kcycle, 32 lanes and
+17 cycles. The twelve runs took 0.73 s of simulation together, and the
+bench group 22.5 s with the build. The same bench was also built against
+release 1.1's RTL, where ``abort`` must fail.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - release 1.2 RTL
+     - seconds
+     - release 1.1 RTL
+   * - ``workload``
+     - pass
+     - 0.093
+     - pass
+   * - ``workers1_gaps``
+     - pass
+     - 0.051
+     - pass
+   * - ``random``
+     - pass
+     - 0.083
+     - pass
+   * - ``control``
+     - pass
+     - 0.050
+     - pass
+   * - ``backpressure``
+     - pass
+     - 0.058
+     - pass
+   * - ``exponents``
+     - pass
+     - 0.024
+     - pass
+   * - ``reset``
+     - pass
+     - 0.053
+     - pass
+   * - ``count_write``
+     - pass
+     - 0.028
+     - pass
+   * - ``framing``
+     - pass
+     - 0.010
+     - pass
+   * - ``cases``
+     - pass
+     - 0.133
+     - fails at the first abort case, after the ten cases of ``tests/cases/index`` passed
+   * - ``mixed``
+     - pass
+     - 0.061
+     - pass
+   * - ``abort``
+     - pass
+     - 0.091
+     - fails at cycle 164 (0x18 reads 0, expected 3)
+
+On release 1.1 the ``abort`` run stops at its first count. To see it fail on
+a missing abort rather than a missing counter, we also ran ``abort`` and
+``cases`` on copies of the patched RTL, each with one change made by hand.
+These are not sign-off's mutants.
+
+.. list-table::
+   :header-rows: 1
+
+   * - change
+     - ``abort``
+     - ``cases``
+   * - no zero written to the bitmap
+     - fails (restart sums the aborted packet)
+     - fails
+   * - slot taken from the header's slot field
+     - fails
+     - fails
+   * - zero written to the other slot of the pair (slot bit 0 inverted)
+     - fails
+     - fails
+   * - abort also forgets the last completed round
+     - fails (stale packet accepted)
+     - fails
+   * - the abort's write also records a completed round
+     - fails
+     - fails
+   * - abort written during a sweep, in place of the sweep's slot
+     - fails (one slot keeps its bitmap)
+     - passes
+   * - ``ABORTS`` not cleared by ``COUNTER_CLEAR``
+     - fails
+     - passes
+   * - 0x18 reads 0
+     - fails
+     - fails
+   * - ``in_ready`` lowered for one cycle by each abort
+     - fails
+     - fails
+   * - reset value of ``abort_pending`` 1, or its reset removed
+     - passes
+     - passes
+
+The change in the last row survives both runs, and we found no input that
+shows it.
+Reset holds the sweep busy, so ``abort_write`` stays 0 whatever
+``abort_pending`` holds, and the pending bit is loaded again before the
+sweep ends. Sign-off's coverage, mutants and gate-level simulation were not
+run on release 1.2.
+
 Routed levels
 -------------
 
