@@ -464,3 +464,23 @@ router's markers.
      - 0
      - 87,337
      - 73%
+   * - `029 <029-release-6215209.rst>`_
+     - top
+     - make signoff from a clean checkout of 6215209, SIGNOFF PASS at both levels; the top differs from run 028
+     - +12.5
+     - 0
+     - +4.0
+     - 0
+     - 0
+     -
+     -
+   * - `030 <030-top-rebuild-stages.rst>`_
+     - top
+     - runs 027 and 028 compared stage by stage, the global route stage run four more times; first difference at global route (two nets' guides), none with address randomization off
+     -
+     -
+     -
+     -
+     -
+     -
+     -
