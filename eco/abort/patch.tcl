@@ -22,7 +22,7 @@ set dbu [$block getDbUnitsPerMicron]
 set channel [open $reports/released_cells.txt w]
 foreach inst [$block getInsts] {
     set released([$inst getName]) 1
-    puts $channel [$inst getName]
+    puts $channel [list [$inst getName]]
 }
 close $channel
 set channel [open $reports/released_nets.txt w]
@@ -147,7 +147,7 @@ set read_aborts [cell eco_read_aborts AND4x1_ASAP7_75t_R [list A $header B $type
 set slot_clock [pin_net u_slot_controller.write_back_reg CLK]
 set slot_scan_enable [pin_net u_slot_controller.write_back_reg SE]
 set counter_gate {u_config_counters.g_counter\[7\].u_counter_gate.u_icg}
-set counter_root_clock [pin_net {response_value\[0\]_reg} CLK]
+set counter_root_clock [pin_net $counter_gate CLK]
 set counter_scan_enable [pin_net $counter_gate SE]
 set scan_tie [$block findNet scan_tie_low]
 
@@ -209,23 +209,28 @@ for {set bit 0} {$bit < 64} {incr bit} {
 # ABORTS counter
 # Like the released counters it is clocked only when it counts, clears or
 # resets. With the clock on, a count that is not cleared goes up by one.
-# The gate hangs on the clock leaf of the response value register, which
-# reads the count. On the padded branch of counter 7's gate, as the
-# released counters' gates are, the new registers were clocked 90 ps
-# ahead of the response register, since those gates drive their registers
-# through two more levels of clock buffers (first trial).
+# The gate takes the padded clock branch of counter 7's gate and drives its
+# registers through a root and four leaf buffers, as the tree builder gave
+# the released counters. Without the buffers the new registers were clocked
+# 90 ps ahead of their neighbours at FF, and with the gate on a register
+# leaf instead, 207 ps behind them at SS, so that six scan hops into them
+# missed hold by up to 24.5 ps after routing (first trials).
 set counter_load [cell eco_abort_load OR3x1_ASAP7_75t_R [list A [inverted $core_reset] \
     B $counter_clear C $abort_request]]
-set counter_clock [new_net u_config_counters.abort_clk]
+set gated_clock [new_net u_config_counters.abort_clk]
 cell u_config_counters.u_abort_gate.u_icg ICGx2_ASAP7_75t_R [list CLK $counter_root_clock ENA $counter_load \
-    SE $counter_scan_enable GCLK $counter_clock] ""
+    SE $counter_scan_enable GCLK $gated_clock] ""
+set clock_root [cell eco_abort_clkbuf_root BUFx12_ASAP7_75t_L [list A $gated_clock]]
+for {set leaf 0} {$leaf < 4} {incr leaf} {
+    set counter_leaf($leaf) [cell eco_abort_clkbuf_leaf_$leaf BUFx12_ASAP7_75t_L [list A $clock_root]]
+}
 set clear_idle [cell eco_clear_idle INVx1_ASAP7_75t_R [list A $counter_clear]]
 set counter_keep [cell eco_abort_keep AND2x2_ASAP7_75t_R [list A $core_running B $clear_idle]]
 
 set count_flops {}
 for {set bit 0} {$bit < 32} {incr bit} {
     set name [format {u_config_counters.abort_count\[%d\]_reg} $bit]
-    set inst [cell $name SDFHx1_ASAP7_75t_R [list CLK $counter_clock SE $counter_scan_enable] ""]
+    set inst [cell $name SDFHx1_ASAP7_75t_R [list CLK $counter_leaf([expr {$bit / 8}]) SE $counter_scan_enable] ""]
     set qn [new_net ${name}_qn]
     [$inst findITerm QN] connect $qn
     lappend count_flops $inst
@@ -277,11 +282,15 @@ for {set bit 0} {$bit < 32} {incr bit} {
 
 # Read value
 # Release 1.1 reads 0x18 as 0, so the count is ORed into each bit of the
-# response value register in front of its released D net.
+# response value register in front of its released D net. The count's
+# registers are clocked up to 90 ps ahead of the response register at FF,
+# so each bit comes through a delay cell (+5.6 ps of hold on placement
+# estimates without it, -2.8 ps in a first trial).
 for {set bit 0} {$bit < 32} {incr bit} {
     set register [released_inst [format {response_value\[%d\]_reg} $bit]]
     set iterm [$register findITerm D]
-    set net [cell eco_response_value_$bit AO21x1_ASAP7_75t_R [list A1 $read_aborts A2 $count($bit) B [$iterm getNet]]]
+    set count_delayed [cell eco_response_delay_$bit HB1xp67_ASAP7_75t_R [list A $count($bit)]]
+    set net [cell eco_response_value_$bit AO21x1_ASAP7_75t_R [list A1 $read_aborts A2 $count_delayed B [$iterm getNet]]]
     $iterm disconnect
     $iterm connect $net
 }
@@ -515,7 +524,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 0
 }
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin 15
+repair_timing -hold -hold_margin 25
 set_case_analysis 0 [get_ports scan_en]
 legalize
 check_placement -verbose
@@ -536,7 +545,7 @@ set channel [open $reports/new_cells.txt w]
 set added 0
 foreach inst [$block getInsts] {
     if {[info exists released([$inst getName])]} continue
-    puts $channel "[$inst getName] [[$inst getMaster] getName] [$inst getLocation]"
+    puts $channel [list [$inst getName] [[$inst getMaster] getName] {*}[$inst getLocation]]
     incr added
 }
 close $channel
