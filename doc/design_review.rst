@@ -9,7 +9,8 @@ and changed the architecture; the changed plan is the specification. C1 to
 C6 are findings on the first full pass through layout (runs 016 to 022).
 T1 to T6 came from a review of the new top clock tree plan, before it was
 built, by a reviewer who had no part in it and had only the requirements
-and the plan. The review of the release 1.2 plan has its own table below.
+and the plan. D1 to D3 came from a review of release 1.1 (commit 6215209).
+The review of the release 1.2 plan has its own table below.
 
 .. list-table::
    :header-rows: 1
@@ -165,6 +166,21 @@ and the plan. The review of the release 1.2 plan has its own table below.
      - serious
      - The integration notes give shortest, mean and longest latency from ``clk`` and ``scan_clk`` at SS, TT and FF, and the timing models carry the clock tree path at each corner.
      - integration notes, clock section
+   * - D1
+     - Release 1.1 does not rebuild exactly from one commit: three clean runs gave first detailed-route passes of 19,070, 18,886 and 12,924 violations and hold at FF of +11.1 and +4.0 ps, so a later rebuild can fail and an ECO has no fixed database to start from.
+     - serious
+     - The first stage that differs is the top's global route, whose incremental round breaks a tie between two nets by address. Every OpenROAD stage now runs with address space randomization off, and the stage then repeats byte for byte.
+     - run 030 (stage databases of two builds, the stage run four more times); two clean builds of one commit compared stage by stage, to be run
+   * - D2
+     - The ECO reroutes the whole top, so a functional ECO moves every net.
+     - minor
+     - The router's log gives the cause: its track assignment lays new wires for every net that has a guide, beside the wires it keeps. With guides on the touched nets only, the router stopped at a pin it found without access; with untouched nets held as special wiring, it routed only the touched nets with no violation of its own, but left 21 corner-spacing faults against held wires that its checker does not see. The release 1.2 ECO keeps the whole reroute.
+     - run 031 (router logs of each attempt); the frozen check's nets_rerouted on the ECO
+   * - D3
+     - Neither level has spare cells, so any fix after tape-out needs base layers.
+     - minor
+     - None in release 1.2, whose ECO also changes base layers. Listed in the integration notes' open items.
+     - integration notes, release 1.2
 
 Release 1.2 plan
 ----------------

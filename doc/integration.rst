@@ -585,9 +585,34 @@ Release 1.2
 -----------
 
 Release 1.2 adds a per-slot abort (``SLOT_ABORT`` at 0x02, ``ABORTS`` at
-0x18), planned as a functional ECO on release 1.1's routed top and given in
-"Reduction engine interface", section Registers. No build of it is
-recorded yet. Three points of it concern the switch and later releases:
+0x18, "Reduction engine interface", section Registers), as a functional ECO
+on release 1.1's routed top. The slices are release 1.1's: their GDS,
+abstract, timing models and netlist do not change, and nor do the top's
+outline, pins, pin order, ports and power grid. The top's abstract (LEF) of
+release 1.2 is byte for byte release 1.1's.
+
+The chip team must take these views of the top again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - view
+     - why it changes
+   * - GDS
+     - new cells in the center column where fill was, and every signal wire routed again
+   * - timing models (SS, TT, FF)
+     - new paths, and every wire routed again
+   * - gate netlist
+     - the ECO's cells and the new registers
+   * - SPEF
+     - every wire routed again
+   * - STIL
+     - the 40 new registers are in the chains, so some chains are longer
+
+The SDC of each mode and the LEF stay as they are. The new registers are
+scan flops, each in front of the released chain register nearest to it.
+
+Three points concern the switch and later releases:
 
 - The switch's recovery software must fence the failed worker's path into
   the engine, and every other path of the job, and drain them before it

@@ -630,12 +630,68 @@ holds the ports, pins, pin order, outline, placement and clock tree to
 release 1.1's final database. Fill cells may give way to the new cells, and
 the new registers and their clock gate may join the released clock tree.
 
+The ECO's stages
+~~~~~~~~~~~~~~~~
+
+``eco/abort/abort.mk`` builds release 1.2 in a build folder of its own,
+``build/eco``, which reads release 1.1's cells, slice and routed top through
+links. Its stages are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - script
+     - work
+   * - source
+     - ``eco/abort/abort.mk``
+     - a copy of ``rtl/``, ``model/``, ``tb/`` and ``design.json`` with the three patches applied
+   * - synthesis
+     - ``flow/synth.tcl``
+     - the patched RTL resynthesized, for the equivalence check only
+   * - patch
+     - ``eco/abort/patch.tcl``
+     - the new logic built from cells on release 1.1's final database, placed, stitched into the chains and repaired
+   * - route
+     - ``eco/abort/route.tcl``
+     - global routes of the touched nets, then detailed routing
+   * - final
+     - ``eco/abort/final.tcl``
+     - fill, final database, DEF and parasitics
+   * - views
+     - the release's own scripts
+     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and STIL
+
+No tool computes a functional patch, so ``eco/abort/patch.tcl`` builds the
+logic that ``eco/abort/rtl.patch`` adds from library cells. It finds every
+net it taps by the name of a released register (its ``QN`` output) or of an
+SRAM pin, never by a gate or net that synthesis numbered. The header and
+address decode is rebuilt from the input registers, the bitmap SRAM's
+enable, write, address and data pins each get a gate in front of their
+released nets, and the count is ORed into each bit of the response value
+register's released D net, since release 1.1 reads 0x18 as 0. The counter is
+a new clock gate, 32 scan flops and a carry in groups of four bits. The gate
+hangs on the clock leaf of the response value register. On the padded branch
+of a released counter gate, where the released counters' gates sit, the new
+registers were clocked 90 ps early, because those gates drive their
+registers through two more levels of buffers. Each bit of the abort slot
+reaches the SRAM's address pins through a delay cell, since the SRAM needs
+50 ps of hold and that path is two gates long.
+
+Released cells and nets are closed to the repair of the new logic, so that
+it sizes and buffers only what the patch added. Only the hold repair may
+place a delay cell in front of a released register's scan input that a new
+register now drives. Every fill cell is taken out for placement and routing
+and put back, under its own name and in its own place, unless a new cell
+overlaps it. The gaps are filled with new fill cells. The released cells
+are locked while the new ones are legalized.
+
 The abort enters the slot protocol's Murphi model before the RTL patch, and
 ``make model`` checks that model twice, as release 1.1 with the abort off
 and as release 1.2 with it on. The slice pipeline model is unchanged,
 because the slices are unchanged. A restarted round enters them with
 ``first`` set, which that model already has (see Model checking). No run
-of release 1.2's testbench or of the ECO is recorded yet.
+of the ECO has reached sign-off yet (run 031 records its trials).
 
 Arithmetic
 ----------

@@ -484,3 +484,13 @@ router's markers.
      -
      -
      -
+   * - `031 <031-eco-abort.rst>`_
+     - top
+     - release 1.2 ECO on run 028's build: patch stage in six trials, whole reroute of trial 5 with 0 violations and six scan hops short of hold; trial 6 not finished
+     -
+     -
+     - -12.5 (trial 5)
+     -
+     - 0
+     -
+     -

@@ -10,6 +10,55 @@ hardened slices, and is placed eight times on the switch.
 
 ![Routed top level, run 028](doc/images/reduction_engine_routed.png)
 
+## Release 1.2 (in progress, not signed off)
+
+Release 1.2 adds a per-slot abort: a write to `SLOT_ABORT` (0x02) ends one
+slot's open round without a result and leaves the other 127 slots alone,
+and `ABORTS` (0x18) counts such writes. It is delivered as a functional ECO
+on release 1.1's routed top (`eco/abort/`, `make eco-signoff`): release
+1.1's RTL, testbench, model and flow scripts stay as they are, the RTL,
+reference model and testbench changes are patches applied to a copy, and a
+script builds the new logic from cells on the routed database, by the
+names of released registers and SRAM pins. The slices, the top's pins, pin
+order, outline and abstract stay release 1.1's. The plan, its design review
+and its Murphi model are in the specification, `doc/design_review.rst` and
+`doc/model_checking.rst`; the chip team's part is in the integration notes.
+
+What has run, at commit d2adba0 or earlier (see `runs/031-eco-abort.rst`):
+
+- The patched copy passes `signoff run signoff/reduction_engine_eco.toml
+  --only lock,design,bench,coverage,mutants` (twelve bench runs, the abort
+  run among them), and CI runs the same.
+- `make model` checks the slot protocol as release 1.1 and as release 1.2;
+  the abort's counterexamples are directed cases in `tests/cases`.
+- On run 028's build (not a clean checkout), the ECO's patch stage adds
+  about 450 cells, 40 of them scan flops stitched into the chains, and the
+  whole reroute of the top ended with no violation. The routed trial missed
+  hold on six scan hops into the new counter (12.5 ps at FF, 24.5 ps at
+  SS), because its clock gate drove 32 registers unbuffered. The fix (the
+  gate on a released counter's padded branch with a root and four leaf
+  buffers) was being routed when this was written; its sign-off, the
+  ECO's views and the project's checks on its build have not finished.
+
+**Open for 1.2:** the ECO's `signoff` run and its checks (flat timing,
+routed checks, scan shift, reset simulation, Vt mix, hand-off checks and
+the abstract compared with release 1.1's); the goals on the frozen check's
+figures, which need that run's figures; a clean `make signoff` that builds
+release 1.1 and the ECO together (expected about five hours); and routing
+only what the ECO changed. The ECO still reroutes the whole top (about an
+hour on 14 threads): the router's track assignment lays new wires for every
+guided net, and the one sequence that kept every untouched wire (held nets
+as special wiring) left 21 corner-spacing faults that the router does not
+see (run 031).
+
+**Rebuilds:** the top did not rebuild exactly from one commit (runs 027,
+028, 029). Run 030 found the first stage that differs, the top's global
+route, whose incremental round breaks a tie between two nets by memory
+address; every OpenROAD stage now runs with address space randomization
+off (commit b8bd1d6), and that stage then repeats byte for byte. Two clean
+builds of one commit compared stage by stage have not been run yet, so the
+top database that release 1.1 names will be that of the next clean build.
+
 ## Release 1.1
 
 Release 1.1 is commit cd84036. `make signoff` ran to its end from a
