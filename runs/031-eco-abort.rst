@@ -96,9 +96,8 @@ does not see, for example an M3 patch 18 nm from a held VIA34 pad against
 Not finished
 ------------
 
-Trial 6 was being routed (the third pass of the whole reroute, 1,279
-violations after the second) when this record was written. Its final
-stage, GDS, views, the ECO's ``signoff`` run and the project's checks on
+Trial 6's whole reroute ended with no violation (1,279 after its second
+pass, 0 after its sixth). Its final stage, GDS, views, the ECO's ``signoff`` run and the project's checks on
 its build have not finished, so the ECO has no sign-off figures and its
 configuration has no goals on the frozen check's figures yet. The figures
 of trials 1 to 5 above come from their stage reports (``patch/hold_fast.rpt``

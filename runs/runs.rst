@@ -486,7 +486,7 @@ router's markers.
      -
    * - `031 <031-eco-abort.rst>`_
      - top
-     - release 1.2 ECO on run 028's build: patch stage in six trials, whole reroute of trial 5 with 0 violations and six scan hops short of hold; trial 6 not finished
+     - release 1.2 ECO on run 028's build: patch stage in six trials, whole reroute of trial 5 with 0 violations and six scan hops short of hold; trial 6 routed with 0 violations, its sign-off not finished
      -
      -
      - -12.5 (trial 5)

@@ -37,8 +37,8 @@ What has run, at commit d2adba0 or earlier (see `runs/031-eco-abort.rst`):
   hold on six scan hops into the new counter (12.5 ps at FF, 24.5 ps at
   SS), because its clock gate drove 32 registers unbuffered. The fix (the
   gate on a released counter's padded branch with a root and four leaf
-  buffers) was being routed when this was written; its sign-off, the
-  ECO's views and the project's checks on its build have not finished.
+  buffers) routed with no violation; its final stage, sign-off, the ECO's
+  views and the project's checks on its build had not finished at landing.
 
 **Open for 1.2:** the ECO's `signoff` run and its checks (flat timing,
 routed checks, scan shift, reset simulation, Vt mix, hand-off checks and
