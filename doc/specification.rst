@@ -627,8 +627,51 @@ The ECO is signed off with ``signoff/reduction_engine_eco.toml``. It
 includes the locked limits, with their goals, and the top's common
 settings, as the release's own configuration does. Its ``[frozen]`` table
 holds the ports, pins, pin order, outline, placement and clock tree to
-release 1.1's final database. Fill cells may give way to the new cells, and
-the new registers and their clock gate may join the released clock tree.
+release 1.1's final database. Fill cells may give way to the new cells (the
+check does not count fill), and the new registers, their clock gate and
+its root and leaf buffers may join the released clock tree.
+
+The ECO's goals
+~~~~~~~~~~~~~~~
+
+The ECO's configuration sets goals on the figures of the frozen check.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bar
+     - reason
+   * - ``cells_added``
+     - at most 500
+     - The abort adds 40 registers (the abort flag, seven slot bits and the
+       32-bit count), one clock gate and their decode, carry and read
+       logic: 64 cells more than release 1.1 when the patched RTL is
+       synthesized (35,332 against 35,268). Built from cells on the routed
+       top, the logic also needs a delay cell on each slot bit to the
+       SRAM, on each count bit to the response register and on each new
+       scan hop, five clock buffers below the gate, and what repair adds on
+       new nets. Run 031's routed trial added 446. A patch that needs
+       more than 500 has grown beyond the change.
+   * - ``cells_removed``
+     - 0
+     - Every tap is in front of a released pin, so no released cell is
+       needed for anything else.
+   * - ``cells_resized``
+     - 0
+     - Repair is closed to released cells, so their sizes, and release
+       1.1's timing on paths the change does not touch, stay.
+   * - ``cells_moved``
+     - 0
+     - Released cells are locked while the new ones are legalized. The
+       ``placement`` entry of ``[frozen]`` holds the same.
+   * - ``nets_rerouted``
+     - at most 30,000
+     - The ECO reroutes the whole top, since routing only the touched nets
+       failed (run 031). The router then lays again any net that its
+       first pass meets, so the bar takes in a whole reroute: 60% of the
+       top's 50,275 nets, where run 031's trial moved 24,449. The patch
+       itself touches 559 nets.
 
 The ECO's stages
 ~~~~~~~~~~~~~~~~
@@ -654,7 +697,7 @@ links. Its stages are:
      - the new logic built from cells on release 1.1's final database, placed, stitched into the chains and repaired
    * - route
      - ``eco/abort/route.tcl``
-     - global routes of the touched nets, then detailed routing
+     - global routes of the touched nets; every signal wire taken off and the top routed again in detail on the guides (release 1.1's for untouched nets)
    * - final
      - ``eco/abort/final.tcl``
      - fill, final database, DEF and parasitics
@@ -671,10 +714,12 @@ enable, write, address and data pins each get a gate in front of their
 released nets, and the count is ORed into each bit of the response value
 register's released D net, since release 1.1 reads 0x18 as 0. The counter is
 a new clock gate, 32 scan flops and a carry in groups of four bits. The gate
-hangs on the clock leaf of the response value register. On the padded branch
-of a released counter gate, where the released counters' gates sit, the new
-registers were clocked 90 ps early, because those gates drive their
-registers through two more levels of buffers. Each bit of the abort slot
+takes the padded clock branch of counter 7's gate and drives its registers
+through a root and four leaf buffers, as the tree builder gave the released
+counters. Without those buffers the new registers were clocked 90 ps ahead
+of their neighbours at FF; with the gate on the response register's leaf
+instead, 207 ps behind them at SS, and six scan hops into them missed hold
+by up to 24.5 ps after routing (run 031, first trials). Each bit of the abort slot
 reaches the SRAM's address pins through a delay cell, since the SRAM needs
 50 ps of hold and that path is two gates long.
 
