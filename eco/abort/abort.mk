@@ -27,7 +27,9 @@ $(ECO_SRC)/design.json: $(ECO_SRC)/inputs.sha
 # flow's own scripts take it as a build folder of their own.
 ECO_TOP := $(ECO_BUILD)/reduction_engine
 ECO_START := $(BUILD)/reduction_engine/final/final.odb
-ECO_RELEASE := $(ECO_START) $(BUILD)/reduction_engine/final/final.spef $(BUILD)/reduction_engine/stitch/chains.txt
+# The final stage writes the release's SPEF with its database, so the
+# database stands for both here.
+ECO_RELEASE := $(ECO_START) $(BUILD)/reduction_engine/stitch/chains.txt
 ECO_OPENROAD = LEVEL=reduction_engine BUILD=$(ECO_BUILD) $(OPENROAD)
 
 .PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-views eco-signoff eco-checks \
