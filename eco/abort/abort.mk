@@ -145,7 +145,7 @@ eco-signoff: $(ECO_VIEWS) $(ECO_TOP)/synth/synth.v $(BUILD)/signoff/reduction_sl
 eco-checks: $(ECO_VIEWS) $(SIM_MODELS)
 	@failed=""; \
 	printf 'read_db %s\nsource scripts/vt_mix.tcl\n' $(ECO_TOP)/final/final.odb \
-		| $(OPENROAD) -no_init || failed="$$failed vt"; \
+		| openroad -threads $(THREADS) -no_init -no_splash || failed="$$failed vt"; \
 	LEVEL=reduction_engine ODB=$(ECO_TOP)/final/final.odb BUILD=$(ECO_BUILD) $(OPENROAD) \
 		scripts/check_routed.tcl || failed="$$failed check-routed"; \
 	for run in $(FLAT_TIMING_RUNS); do \
