@@ -93,13 +93,70 @@ one of 49,283 untouched nets' wiring unchanged against the release DEF. But
 does not see, for example an M3 patch 18 nm from a held VIA34 pad against
 20 nm. The ECO therefore keeps the whole reroute.
 
-Not finished
-------------
+Sign-off of trial 6
+-------------------
 
 Trial 6's whole reroute ended with no violation (1,279 after its second
-pass, 0 after its sixth). Its final stage, GDS, views, the ECO's ``signoff`` run and the project's checks on
-its build have not finished, so the ECO has no sign-off figures and its
-configuration has no goals on the frozen check's figures yet. The figures
-of trials 1 to 5 above come from their stage reports (``patch/hold_fast.rpt``
-and ``final/hold_slow.rpt``) on placement estimates and, for trial 5, on
-the routed and extracted top.
+pass, 0 after its sixth). ``make eco-signoff`` then made its final
+database, GDS and views in the same build folder; its first ``signoff``
+run was cut short with the machine's session. A second one ran by hand
+(``signoff run signoff/reduction_engine_eco.toml -j 6``) with the
+configuration of commit 48ab3bd, which lists the gate's root and leaf
+buffers as new clock cells, takes fill off the frozen exceptions and sets
+the goals on the frozen figures. Every check passed but ``record``:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  gatesim      24 of 24 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  electrical   13 of 13 items passed
+   PASS  lvs          7 of 7 items passed
+   PASS  drc          3 of 3 items passed, 1802 s
+   PASS  goals        9 of 9 items passed
+   FAIL  record       18 of 19 items passed
+           fail hold_slack_ns: 0.010965, recorded as -0.024527 (within 0.0222)
+
+The ``record`` check compared the run with trial 5's figures, which an
+earlier ``--record`` run had written into that build folder's copy of
+``runs/signoff.csv``; the repository's table has no row for the ECO yet.
+
+.. code-block:: text
+
+   cells_added 446, cells_removed 0, cells_resized 0, cells_moved 0
+   nets_rerouted 24,449 of the top's 50,275
+   setup at SS +12.7 ps (func), hold at FF +11.0 ps (shift), +12.4 ps (func)
+   clock skew 66.7 ps, port skew 45.0 ps, clock slew 53.5 ps
+   router violations 0, DRC 0, IR drop 1.94%
+   mutants 96.7% (control 95.0%), lines and branches 100%
+
+``make eco-checks`` (the project's own checks on the ECO's build) passed
+every check but the Vt mix, whose command line ended at once with
+OpenROAD's usage: the recipe piped its script into the flow's OpenROAD
+command, which carries ``-exit``. Commit 366e66d calls OpenROAD as the
+release's own Vt check does; run so by hand, the Vt mix showed no SLVT
+cell. The rest, from the log:
+
+.. code-block:: text
+
+   check_routed: 50,274 routed signal nets up to M7, 0 unrouted; utilization 72.93%
+   flat_timing: func SS setup, flat: WNS 12.7 ps (slice alone 29.4, top alone 12.7)
+   flat_timing: func FF hold, flat: WNS 2.4 ps (in u_slice1); top endpoints 12.3 ps
+   flat_timing: shift FF hold, flat: WNS 2.4 ps; top alone 11.2 ps
+   scan_sim: PASS 8 chains of 3444 to 3471 flops, 13887 shift cycles
+   xcheck: PASS in_ready, out_valid and out_sop known in all 605 cycles after reset
+   check_scan: the STIL description agrees with the chain record and simulation
+   check_abstract: abstract and timing models agree with the database
+   same-abstract: the ECO's LEF is byte for byte release 1.1's
+
+Flat hold of 2.4 ps lies inside slice 1, which the ECO does not touch; it
+is release 1.1's figure (run 028). The 40 new registers went into chains 0,
+1 and 2, nearest to their released registers: those grew from 3,449,
+3,445 and 3,445 flops to 3,455, 3,471 and 3,453 (scan simulation of run
+028 and of this build), and the shift grew from 13,805 to 13,887 cycles.
+
+This is trial 6 on run 028's build, not on a clean checkout, so it stands
+for the ECO's design, not for release 1.2's database. The clean build of
+both releases is run 032.

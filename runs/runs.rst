@@ -486,10 +486,10 @@ router's markers.
      -
    * - `031 <031-eco-abort.rst>`_
      - top
-     - release 1.2 ECO on run 028's build: patch stage in six trials, whole reroute of trial 5 with 0 violations and six scan hops short of hold; trial 6 routed with 0 violations, its sign-off not finished
-     -
-     -
-     - -12.5 (trial 5)
+     - release 1.2 ECO on run 028's build: patch stage in six trials, whole reroute of trial 5 with 0 violations and six scan hops short of hold; trial 6 routed with 0 violations and passed every sign-off check but record (an old row in that folder's table), and every project check
+     - +12.7
+     - 0
+     - +11.0
      -
      - 0
      -
