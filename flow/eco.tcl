@@ -254,9 +254,6 @@ foreach net $rerouted {
     }
 }
 global_route -end_incremental -congestion_report_file $reports/congestion.rpt
-if {[info exists full_route_after_repair] && $full_route_after_repair} {
-    global_route -congestion_report_file $reports/congestion_full.rpt
-}
 
 # Detailed route
 # Every signal wire is taken off, and the router routes the block again on

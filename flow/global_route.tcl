@@ -46,9 +46,6 @@ repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
-if {[info exists full_route_after_repair] && $full_route_after_repair} {
-    global_route -congestion_report_file $reports/congestion_full.rpt
-}
 check_placement -verbose
 report_design_area
 write_db $build/$level/grt/grt.odb

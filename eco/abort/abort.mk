@@ -30,10 +30,28 @@ ECO_START := $(BUILD)/reduction_engine/final/final.odb
 # The final stage writes the release's SPEF with its database, so the
 # database stands for both here.
 ECO_RELEASE := $(ECO_START) $(BUILD)/reduction_engine/stitch/chains.txt
+
+# Release 1.1's routed top
+# The ECO applies to release 1.1's database only, and the top's global
+# route does not always rebuild that database exactly: its incremental
+# round breaks ties in an order that changes from run to run (run 032).
+# The patch stage therefore compares the rebuilt database with the SHA-256
+# of release 1.1's (runs 028 and 032) and stops on any other.
+ECO_START_HASH := eco/abort/start.sha256
+define check_start
+	expected=$$(tr -d ' \n' < $(ECO_START_HASH)); \
+	actual=$$(sha256sum < $(1) | cut -d' ' -f1); \
+	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
+		echo "eco: $(1) has SHA-256 $$actual, not release 1.1's $$expected;"; \
+		echo "eco: the ECO applies to release 1.1's database only, which this build did not make again (run 032)"; \
+		exit 1; \
+	fi; \
+	echo "eco: $(1) is release 1.1's database (SHA-256 $$expected)"
+endef
 ECO_OPENROAD = LEVEL=reduction_engine BUILD=$(ECO_BUILD) $(OPENROAD)
 
 .PHONY: eco-synth eco-patch eco-route eco-final eco-gds eco-views eco-signoff eco-checks \
-	eco-check-abstract-fault
+	eco-check-abstract-fault eco-check-start-fault
 
 $(ECO_BUILD)/links.stamp:
 	mkdir -p $(ECO_TOP)/start
@@ -58,10 +76,11 @@ $(ECO_TOP)/synth/synth.v: $(ECO_TOP)/synth/inputs.sha
 eco-patch: $(ECO_TOP)/patch/patch.odb
 
 $(ECO_TOP)/patch/inputs.sha: FORCE eco/abort/patch.tcl flow/reduction_engine/settings.tcl $(PHYSICAL_COMMON) \
-		constraints/reduction_engine.func.sdc $(ECO_RELEASE) $(SLICE_VIEWS) $(ECO_BUILD)/links.stamp
+		constraints/reduction_engine.func.sdc $(ECO_RELEASE) $(ECO_START_HASH) $(SLICE_VIEWS) $(ECO_BUILD)/links.stamp
 	$(call update_stamp)
 
 $(ECO_TOP)/patch/patch.odb: $(ECO_TOP)/patch/inputs.sha
+	@$(call check_start,$(ECO_START))
 	RELEASE_CHAINS=$(BUILD)/reduction_engine/stitch/chains.txt RELEASE_SPEF=$(BUILD)/reduction_engine/final/final.spef \
 		CORNERS="slow fast" $(ECO_OPENROAD) -log $(@D)/patch.log eco/abort/patch.tcl
 
@@ -168,6 +187,18 @@ eco-checks: $(ECO_VIEWS) $(SIM_MODELS)
 		|| failed="$$failed same-abstract"; \
 	if [ -n "$$failed" ]; then echo "eco-checks: failed:$$failed"; exit 1; fi; \
 	echo "eco-checks: every check on the ECO's build passed"
+
+# The start check must refuse a database that is not release 1.1's: here
+# release 1.1's with one byte more
+eco-check-start-fault: $(ECO_START)
+	mkdir -p $(ECO_BUILD)/fault
+	cp $< $(ECO_BUILD)/fault/start.odb
+	printf '\0' >> $(ECO_BUILD)/fault/start.odb
+	@if ( $(call check_start,$(ECO_BUILD)/fault/start.odb) ) > $(ECO_BUILD)/fault/start.log 2>&1; then \
+		cat $(ECO_BUILD)/fault/start.log; echo "the start check passed a changed database"; exit 1; \
+	fi
+	@cat $(ECO_BUILD)/fault/start.log
+	@echo "the start check refused a changed database"
 
 # The abstract comparison must refuse release 1.1's abstract with the pin
 # of in_valid moved by one track

@@ -1,16 +1,5 @@
 # Reduction engine: flow settings by stage
 
-# Global routes after a repair
-# The global router's incremental round breaks ties between the nets it
-# routes again in an order that differs from one run to the next, on one
-# thread as on 14 and with address space randomization off: on one input
-# the top's global route stage gave five different databases in six runs
-# (run 032). A full global route after the round gave the same bytes in
-# five runs, so the stages that repair the top end with one, and
-# the detailed router takes its guides. The slice's stage gave the same
-# bytes in every build and keeps the incremental round's guides.
-set full_route_after_repair 1
-
 # Libraries
 set sram_masters {fakeram7_128x64 fakeram7_64x256}
 

@@ -1,0 +1,122 @@
+032: two builds of 366e66d, and the top's global route
+======================================================
+
+Two clean checkouts of commit 366e66d were built side by side on this
+machine, both on 14 threads with every OpenROAD stage under ``setarch -R``
+(commit b8bd1d6):
+
+- 032a: ``make -j2 signoff THREADS=14 SIGNOFF_CORES=15
+  SLICE_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record``, release 1.1 and the
+  release 1.2 ECO with their sign-off and the project's checks.
+- 032b: ``make -j2 final THREADS=14`` at the lowest scheduling priority,
+  stopped in the top's detailed route once its global route had been
+  compared.
+
+Stage by stage
+--------------
+
+Each stage's input stamp and database, 032a against 032b:
+
+.. code-block:: text
+
+   level   stage       inputs   database
+   slice   synth       same     same
+   slice   floorplan   same     same
+   slice   pdn         same     same
+   slice   scan        same     same
+   slice   place       same     same
+   slice   stitch      same     same
+   slice   cts         same     same
+   slice   grt         same     same
+   slice   route       same     same
+   slice   eco         same     same
+   slice   reroute     same     same
+   slice   final       same     same (DEF too)
+   top     synth       same     same
+   top     floorplan   same     same
+   top     pdn         same     same
+   top     scan        same     same
+   top     place       same     same
+   top     stitch      same     same
+   top     cts         same     same (c28d755c2874)
+   top     grt         same     differs
+
+The two global route databases hold the same DEF (placement and netlist)
+and differ in the guides of 33 nets, every one of them made by the stage
+itself: the repair's buffer nets ``net25986`` to ``net26017`` and the
+clock group pad net ``clk_group_pad_net25985``. The slew report after the
+repair shows it as runs 027 and 028 did: ``wire19872/A`` at 329.90 ps in
+032a and 327.34 ps in 032b. Address space randomization off therefore did
+not remove the difference; run 030's two equal runs under ``setarch -R``
+agreed by chance.
+
+The same stage on one thread
+----------------------------
+
+The global route stage ran four more times on 032a's clock tree database,
+on one thread (``-threads 1`` and ``THREADS=1``; the fourth with the count
+set to one inside the session), one after another or beside other work:
+
+.. code-block:: text
+
+   run                     database       wire19872/A   nets whose guides differ from t1a
+   032a (14 threads)       5e2e6e6beb97   329.90 ps     31
+   032b (14 threads)       634f89e0760c   327.34 ps     33
+   t1a (one thread)        1a5982e20c37   329.90 ps     -
+   t1b (one thread)        1a5982e20c37   329.90 ps     0
+   t1c (one thread)        407a53ad16c0   353.97 ps     26
+   t1d (one thread)        096a43e7cd02   329.90 ps     28
+
+Five different databases in six runs, all with the same DEF. The thread
+count is not the cause either: the incremental round routes again the nets
+that the repairs made, in an order that changes from run to run, and the
+ties between them fall another way. No setting of the flow reaches that
+order, so the cause lies in the tool.
+
+A remedy, and why it is not applied
+-----------------------------------
+
+The stage's first, full global route gave the same guides in every run
+(its slew report, ``electrical_grt.rpt``, was the same in all seven). A
+full global route after the incremental round, whose guides the detailed
+router then takes, made the stage repeat. Five runs of the changed stage
+on 032a's clock tree database, on 14 threads, four of them side by side and
+one in a folder of a longer path, wrote the same bytes:
+
+.. code-block:: text
+
+   run     database
+   t2a     93edb01a810f
+   t2b     93edb01a810f
+   t2c     93edb01a810f
+   t2d     93edb01a810f   (longer folder path)
+   t2e     93edb01a810f   (the scripts of commit 0fdab29)
+
+The full route changes the guides of 23,841 nets against 032a's, and its
+repaired slew report has one more miss (the scan input of
+``u_egress.u_result_fifo.g_side[53].side[9]_reg``, 349.2 ps against 320),
+which would be left to the top's ECO stage as 032a's two misses are.
+
+Commit 0fdab29 applied it to the top's global route and ECO stages, and
+was reverted in the next commit: every later stage of the top starts from
+the guides, so the top it builds is no longer release 1.1's database, and
+release 1.1 is the database that the ECO must be applied to. The remedy is
+kept for the next release that changes the top's database anyway.
+
+The ECO's start
+---------------
+
+032a's top databases are byte for byte those of run 028's build folder, in
+which run 031 made its ECO trials (SHA-256 of ``final/final.odb``
+``336137e2415f...``, the same for the global route, route and ECO stages).
+Of five builds of the top's flow (runs 027, 028, 029, 032a and 032b), two
+gave this database. The patch stage of the ECO now compares the rebuilt
+database with that SHA-256 (``eco/abort/start.sha256``) and stops on any
+other, and ``make eco-check-start-fault`` shows it refusing release 1.1's
+database with one byte appended. A clean ``make signoff`` therefore
+builds release 1.2 only when the top's global route falls the released
+way, and fails with that message otherwise.
+
+The release 1.2 ECO's own routing (``eco/abort/route.tcl``) routes its
+touched nets in an incremental round too. 032a's ECO starts from the same
+database as run 031's trial 6, so their ECO databases are compared below.
