@@ -607,7 +607,7 @@ The chip team must take these views of the top again:
    * - SPEF
      - every wire routed again
    * - STIL
-     - the 40 new registers are in the chains, so some chains are longer
+     - the 40 new registers are in chains 0, 1 and 2, which grow from 3,449, 3,445 and 3,445 flops to 3,455, 3,471 and 3,453 (run 031)
 
 The SDC of each mode and the LEF stay as they are. The new registers are
 scan flops, each in front of the released chain register nearest to it.
@@ -622,6 +622,10 @@ Three points concern the switch and later releases:
   ``WORKER_COUNT`` write or a reset forgets it, for every slot at once. A
   new job on a slot must start with the round bit after that of the slot's
   last result, as a continuing job does. Release 1.2 leaves this open.
+- The ECO applies to release 1.1's routed top only. The top's global
+  route does not always rebuild that database from the same commit (run
+  032), so ``make`` checks the rebuilt top against release 1.1's SHA-256
+  before the ECO and stops on any other database.
 - Release 1.1 has no spare cells. The release 1.2 ECO places its new cells
   where fill cells were, and any later fix to the engine will need new base
   layers as well, not a metal change alone.

@@ -735,8 +735,13 @@ The abort enters the slot protocol's Murphi model before the RTL patch, and
 ``make model`` checks that model twice, as release 1.1 with the abort off
 and as release 1.2 with it on. The slice pipeline model is unchanged,
 because the slices are unchanged. A restarted round enters them with
-``first`` set, which that model already has (see Model checking). No run
-of the ECO has reached sign-off yet (run 031 records its trials).
+``first`` set, which that model already has (see Model checking). Run
+031 records the ECO's trials and run 032 its clean build.
+
+The ECO's patch stage starts only from release 1.1's database: it compares
+the rebuilt top's SHA-256 with the released one's (``eco/abort/start.sha256``)
+and stops on any other, since the top's global route does not always make
+the same database again (run 032).
 
 Arithmetic
 ----------
