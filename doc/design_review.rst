@@ -169,8 +169,8 @@ The review of the release 1.2 plan has its own table below.
    * - D1
      - Release 1.1 does not rebuild exactly from one commit: three clean runs gave first detailed-route passes of 19,070, 18,886 and 12,924 violations and hold at FF of +11.1 and +4.0 ps, so a later rebuild can fail and an ECO has no fixed database to start from.
      - serious
-     - The first stage that differs is the top's global route: its incremental round routes the nets that the repairs made in an order that changes from run to run, with address space randomization off and on one thread as on 14. No flow setting reaches that order. A full global route after the round makes the stage repeat, but changes release 1.1's database, so it is kept for a later release. The ECO instead starts only from release 1.1's database, checked by its SHA-256, and stops on any other.
-     - run 030 (stage databases of two builds); run 032 (two clean builds of 366e66d compared stage by stage, the stage run four times on one thread, the remedy five times, the start check and its fault target)
+     - The first stage that differs is the top's global route: the router lays the nets that the stage's repairs made another way from run to run, with address space randomization off and on one thread as on 14, and a full global route after the incremental round did not repeat in a clean build either. No flow setting was found that reaches it, and it is listed as the tool's. The ECO starts only from release 1.1's database, checked by its SHA-256, and stops on any other.
+     - run 030 (stage databases of two builds); run 032 (two clean builds of 366e66d compared stage by stage, the stage run four times on one thread, the full route five times by hand and once in a clean build, the start check and its fault target)
    * - D2
      - The ECO reroutes the whole top, so a functional ECO moves every net.
      - minor

@@ -11,6 +11,8 @@ machine, both on 14 threads with every OpenROAD stage under ``setarch -R``
 - 032b: ``make -j2 final THREADS=14`` at the lowest scheduling priority,
   stopped in the top's detailed route once its global route had been
   compared.
+- 032c: the same as 032b for commit 0fdab29 (below), stopped after the
+  top's global route.
 
 Stage by stage
 --------------
@@ -68,20 +70,20 @@ set to one inside the session), one after another or beside other work:
    t1d (one thread)        096a43e7cd02   329.90 ps     28
 
 Five different databases in six runs, all with the same DEF. The thread
-count is not the cause either: the incremental round routes again the nets
-that the repairs made, in an order that changes from run to run, and the
-ties between them fall another way. No setting of the flow reaches that
-order, so the cause lies in the tool.
+count is not the cause either: the router lays the nets that the repairs
+made another way from one run to the next, on the same netlist and
+placement. No setting of the flow was found that reaches it, so the cause
+is listed as the tool's.
 
-A remedy, and why it is not applied
------------------------------------
+A remedy that did not hold
+--------------------------
 
-The stage's first, full global route gave the same guides in every run
-(its slew report, ``electrical_grt.rpt``, was the same in all seven). A
-full global route after the incremental round, whose guides the detailed
-router then takes, made the stage repeat. Five runs of the changed stage
-on 032a's clock tree database, on 14 threads, four of them side by side and
-one in a folder of a longer path, wrote the same bytes:
+The stage's first, full global route gave the same slew report
+(``electrical_grt.rpt``) in all seven runs, so a full global route after
+the incremental round, whose guides the detailed router would then take,
+was tried. Five runs of the changed stage on 032a's clock tree database,
+on 14 threads, four of them side by side and one in a folder of a longer
+path, all started by hand, wrote the same bytes:
 
 .. code-block:: text
 
@@ -92,16 +94,21 @@ one in a folder of a longer path, wrote the same bytes:
    t2d     93edb01a810f   (longer folder path)
    t2e     93edb01a810f   (the scripts of commit 0fdab29)
 
-The full route changes the guides of 23,841 nets against 032a's, and its
-repaired slew report has one more miss (the scan input of
-``u_egress.u_result_fifo.g_side[53].side[9]_reg``, 349.2 ps against 320),
-which would be left to the top's ECO stage as 032a's two misses are.
+Commit 0fdab29 applied it to the top's global route and ECO stages, and a
+clean build of 0fdab29 was started under make (032c, lowest priority). Its
+databases equalled 032a's up to the clock tree, and its global route stage
+wrote ``cde4b652b407``: the same DEF and the same slew reports as t2a to
+t2e, with the guides of the same 33 nets laid another way. The full route
+routes those nets differently from run to run as well, so it does not
+remove the cause, and 032c was stopped. Something of the process that
+neither the thread count nor the folder path sets (the environment that
+make passes is one candidate, not tested) decides how the router breaks
+those ties.
 
-Commit 0fdab29 applied it to the top's global route and ECO stages, and
-was reverted in the next commit: every later stage of the top starts from
-the guides, so the top it builds is no longer release 1.1's database, and
-release 1.1 is the database that the ECO must be applied to. The remedy is
-kept for the next release that changes the top's database anyway.
+Commit 0fdab29 was reverted in the next commit, for that reason and
+because it would have changed every later stage of the top, so that the
+top built would no longer be release 1.1's database, to which the ECO must
+be applied.
 
 The ECO's start
 ---------------
