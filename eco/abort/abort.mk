@@ -151,6 +151,17 @@ $(ECO_TOP)/views/reduction_engine.stil: $(ECO_TOP)/views/scan.sha
 
 views: $(ECO_VIEWS)
 
+# Picture of the ECO's routed top, for the documents
+$(ECO_TOP)/final/routed.png: $(ECO_TOP)/final/final.odb scripts/routed_image.tcl
+	LEVEL=reduction_engine BUILD=$(ECO_BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/routed_image.tcl
+
+images: doc/images/reduction_engine_eco_routed.png
+
+doc/images/reduction_engine_eco_routed.png: $(ECO_TOP)/final/routed.png
+	mkdir -p $(@D)
+	convert -limit thread $(THREADS) $< -resize 33.334% -strip -colors 32 $@
+	test $$(stat -c %s $@) -lt 300000 || { rm -f $@; echo "$@ exceeds 300 kB"; exit 1; }
+
 # Sign-off of the ECO and the project's own checks on its build
 ECO_NETLISTS = $(ECO_TOP)/views/reduction_engine.v $(BUILD)/reduction_slice/views/reduction_slice.v
 
