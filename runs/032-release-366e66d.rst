@@ -127,3 +127,73 @@ way, and fails with that message otherwise.
 The release 1.2 ECO's own routing (``eco/abort/route.tcl``) routes its
 touched nets in an incremental round too. 032a's ECO starts from the same
 database as run 031's trial 6, so their ECO databases are compared below.
+
+Release run (032a)
+------------------
+
+032a started at 13:05 and had both releases' databases and views at
+17:44, on 14 threads beside 032b, 032c and the stage runs above.
+
+Release 1.1. Every database of both levels, from synthesis to the final
+stage, was byte for byte that of run 028's build folder (the top's global
+route ``5e2e6e6beb97``, final ``336137e2415f``); the GDS differ only in
+the stream's date stamps. ``signoff`` gave SIGNOFF PASS at both levels:
+
+.. code-block:: text
+
+   SIGNOFF PASS reduction_slice: 27 passed
+   SIGNOFF PASS reduction_engine: 28 passed
+   slice: setup +29.5 ps at SS, hold +13.4 ps at FF, clock-pin slew 33.1 ps
+   top:   setup +7.7 ps at SS, hold +11.1 ps at FF, clock-pin slew 56.5 ps,
+          port registers within 44.6 ps of the mean arrival, IR drop 1.94%
+
+The figures equal run 028's, written again to ``runs/signoff.csv``
+without a change, but for the top's port registers: 44.6 ps from the mean
+arrival against 37.9 ps in run 028, on the same database, since the
+slices' timing models of 2f6a849 carry their registers' own clock tree
+paths, which enter the mean.
+
+Release 1.2. The ECO started from that database, so from the same one as
+run 031's trial 6, and wrote the same bytes as trial 6 at every stage:
+patch (``new_cells.txt``, fill list, chain record, database), route and
+final (``1d184857374f``), LEF, netlist, Liberty and STIL; SPEF and GDS
+differ only in their date stamps. Its route stage took 61 minutes, 58 of
+them in detailed routing (19,382 violations after the first pass, 2,091
+after the second, as in trial 6; peak 23 GB).
+``make eco-checks`` ran by hand on 032a's build once the ECO's views were
+written, and passed:
+
+.. code-block:: text
+
+   vt: LVT 3.5%, RVT 96.5%, SLVT 0
+   check_routed: 50,274 routed signal nets up to M7, 0 unrouted; meets every target
+   flat_timing: func SS setup, flat: WNS 12.7 ps; func and shift FF hold, flat: WNS 2.4 ps
+   scan_sim: PASS 8 chains of 3444 to 3471 flops, 13887 shift cycles
+   xcheck: PASS in_ready, out_valid and out_sop known in all 605 cycles after reset
+   check_scan, check_abstract: agree; the ECO's LEF equals release 1.1's
+   eco-checks: every check on the ECO's build passed
+
+A first ``signoff`` run started by hand beside make found no patched
+sources (``build/eco/src``), which make writes only for ``eco-signoff``,
+and was stopped. The make run's own ``signoff`` on the ECO's configuration
+gave:
+
+.. code-block:: text
+
+   PASS  frozen       7 of 7 items passed
+   PASS  equiv        6 of 6 items passed
+   PASS  bench        16 of 16 items passed
+   PASS  slack        36 of 36 items passed
+   PASS  drc          3 of 3 items passed
+   PASS  goals        9 of 9 items passed
+   N/A   record       17 figures were written to runs/signoff.csv, not compared
+   SIGNOFF PASS reduction_engine_eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+
+   cells_added 446, cells_removed 0, cells_resized 0, cells_moved 0, nets_rerouted 24,449
+   setup +12.7 ps at SS, hold +11.0 ps at FF (shift), clock-pin slew 53.5 ps
+   port registers within 45.0 ps of the mean, DRC 0, router violations 0, IR drop 1.94%
+
+The figures are trial 6's, as its database is. The ECO's rows in
+``runs/signoff.csv`` come from this run. The make run then ran
+``eco-checks`` again and had not ended when these figures were taken, so
+its exit status is not recorded here.

@@ -494,3 +494,13 @@ router's markers.
      - 0
      -
      -
+   * - `032 <032-release-366e66d.rst>`_
+     - top
+     - two clean builds of 366e66d: the same databases up to the top's clock tree, apart at its global route (33 nets' guides) on 14 threads, on one thread and with a full global route after repair; 032a rebuilt release 1.1's databases byte for byte, SIGNOFF PASS at both levels; every ECO stage the same bytes as run 031's trial 6, SIGNOFF PASS on the ECO (446 cells added, 24,449 nets rerouted, setup +12.7 ps, hold +11.0 ps)
+     - +7.7
+     - 0
+     - +11.1
+     - 0
+     - 0
+     -
+     -

@@ -16,6 +16,23 @@ reduction_engine,setup_slack_ns,0.007693
 reduction_engine,synth_cells,35268
 reduction_engine,timed_endpoints,55530
 reduction_engine,wire_length_um,588892
+reduction_engine_eco,bench_ingress_flits_per_kcycle,1000
+reduction_engine_eco,bench_lanes,32
+reduction_engine_eco,bench_result_latency_cycles,17
+reduction_engine_eco,cell_area_um2,7303.02
+reduction_engine_eco,core_area_um2,119822
+reduction_engine_eco,die_area_um2,121774
+reduction_engine_eco,excepted_endpoints,62
+reduction_engine_eco,exceptions,5
+reduction_engine_eco,hold_slack_ns,0.010965
+reduction_engine_eco,ingress_flits_per_kcycle_at_32_lanes,1000
+reduction_engine_eco,multicycles,3
+reduction_engine_eco,period_ns,1.111
+reduction_engine_eco,power_mw,152.454
+reduction_engine_eco,setup_slack_ns,0.012724
+reduction_engine_eco,synth_cells,35332
+reduction_engine_eco,timed_endpoints,55733
+reduction_engine_eco,wire_length_um,593412
 reduction_slice,bench_ingress_flits_per_kcycle,1000
 reduction_slice,bench_lanes,32
 reduction_slice,bench_result_latency_cycles,17

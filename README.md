@@ -10,7 +10,7 @@ hardened slices, and is placed eight times on the switch.
 
 ![Routed top level, run 028](doc/images/reduction_engine_routed.png)
 
-## Release 1.2 (in progress, not signed off)
+## Release 1.2 (signed off, run 032a)
 
 Release 1.2 adds a per-slot abort: a write to `SLOT_ABORT` (0x02) ends one
 slot's open round without a result and leaves the other 127 slots alone,
@@ -23,47 +23,88 @@ names of released registers and SRAM pins. The slices, the top's pins, pin
 order, outline and abstract stay release 1.1's. The plan, its design review
 and its Murphi model are in the specification, `doc/design_review.rst` and
 `doc/model_checking.rst`; the chip team's part is in the integration notes.
+The ECO is signed off with `signoff/reduction_engine_eco.toml`, which
+includes the locked limits, holds ports, pins, pin order, outline,
+placement and clock tree to release 1.1's database (`[frozen]`), proves the
+patched top against the resynthesized patched RTL, and sets goals on the
+frozen figures, with their reasons in the specification ("The ECO's
+goals").
 
-What has run, at commit d2adba0 or earlier (see `runs/031-eco-abort.rst`):
+![Routed top of release 1.2, run 032a](doc/images/reduction_engine_eco_routed.png)
+
+What has run:
 
 - The patched copy passes `signoff run signoff/reduction_engine_eco.toml
   --only lock,design,bench,coverage,mutants` (twelve bench runs, the abort
-  run among them), and CI runs the same.
-- `make model` checks the slot protocol as release 1.1 and as release 1.2;
-  the abort's counterexamples are directed cases in `tests/cases`.
-- On run 028's build (not a clean checkout), the ECO's patch stage adds
-  about 450 cells, 40 of them scan flops stitched into the chains, and the
-  whole reroute of the top ended with no violation. The routed trial missed
-  hold on six scan hops into the new counter (12.5 ps at FF, 24.5 ps at
-  SS), because its clock gate drove 32 registers unbuffered. The fix (the
-  gate on a released counter's padded branch with a root and four leaf
-  buffers) routed with no violation; its final stage, sign-off, the ECO's
-  views and the project's checks on its build had not finished at landing.
+  run among them), and CI runs the same. `make model` checks the slot
+  protocol as release 1.1 and as release 1.2; the abort's counterexamples
+  are directed cases in `tests/cases`.
+- Run 031, trial 6, on run 028's build folder: the whole `signoff` run of
+  the ECO's configuration (commit 48ab3bd) passed every check but `record`,
+  which compared it with an older trial's row in that folder's own table.
+  446 cells added, none removed, resized or moved, 24,449 of the top's
+  50,275 nets rerouted; setup +12.7 ps at SS, hold +11.0 ps at FF; DRC and
+  LVS clean; the LEF abstract byte for byte release 1.1's. The project's
+  checks on that build passed: flat timing (setup +12.7 ps, hold +2.4 ps
+  inside slice 1, as in release 1.1), routed checks, scan shift through the
+  eight chains (40 new registers in chains 0 to 2), reset simulation, the
+  STIL and timing-model checks, and the Vt mix (no SLVT; run by hand after
+  its command line was fixed in 366e66d).
+- Run 032a, a clean `make signoff` of 366e66d: release 1.1's databases
+  came out byte for byte those of run 028 (SIGNOFF PASS at both levels,
+  same figures), so the ECO started from the released database, and every
+  ECO stage wrote the same bytes as run 031's trial 6 (patch, route, final
+  database, LEF, netlist, Liberty, STIL; SPEF and GDS apart from their date
+  stamps). The project's checks on the ECO's build (`make eco-checks`)
+  passed: flat setup +12.7 ps and hold +2.4 ps, routed checks, scan shift
+  through the eight chains, reset simulation, STIL and model checks, the
+  LEF equal to release 1.1's, no SLVT cell. The ECO's `signoff` run gave
+  **SIGNOFF PASS reduction_engine_eco** (29 passed; lock, antenna,
+  rebuilt and faults not applicable, record written): 446 cells added,
+  none removed, resized or moved, 24,449 of the top's 50,275 nets
+  rerouted; setup +12.7 ps at SS, hold +11.0 ps at FF (shift), clock-pin
+  slew 53.5 ps, port registers within 45.0 ps of the mean, DRC and LVS
+  clean, IR drop 1.94%, mutants 96.7% (control 95.0%). The make run's
+  own `eco-checks` and its final status came after this commit's figures
+  were taken; the same checks had passed by hand on the same build.
 
-**Open for 1.2:** the ECO's `signoff` run and its checks (flat timing,
-routed checks, scan shift, reset simulation, Vt mix, hand-off checks and
-the abstract compared with release 1.1's); the goals on the frozen check's
-figures, which need that run's figures; a clean `make signoff` that builds
-release 1.1 and the ECO together (expected about five hours); and routing
-only what the ECO changed. The ECO still reroutes the whole top (about an
-hour on 14 threads): the router's track assignment lays new wires for every
-guided net, and the one sequence that kept every untouched wire (held nets
-as special wiring) left 21 corner-spacing faults that the router does not
-see (run 031).
+**Open for 1.2:** a clean `make signoff` builds release 1.2 only when the
+top's global route falls the released way (see Rebuilds); and routing
+only what the ECO changed: the ECO
+reroutes the whole top (about 65 minutes on 14 threads), since the
+router's track assignment lays new wires for every guided net, and the one
+sequence that kept every untouched wire (held nets as special wiring) left
+21 corner-spacing faults that the router does not see (run 031).
 
-**Rebuilds:** the top did not rebuild exactly from one commit (runs 027,
-028, 029). Run 030 found the first stage that differs, the top's global
-route, whose incremental round breaks a tie between two nets by memory
-address; every OpenROAD stage now runs with address space randomization
-off (commit b8bd1d6), and that stage then repeats byte for byte. Two clean
-builds of one commit compared stage by stage have not been run yet, so the
-top database that release 1.1 names will be that of the next clean build.
+**Rebuilds:** the top does not always rebuild exactly from one commit. In
+run 032 two clean builds of 366e66d agreed byte for byte at every slice
+stage and every top stage up to the clock tree, and parted at the top's
+global route, where the router lays the 33 nets that the stage's repairs
+make another way from run to run: with address space randomization off
+(commit b8bd1d6), on one thread as on 14, and with a full global route
+after the incremental round (tried in 0fdab29 and reverted). No flow
+setting was found that reaches it, so it is listed as the tool's. Of five
+builds of the top's flow (runs 027, 028, 029, 032a, 032b), runs 028 and
+032a gave the same top database, release 1.1's. The ECO applies to that
+database only: its patch stage checks the rebuilt top against release
+1.1's SHA-256 (`eco/abort/start.sha256`) and stops with a message on any
+other, and `make eco-check-start-fault` shows the check refusing a changed
+database. A clean `make signoff` therefore builds release 1.2 only when
+the top's global route falls the released way.
 
 ## Release 1.1
 
 Release 1.1 is commit cd84036. `make signoff` ran to its end from a
 clean checkout of it in 3 h 11 min (run 028, `runs/028-release-cd84036.rst`)
-and gave **SIGNOFF PASS at both levels**. The project's own checks passed
+and gave **SIGNOFF PASS at both levels**. Run 032a, a clean checkout of
+366e66d (whose release 1.1 stages differ from cd84036's only in the
+timing models' clock tree paths, 2f6a849, and in running under
+`setarch -R`),
+rebuilt the same slice and top databases byte for byte and gave SIGNOFF
+PASS at both levels again, with the same figures but one: the top's port
+registers lie within 44.6 ps of the mean arrival (37.9 ps in run 028),
+since the slices' timing models of 2f6a849 bring their registers' own
+clock tree into the mean. The project's own checks passed
 on the same build: flat timing across both levels, the routed checks, the
 scan shift simulation through all eight chains, the four-state reset
 simulation, the Vt mix and the hand-off checks. `make views` built every
@@ -80,7 +121,9 @@ writes them again from the registers' arrivals, and the hand-off check now
 refuses a minimum above its maximum. On run 028's build (run 028b, not a
 clean checkout) only the timing models were written again, and they read
 697.1 to 884.5 ps at SS and 462.6 to 595.8 ps at FF; the hand-off checks
-passed. The chip team should take the top's models of 2f6a849 or later.
+passed. Run 032a, a clean checkout of 366e66d, built them and passed the
+hand-off checks. The chip team should take the top's models of 2f6a849 or
+later.
 
 Release 1.0 (commit 9e808e2, run 024) had the slice signed off and the top
 not, for two placement repeaters 1.6 and 0.1 ps over the slew limit, and
@@ -97,12 +140,12 @@ on the way are recorded in `runs/`.
 `rtl/`. Later RTL changes need a reason from a report, a review or a
 failing test.
 
-| target | limit | measured (run 028, commit cd84036) | source |
+| target | limit | measured (run 028, commit cd84036; run 032a rebuilt the same databases) | source |
 |---|---|---|---|
 | core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.5 ps; top +7.7 ps | sign-off |
 | hold at FF, func and shift | >= 0 | slice +13.4 ps; top +11.1 ps | sign-off |
 | clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.1 ps; top 56.5 ps | sign-off |
-| port registers from the mean clock arrival | 55.6 ps | slice 29.6 ps; top 37.9 ps | sign-off |
+| port registers from the mean clock arrival | 55.6 ps | slice 29.6 ps; top 44.6 ps (run 032a, with the slices' timing models of 2f6a849; 37.9 ps in run 028) | sign-off |
 | top clock insertion (mean of the top's registers) | | 810 ps at SS, 627 at TT, 519 at FF | sign-off |
 | slew at SS | 320 ps | slice within; top 299.6 ps worst | sign-off |
 | flat timing across both levels | >= 0 | setup +7.7 ps at SS, hold +2.4 ps at FF | `make flat-timing` |
@@ -126,23 +169,19 @@ failing test.
 | DRC and LVS | clean | both clean | sign-off |
 | scan | 8 chains | 8 chains of 3,444 to 3,449 flops shifted through | `make scan-sim`, `make check-handoff` |
 | power (workload, TT) | | slice 31.5 mW; top 152.4 mW (estimate, typical-only SRAM models) | sign-off |
-| `make signoff` from a clean checkout | about 5 h | 3 h 11 min on 14 threads | run 028 |
+| `make signoff` from a clean checkout | about 5 h | release 1.1: 3 h 11 min on 14 threads (run 028); with the release 1.2 ECO, its databases and views in 4 h 38 min and its sign-off at 5 h 17 min on 14 threads, beside other runs (run 032a) | runs 028, 032a |
 
 Open items:
 
-- The top's timing models of commit cd84036 give clock tree paths that
-  do not follow the tree (486.9 ps minimum above 394.8 ps maximum at FF,
-  run 028). Commit 2f6a849 corrects them (see After 1.1); no clean
-  checkout of it has run `make signoff` yet.
 - The ECO still routes the whole top again (50 min in run 028): four ways
   of keeping the unchanged nets' wires (guides kept or taken off, the
   incremental round started before or after the repairs) each ran the
   router's first pass on the slice to 850,000 violations or more, and two
   ended in a segmentation fault (runs 024 and 025).
-- The top's detailed route does not repeat exactly on 14 threads: run 028
-  began at 18,886 violations where run 027 began at 19,070 on the same
-  scripts, and its setup at SS came out +7.7 ps where run 027c, with the
-  same ECO on run 027's route, gave +13.4 ps.
+- The top's global route does not always repeat (run 032; see Rebuilds
+  under Release 1.2): two of five builds of the top's flow gave release
+  1.1's database. The cause is listed as the tool's; the ECO checks its
+  start database by SHA-256.
 - The ECO's own slew report, taken in its session after the extraction is
   read back, showed stale figures in run 027c; sign-off's figures were
   right.
