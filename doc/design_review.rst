@@ -189,11 +189,12 @@ A1 to A8 are the findings of a review of the release 1.2 plan, the
 per-slot abort (``SLOT_ABORT`` at 0x02 and ``ABORTS`` at 0x18). The review
 was given only the requirements and the plan. Each fix below is now stated
 in the specification (Per-slot abort) or the interface. The model check
-of A7 is given in the specification (Model checking). No run of release
-1.2's testbench or of the ECO is recorded yet, and the rows that rest on
-them say to be run. The bench run ``abort`` is the testbench started with
-``+test=abort``, and its cases are the ``abort_*`` files of
-``tests/cases``.
+of A7 is given in the specification (Model checking). The bench run
+``abort`` is the testbench started with ``+test=abort``; the ``abort_*``
+and ``murphi_abort_*`` files of ``tests/cases`` run in the bench run
+``cases`` (``tests/cases/index_abort``). Both passed in the ECO's sign-off
+of runs 031 and 032a (bench, 16 of 16 runs), on the RTL and on the
+netlists.
 
 .. list-table::
    :header-rows: 1
@@ -208,22 +209,22 @@ them say to be run. The bench run ``abort`` is the testbench started with
      - The architecture plan reads the bitmap at the header, with a bypass from the write-back register, and the specification at payload flit 0 without one. With the bypass, P (slot 9, worker 2), an abort of slot 9 and Q (slot 9, worker 0) come back to back. Q's read takes workers 0 and 2 from the bypass, Q is dropped as a duplicate, and the restart adds onto the aborted partial. With the read at the header, Q's address is sampled at the edge of the zero write.
      - serious
      - The specification states the built design's edge. The bitmap is read while payload flit 0 is in the input register, at the slot registered from the header. For a packet right behind an abort that is one edge after the zero. There is no bypass, since every write-back lands in the cycle after payload flit 3, before any later read. The architecture plan's bypass was not needed.
-     - bench run ``abort``, P(s, w), abort of s and Q(s, w) back to back (``abort_restart_next_cycle``), which must show Q accepted as first, 0x12 unchanged and a result of the restarted round only. To be run.
+     - bench run ``abort``, P(s, w), abort of s and Q(s, w) back to back (``abort_restart_next_cycle``), which must show Q accepted as first, 0x12 unchanged and a result of the restarted round only. Passed (runs 031, 032a).
    * - A2
      - The plan says that a late retransmission of the round completed before the abort is still dropped as stale. It is stale only until the restarted round completes, as in release 1.1 with the window counted from the restart.
      - minor
      - The specification and the interface state the window.
-     - bench run ``abort``, late retransmission (``abort_stale_retransmission``). To be run.
+     - bench run ``abort``, late retransmission (``abort_stale_retransmission``). Passed (runs 031, 032a).
    * - A3
      - An abort that meets the completion of its round finds no open round, and restart packets with the same bit are stale. The software cannot tell which came first.
      - minor
      - No new register. Output order is input order, so every result of a round completed before the abort leaves ahead of the response to a read sent after it. The software writes the abort and then a read. A result for (s, b) ahead of the response means that the round completed and needs no restart, and otherwise it restarts with bit b. An abort of a slot with no open round changes nothing but ``ABORTS``.
-     - bench run ``abort``, completing packet in flight with a read after the abort (``abort_restart_after_completion``). To be run.
+     - bench run ``abort``, completing packet in flight with a read after the abort (``abort_restart_after_completion``). Passed (runs 031, 032a).
    * - A4
      - A packet of the failed worker that is still upstream arrives after the abort and is accepted as the first of the restarted round.
      - minor
      - No RTL change. The switch's recovery software must fence and drain the failed worker's path, and every path of the job, before it writes the abort. The interface and the integration notes state it as a requirement on the switch.
-     - bench run ``abort``, a late packet of the aborted round taken as a contribution (``abort_late_packet``), which shows the documented behaviour. To be run.
+     - bench run ``abort``, a late packet of the aborted round taken as a contribution (``abort_late_packet``), which shows the documented behaviour. Passed (runs 031, 032a).
    * - A5
      - A single slot cannot drop its last completed round, so a new job on the slot that starts at the recorded bit is dropped as stale.
      - minor
@@ -233,17 +234,17 @@ them say to be run. The bench run ``abort`` is the testbench started with
      - The plan's case of an abort while a result of s is in the result FIFO cannot happen as written. Once the FIFO holds a flit, ``in_ready`` is low until it is empty.
      - minor
      - Reworded as two cases. An abort accepted before the result reaches the FIFO leaves the result unchanged, and an abort offered while ``in_ready`` is low is held at the pins and accepted after the FIFO drains.
-     - bench run ``abort`` with ``out_ready`` low. To be run, and none of the ``abort_*`` cases holds ``out_ready`` low yet.
+     - bench run ``abort``, its back-pressure part, which holds ``out_ready`` low around the abort; none of the ``abort_*`` cases does. Passed (runs 031, 032a).
    * - A7
      - The abort is added to the round bit's replay protocol without a model check.
      - serious
      - The slot protocol's Murphi model gets the abort message before the RTL patch, and ``make model`` checks it for release 1.1 and release 1.2. The slice pipeline model is unchanged, because the slices are unchanged and a restarted round enters them with ``first`` set, which that model already has.
-     - ``make model`` and ``make model-findings`` on the slot protocol with the abort (specification, Model checking). The counterexamples are cases (``murphi_abort_*``) of the bench run ``abort``, to be run.
+     - ``make model`` and ``make model-findings`` on the slot protocol with the abort (specification, Model checking). The counterexamples are cases (``murphi_abort_*``) of the bench run ``cases``; passed (runs 031, 032a).
    * - A8
      - The plan names neither the ECO's sign-off configuration nor how the 40 new flops enter the scan chains.
      - minor
      - The configuration is ``signoff/reduction_engine_eco.toml``, with the locked limits and their goals included and a ``[frozen]`` table. Each new register enters the chain in front of the released chain register nearest to it, so each chain grows by the number that lands in it, recorded in the chain record and the run record.
-     - the ECO's frozen check in ``signoff`` and its scan shift simulation. To be run.
+     - the ECO's frozen check in ``signoff`` and its scan shift simulation; both passed (runs 031, 032a: 40 new registers in chains 0 to 2).
 
 The review also found three points that the plan left open, and each is
 now decided in the specification and the interface. The sentence that
