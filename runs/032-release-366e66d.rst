@@ -195,5 +195,5 @@ gave:
 
 The figures are trial 6's, as its database is. The ECO's rows in
 ``runs/signoff.csv`` come from this run. The make run then ran
-``eco-checks`` again and had not ended when these figures were taken, so
-its exit status is not recorded here.
+``eco-checks`` again, which passed, and ended at 18:33 after 5 h 28 min
+with "make signoff: every level and check passed" and status 0.

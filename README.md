@@ -64,9 +64,8 @@ What has run:
   none removed, resized or moved, 24,449 of the top's 50,275 nets
   rerouted; setup +12.7 ps at SS, hold +11.0 ps at FF (shift), clock-pin
   slew 53.5 ps, port registers within 45.0 ps of the mean, DRC and LVS
-  clean, IR drop 1.94%, mutants 96.7% (control 95.0%). The make run's
-  own `eco-checks` and its final status came after this commit's figures
-  were taken; the same checks had passed by hand on the same build.
+  clean, IR drop 1.94%, mutants 96.7% (control 95.0%). `make signoff`
+  ended with "every level and check passed" and status 0 after 5 h 28 min.
 
 **Open for 1.2:** a clean `make signoff` builds release 1.2 only when the
 top's global route falls the released way (see Rebuilds); and routing
@@ -169,7 +168,7 @@ failing test.
 | DRC and LVS | clean | both clean | sign-off |
 | scan | 8 chains | 8 chains of 3,444 to 3,449 flops shifted through | `make scan-sim`, `make check-handoff` |
 | power (workload, TT) | | slice 31.5 mW; top 152.4 mW (estimate, typical-only SRAM models) | sign-off |
-| `make signoff` from a clean checkout | about 5 h | release 1.1: 3 h 11 min on 14 threads (run 028); with the release 1.2 ECO, its databases and views in 4 h 38 min and its sign-off at 5 h 17 min on 14 threads, beside other runs (run 032a) | runs 028, 032a |
+| `make signoff` from a clean checkout | about 5 h | release 1.1: 3 h 11 min on 14 threads (run 028); with the release 1.2 ECO, 5 h 28 min on 14 threads, beside other runs (run 032a) | runs 028, 032a |
 
 Open items:
 
