@@ -19,7 +19,6 @@ include flow/physical.mk
 include flow/checks.mk
 include flow/handoff.mk
 -include murphi/model.mk
-include eco/abort/abort.mk
 
 # Vt mix of every netlist and placed database
 check-vt: synth place-reduction_slice
@@ -29,10 +28,9 @@ check-vt: synth place-reduction_slice
 		| openroad -threads $(THREADS) -no_init -no_splash
 
 # Full sign-off: every level from RTL to GDS and views, then signoff on the
-# slice and the top, the project's own checks, and the release 1.2 ECO with
-# its checks. Every step runs, and the target fails at the end if any of them
-# failed. Under make -j2 the slice's sign-off runs beside the top's flow, on
-# SLICE_SIGNOFF_CORES of its own, and the top's beside the ECO's routing.
+# slice and the top and the project's own checks. Every step runs, and the
+# target fails at the end if any of them failed. Under make -j2 the slice's
+# sign-off runs beside the top's flow, on SLICE_SIGNOFF_CORES of its own.
 SIGNOFF_CORES ?= 8
 SLICE_SIGNOFF_CORES ?= 4
 # A release run adds --record, which writes each level's figures to
@@ -67,7 +65,6 @@ signoff: gds views $(BUILD)/signoff/reduction_slice.status $(BUILD)/signoff/redu
 	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck check-handoff; do \
 		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \
 	done; \
-	$(MAKE) eco-signoff || failed="$$failed eco-signoff"; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 
@@ -87,9 +84,6 @@ ci-function:
 		-j $(CI_CORES) --out $(BUILD)/ci/reduction_engine.function
 	signoff run signoff/reduction_slice.toml --only lock,design \
 		-j $(CI_CORES) --out $(BUILD)/ci/reduction_slice.function
-	$(MAKE) eco-source
-	signoff run signoff/reduction_engine_eco.toml --only lock,design,bench,coverage,mutants \
-		-j $(CI_CORES) --out $(BUILD)/ci/reduction_engine_eco.function
 
 ci-flow: check-vt check-vt-fault check-cells-fault
 	LEVEL=reduction_slice ODB=$(BUILD)/reduction_slice/place/place.odb \

@@ -51,8 +51,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=workers1",
-      "+test=gaps",
+      "+test=workers1_gaps",
       "+test=random +seed=1",
       "+test=control",
       "+test=backpressure",
@@ -61,7 +60,8 @@
       "+test=count_write",
       "+test=framing",
       "+test=cases",
-      "+test=mixed +seed=2"
+      "+test=mixed +seed=2",
+      "+test=abort"
     ]
   },
   "spec": "doc/specification.rst",

@@ -1,7 +1,8 @@
 // Configuration registers and event counters
 // A write takes effect, and a read samples its value, while the packet is in the
 // input register. Every counter but the saturations counts at that same point in
-// the stream, so a read sees exactly the packets ahead of it.
+// the stream, so a read sees exactly the packets ahead of it. A slot abort is
+// decoded here and carried out by the slot controller in the next cycle.
 module config_counters
   import reduction_pkg::*;
 (
@@ -30,6 +31,7 @@ module config_counters
 
   output logic [6:0]  worker_count,
   output logic        count_write,
+  output logic        slot_abort,
 
   // Sampled read
   output logic        response_valid,
@@ -93,6 +95,32 @@ module config_counters
     assign counter[index] = count;
   end
 
+  // Slot aborts
+  //
+  // The abort counter is clocked only when it counts, clears or resets, so a
+  // count that is neither cleared nor reset goes up by one.
+  logic        abort_load;
+  logic        abort_clk;
+  logic [31:0] abort_count;
+
+  assign slot_abort = header_write && register_address == REG_SLOT_ABORT;
+  assign abort_load = !core_rst_n || counter_clear || slot_abort;
+
+  clock_gate u_abort_gate (
+    .clk(clk),
+    .enable(abort_load),
+    .test_enable(scan_en),
+    .gated_clk(abort_clk)
+  );
+
+  always_ff @(posedge abort_clk) begin
+    if (!core_rst_n || counter_clear) begin
+      abort_count <= '0;
+    end else begin
+      abort_count <= abort_count + 32'd1;
+    end
+  end
+
   // Read value
   //
   // A read that breaks a data packet counts that framing error in the same
@@ -106,6 +134,8 @@ module config_counters
       read_value = {25'd0, worker_count};
     end else if (register_address[7:3] == REG_DATA_ACCEPTED[7:3]) begin
       read_value = counter[register_address[2:0]] + 32'(increment[register_address[2:0]]);
+    end else if (register_address == REG_ABORTS) begin
+      read_value = abort_count;
     end
   end
 

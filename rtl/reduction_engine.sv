@@ -47,6 +47,7 @@ module reduction_engine
   // Ingress
   logic                  sweep_busy;
   logic                  count_write;
+  logic                  slot_abort;
   logic                  fifo_drain;
   logic                  header_write;
   logic                  header_read;
@@ -134,6 +135,8 @@ module reduction_engine
     .header_round(header_round),
     .worker_count(worker_count),
     .count_write(count_write),
+    .slot_abort(slot_abort),
+    .abort_value(register_value),
     .decision_stale(decision_stale),
     .decision_out_of_range(decision_out_of_range),
     .decision_duplicate(decision_duplicate),
@@ -165,6 +168,7 @@ module reduction_engine
     .saturations(saturations),
     .worker_count(worker_count),
     .count_write(count_write),
+    .slot_abort(slot_abort),
     .response_valid(response_valid),
     .response_address(response_address),
     .response_value(response_value)

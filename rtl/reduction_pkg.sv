@@ -34,6 +34,7 @@ package reduction_pkg;
   // Register addresses
   localparam logic [7:0] REG_WORKER_COUNT = 8'h00;
   localparam logic [7:0] REG_COUNTER_CLEAR = 8'h01;
+  localparam logic [7:0] REG_SLOT_ABORT = 8'h02;
   localparam logic [7:0] REG_DATA_ACCEPTED = 8'h10;
   localparam logic [7:0] REG_RESULTS_SENT = 8'h11;
   localparam logic [7:0] REG_DUPLICATES = 8'h12;
@@ -42,5 +43,6 @@ package reduction_pkg;
   localparam logic [7:0] REG_FRAMING_ERRORS = 8'h15;
   localparam logic [7:0] REG_SATURATIONS = 8'h16;
   localparam logic [7:0] REG_STALE = 8'h17;
+  localparam logic [7:0] REG_ABORTS = 8'h18;
 
 endpackage

@@ -3,7 +3,8 @@
 // register, and the decision is registered in the next cycle and held until the packet
 // completes. The bitmap is written back in the cycle after completion, cleared when the
 // packet was the round's last, which also records the round bit. After reset and after
-// every accepted worker-count write, a sweep writes zero to all 128 bitmaps.
+// every accepted worker-count write, a sweep writes zero to all 128 bitmaps. A slot
+// abort writes zero to one slot's bitmap in the cycle after the abort.
 module slot_controller
   import reduction_pkg::*;
 (
@@ -21,6 +22,8 @@ module slot_controller
   // Configuration
   input  logic [6:0] worker_count,
   input  logic       count_write,
+  input  logic       slot_abort,
+  input  logic [6:0] abort_value,
 
   // Decision
   output logic       decision_stale,
@@ -46,11 +49,34 @@ module slot_controller
     end
   end
 
+  // Slot abort
+  //
+  // The slot is taken from every flit, and only the cycle after an abort uses
+  // it. The abort writes nothing during a sweep, which clears the slot anyway.
+  logic       abort_pending;
+  logic [6:0] abort_slot;
+  logic       abort_write;
+
+  always_ff @(posedge clk) begin
+    if (!core_rst_n) begin
+      abort_pending <= 1'b0;
+    end else begin
+      abort_pending <= slot_abort;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    abort_slot <= abort_value;
+  end
+
+  assign abort_write = abort_pending && !sweep_busy;
+
   // Bitmap SRAM
   //
-  // A read, a write-back and a sweep write never meet: the read is at payload
-  // flit 0, the write-back in the cycle after payload flit 3, and the sweep
-  // runs with in_ready low.
+  // A read, a write-back, an abort's write and a sweep write never meet: the
+  // read is at payload flit 0, the write-back in the cycle after payload flit 3,
+  // the abort's write in the cycle after the abort's header (at the earliest the
+  // next packet's header cycle), and the sweep runs with in_ready low.
   logic               decision_pending;
   logic               write_back;
   logic [WORKERS-1:0] next_bitmap;
@@ -60,10 +86,10 @@ module slot_controller
   logic [6:0]         bitmap_address;
   logic [WORKERS-1:0] bitmap_data;
 
-  assign bitmap_write = sweep_busy || write_back;
+  assign bitmap_write = sweep_busy || write_back || abort_write;
   assign bitmap_enable = bitmap_write || bitmap_read;
-  assign bitmap_address = sweep_busy ? sweep_index : header_slot;
-  assign bitmap_data = sweep_busy ? '0 : next_bitmap;
+  assign bitmap_address = abort_write ? abort_slot : sweep_busy ? sweep_index : header_slot;
+  assign bitmap_data = sweep_busy || abort_write ? '0 : next_bitmap;
 
   bitmap_sram u_bitmap_sram (
     .clk(clk),
@@ -174,6 +200,7 @@ module slot_controller
     if (checks_enabled && core_rst_n) begin
       assert (!(bitmap_read && bitmap_write));
       assert (!(write_back && sweep_busy));
+      assert (!(abort_write && (bitmap_read || write_back)));
     end
   end
 

@@ -1,1 +1,0 @@
-336137e2415f5e534c2549a41524c6eaf0532a283234bc3081d14699ca57d368
