@@ -29,8 +29,9 @@ check-vt: synth place-reduction_slice
 
 # Full sign-off: every level from RTL to GDS and views, then signoff on the
 # slice and the top and the project's own checks. Every step runs, and the
-# target fails at the end if any of them failed. Under make -j2 the slice's
-# sign-off runs beside the top's flow, on SLICE_SIGNOFF_CORES of its own.
+# target fails at the end if any of them failed, and prints every stage's
+# SHA-256 (build/signoff/stages.sha256). Under make -j2 the slice's sign-off
+# runs beside the top's flow, on SLICE_SIGNOFF_CORES of its own.
 SIGNOFF_CORES ?= 8
 SLICE_SIGNOFF_CORES ?= 4
 # A release run adds --record, which writes each level's figures to
@@ -65,6 +66,7 @@ signoff: gds views $(BUILD)/signoff/reduction_slice.status $(BUILD)/signoff/redu
 	for check in check-vt-final check-floorplan check-routed flat-timing scan-sim xcheck check-handoff; do \
 		$(MAKE) $$check $(FINAL_NETLISTS) || failed="$$failed $$check"; \
 	done; \
+	$(MAKE) -s stage-hashes; \
 	if [ -n "$$failed" ]; then echo "make signoff: failed:$$failed"; exit 1; fi; \
 	echo "make signoff: every level and check passed"
 

@@ -1,6 +1,6 @@
 # Detailed route stage
 
-set stage_input grt/grt.odb
+set stage_input [expr {[info exists ::env(STAGE_INPUT)] ? $::env(STAGE_INPUT) : "grt/grt.odb"}]
 source flow/common.tcl
 set reports $build/$level/route
 file mkdir $reports

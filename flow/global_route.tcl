@@ -45,10 +45,21 @@ set_case_analysis 0 [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
-global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 check_placement -verbose
+
+# A level whose guides come from a stage of its own (flow/guides.tcl) is
+# written before the incremental round ends. That round lays the repairs'
+# nets another way from run to run (run 032), so its guides stay out of the
+# database, and the guides stage routes every net again.
+set database $build/$level/grt/grt.odb
+if {[info exists guides_stage] && $guides_stage} {
+    write_db $database
+}
+global_route -end_incremental -congestion_report_file $reports/congestion_repaired.rpt
 report_design_area
-write_db $build/$level/grt/grt.odb
+if {![info exists guides_stage] || !$guides_stage} {
+    write_db $database
+}
 
 estimate_parasitics -global_routing
 report_corners $reports repaired

@@ -7,6 +7,7 @@
 # follows their addresses, so with it on two builds of one commit parted at
 # the top's global route (run 030).
 OPENROAD = setarch $(shell uname -m) -R openroad -threads $(THREADS) -no_init -no_splash -exit
+FIXED_ENV = env -i PATH="$(PATH)" HOME="$(HOME)" FLOW_HOME="$(FLOW_HOME)" LANG=C.UTF-8
 PHYSICAL_COMMON = flow/common.tcl $(BUILD)/cells/cells.tcl
 CORNER_NAMES := slow typical fast
 MODES := func shift
@@ -114,11 +115,11 @@ $(BUILD)/$(1)/grt/grt.odb: $(BUILD)/$(1)/grt/inputs.sha
 
 # Detailed route
 $(BUILD)/$(1)/route/inputs.sha: FORCE flow/detail_route.tcl flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
-		$(BUILD)/$(1)/grt/grt.odb $(2)
-	$$(call update_stamp)
+		$(BUILD)/$(1)/$(ROUTE_INPUT_$(1)) $(2)
+	$$(call update_stamp,$(ROUTE_INPUT_$(1)))
 
 $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
-	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/route.log flow/detail_route.tcl
+	LEVEL=$(1) BUILD=$(BUILD) STAGE_INPUT=$(ROUTE_INPUT_$(1)) $(OPENROAD) -log $$(@D)/route.log flow/detail_route.tcl
 
 # Timing repair on the routed database, rerouted incrementally
 # Hold on paths from input ports is first timed one corner a session.
@@ -187,8 +188,47 @@ $(BUILD)/$(1)/views/$(1).gds: $(BUILD)/$(1)/final/final.gds
 check-floorplan-$(1): $(BUILD)/$(1)/place/place.odb
 	LEVEL=$(1) ODB=$$< $(OPENROAD) scripts/check_floorplan.tcl
 endef
+# The top's detailed route takes the guides of a stage of its own (flow/guides.tcl)
+ROUTE_INPUT_reduction_slice := grt/grt.odb
+ROUTE_INPUT_reduction_engine := guides/guides.odb
+
 $(eval $(call physical_stages,reduction_slice,,))
 $(eval $(call physical_stages,reduction_engine,$(SLICE_VIEWS),$(SLICE_GDS)))
+
+# Guides of the top
+# The stage runs under a fixed environment, with only the variables that
+# the flow reads, when STAGE_ENV is set to fixed.
+.PHONY: guides-reduction_engine
+guides-reduction_engine: $(BUILD)/reduction_engine/guides/guides.odb
+
+$(BUILD)/reduction_engine/guides/inputs.sha: FORCE flow/guides.tcl flow/reduction_engine/settings.tcl \
+		$(PHYSICAL_COMMON) constraints/reduction_engine.func.sdc $(BUILD)/reduction_engine/grt/grt.odb $(SLICE_VIEWS)
+	$(call update_stamp,$(STAGE_ENV))
+
+$(BUILD)/reduction_engine/guides/guides.odb: $(BUILD)/reduction_engine/guides/inputs.sha
+	$(if $(filter fixed,$(STAGE_ENV)),$(FIXED_ENV)) LEVEL=reduction_engine BUILD=$(BUILD) CORNERS="slow fast" \
+		THREADS=$(THREADS) $(OPENROAD) -log $(@D)/guides.log flow/guides.tcl
+
+# SHA-256 of every stage's result
+# Two builds of one commit, or a build and a release, are matched by these.
+# The SPEF files carry their date and are left out.
+STAGE_RESULTS := synth/synth.v floorplan/floorplan.odb pdn/pdn.odb scan/scan.odb place/place.odb \
+	stitch/stitch.odb cts/cts.odb grt/grt.odb guides/guides.odb route/route.odb eco/eco.odb \
+	reroute/reroute.odb final/final.odb final/final.def final/final.gds
+.PHONY: stage-hashes
+stage-hashes:
+	@mkdir -p $(BUILD)/signoff
+	@for level in $(LEVELS); do \
+		for result in $(STAGE_RESULTS) $(foreach corner,$(CORNER_NAMES),views/$${level}_$(corner).lib) \
+				views/$$level.lef views/$$level.v; do \
+			file=$(BUILD)/$$level/$$result; \
+			if [ -f $$file ]; then \
+				printf '%-17s %-34s %s\n' $$level $$result $$(sha256sum < $$file | cut -d' ' -f1); \
+			elif [ $$result != guides/guides.odb ] || [ $$level = reduction_engine ]; then \
+				printf '%-17s %-34s %s\n' $$level $$result missing; \
+			fi; \
+		done; \
+	done | tee $(BUILD)/signoff/stages.sha256
 
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))

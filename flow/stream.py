@@ -47,10 +47,14 @@ if layout.cell(design).is_empty():
     errors += 1
 
 # Output
-# Only the top cell's tree is written, so no orphan cell goes with it.
+# Only the top cell's tree is written, so no orphan cell goes with it. The
+# stream carries no date stamps, so that two builds of one commit give the
+# same bytes.
 output = pya.Layout()
 output.dbu = layout.dbu
 output.create_cell(design).copy_tree(top)
-output.write(out_file)
+options = pya.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+output.write(out_file, options)
 print(f"stream: {out_file} written, {errors} errors")
 sys.exit(1 if errors else 0)

@@ -60,6 +60,12 @@ set grt_slew_margin 10
 # chain nets driven by a slice, which no size of a driver reaches.
 set slew_resize_margin 10
 
+# Guides
+# The detailed router takes the guides of one full global route in a stage
+# of its own (flow/guides.tcl), since the incremental round after the
+# repairs gave other guides from run to run (run 032).
+set guides_stage 1
+
 # Scan enable tree
 set fanout_buffer BUFx4_ASAP7_75t_R
 set fanout_limit 24
