@@ -2,7 +2,7 @@
 # checks of the description, abstract and timing models against the final
 # databases
 
-.PHONY: check-handoff check-handoff-fault check-scan-description check-abstract
+.PHONY: check-handoff check-handoff-fault check-scan-description check-abstract check-release-pins
 
 HANDOFF_FAULT = $(BUILD)/handoff_fault
 
@@ -22,7 +22,22 @@ endef
 $(eval $(call scan_description,reduction_slice,))
 $(eval $(call scan_description,reduction_engine,$(BUILD)/reduction_slice/views/reduction_slice.stil))
 
-check-handoff: check-scan-description check-abstract
+check-handoff: check-scan-description check-abstract check-release-pins
+
+# Pins and outline against release 1.1
+# The chip team's floorplan takes both levels' pins, pin order and outlines
+# from release 1.1, so each abstract must give the same lines as the
+# release's (tests/cases/release_1.1_*.pins).
+RELEASE_PINS := $(foreach level,$(LEVELS),tests/cases/release_1.1_$(level).pins)
+
+check-release-pins: $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).lef) $(RELEASE_PINS)
+	@mkdir -p $(BUILD)/handoff
+	@failed=""; \
+	for level in $(LEVELS); do \
+		PINS=tests/cases/release_1.1_$$level.pins LEF=$(BUILD)/$$level/views/$$level.lef \
+			OUT=$(BUILD)/handoff/$$level.pins.diff scripts/compare_pins.sh || failed="$$failed $$level"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "check-release-pins: failed:$$failed"; exit 1; fi
 
 # Description against the chain record and the scan shift simulation
 # The simulation runs first, on the netlists that scan.mk is given.
@@ -84,3 +99,8 @@ check-handoff-fault: scan-sim $(BUILD)/reduction_engine/views/reduction_engine.s
 	$(call handoff_refuses,order,LEVEL=reduction_slice BUILD=$(BUILD) VIEWS=$(HANDOFF_FAULT)/order \
 		$(OPENROAD) scripts/check_abstract.tcl, ^check_abstract: MISS models/fast: .*above its max_clock_tree_path, \
 		the slice's fast model with its clock tree paths swapped)
+	grep -v '^#' tests/cases/release_1.1_reduction_slice.pins \
+		| awk '!moved && /^pin /{$$7 = sprintf("%.4f", $$7 + 0.072); moved = 1} 1' > $(HANDOFF_FAULT)/moved.pins
+	$(call handoff_refuses,moved,PINS=$(HANDOFF_FAULT)/moved.pins LEF=$(BUILD)/reduction_slice/views/reduction_slice.lef \
+		OUT=$(HANDOFF_FAULT)/moved.diff scripts/compare_pins.sh, ^compare_pins: MISS, \
+		the slice against release 1.1's pins with one pin shape moved by 72 nm)
