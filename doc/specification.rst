@@ -317,17 +317,16 @@ packets ahead of it, except the exponent saturations. Those are counted as
 each result block leaves its round stage, ten cycles or more after its
 packet completed.
 
-Per-slot abort (release 1.2)
-----------------------------
+Per-slot abort
+--------------
 
 The switch's job-recovery software must be able to end one slot's open
 round when a worker of that job fails, and leave the other 127 slots alone.
 In release 1.1 only a write of the worker count ends a round, and it ends
 the open round of every slot. Release 1.2 adds the write-only register
 ``SLOT_ABORT`` (0x02) and the counter ``ABORTS`` (0x18), both given in
-"Reduction engine interface". This section is the plan of release 1.2.
-Everything else in this document describes release 1.1, which stays as it
-is and can still be built.
+"Reduction engine interface". The abort came as a change after release
+1.1, and this section was its plan.
 
 Two behaviours of release 1.1 change. In release 1.1 a write to 0x02 goes
 to an unused address and changes nothing, and a read of 0x18 returns 0. In
@@ -607,141 +606,26 @@ cycle ``t``.
 Delivery
 ~~~~~~~~
 
-Release 1.2 is a functional ECO on release 1.1's routed top. The slices
-are not touched. The top keeps its pins, their order and its outline, and
-no cell of release 1.1 is moved. Release 1.1's RTL, reference model,
-testbench and flow scripts stay as they are, so make still builds release
-1.1's database. The changes to the RTL (the slot controller, the counters
-and their connections at the top), to the reference model and to the
-testbench are patches in ``eco/abort/`` that make applies to a copy.
+Release 1.2 delivered the abort as a functional ECO on release 1.1's routed
+top (commit 65ce189). Release 1.1's sources stayed as they were, the RTL,
+reference model and testbench changes were patches applied to a copy, and
+a script built the new logic from cells on the routed database by the
+names of released registers and SRAM pins. That commit's specification
+gives the ECO's stages, its goals and its sign-off configuration, and
+runs 031 and 032 record its trials and its clean build.
 
-The ECO itself is a script on release 1.1's routed top. Release 1.1 has no
-spare cells, so the new cells take the place of fill cells, and the ECO
-changes the base layers as well as the metal. Each new register enters a
-scan chain in front of the released chain register nearest to it, which
-then takes its scan input from the new register. A chain therefore grows
-by the number of new registers that land in it, and the new lengths are
-recorded in the chain record and in the ECO's run record.
+Release 2.0 is a base-layer respin, and the abort is part of its RTL. The
+patches of release 1.2 were applied to ``rtl/``, ``model/`` and ``tb/``
+exactly as they were, so the logic is the one that the 1.2 ECO was proved
+equivalent to, and the flow synthesizes and lays it out with the rest. It
+is the only RTL change after the first freeze. The top's synthesized cells
+rise from 35,268 to 35,332.
 
-The ECO is signed off with ``signoff/reduction_engine_eco.toml``. It
-includes the locked limits, with their goals, and the top's common
-settings, as the release's own configuration does. Its ``[frozen]`` table
-holds the ports, pins, pin order, outline, placement and clock tree to
-release 1.1's final database. Fill cells may give way to the new cells (the
-check does not count fill), and the new registers, their clock gate and
-its root and leaf buffers may join the released clock tree.
-
-The ECO's goals
-~~~~~~~~~~~~~~~
-
-The ECO's configuration sets goals on the figures of the frozen check.
-
-.. list-table::
-   :header-rows: 1
-
-   * - figure
-     - bar
-     - reason
-   * - ``cells_added``
-     - at most 500
-     - The abort adds 40 registers (the abort flag, seven slot bits and the
-       32-bit count), one clock gate and their decode, carry and read
-       logic: 64 cells more than release 1.1 when the patched RTL is
-       synthesized (35,332 against 35,268). Built from cells on the routed
-       top, the logic also needs a delay cell on each slot bit to the
-       SRAM, on each count bit to the response register and on each new
-       scan hop, five clock buffers below the gate, and what repair adds on
-       new nets. Run 031's routed trial added 446. A patch that needs
-       more than 500 has grown beyond the change.
-   * - ``cells_removed``
-     - 0
-     - Every tap is in front of a released pin, so no released cell is
-       needed for anything else.
-   * - ``cells_resized``
-     - 0
-     - Repair is closed to released cells, so their sizes, and release
-       1.1's timing on paths the change does not touch, stay.
-   * - ``cells_moved``
-     - 0
-     - Released cells are locked while the new ones are legalized. The
-       ``placement`` entry of ``[frozen]`` holds the same.
-   * - ``nets_rerouted``
-     - at most 30,000
-     - The ECO reroutes the whole top, since routing only the touched nets
-       failed (run 031). The router then lays again any net that its
-       first pass meets, so the bar takes in a whole reroute: 60% of the
-       top's 50,275 nets, where run 031's trial moved 24,449. The patch
-       itself touches 559 nets.
-
-The ECO's stages
-~~~~~~~~~~~~~~~~
-
-``eco/abort/abort.mk`` builds release 1.2 in a build folder of its own,
-``build/eco``, which reads release 1.1's cells, slice and routed top through
-links. Its stages are:
-
-.. list-table::
-   :header-rows: 1
-
-   * - stage
-     - script
-     - work
-   * - source
-     - ``eco/abort/abort.mk``
-     - a copy of ``rtl/``, ``model/``, ``tb/`` and ``design.json`` with the three patches applied
-   * - synthesis
-     - ``flow/synth.tcl``
-     - the patched RTL resynthesized, for the equivalence check only
-   * - patch
-     - ``eco/abort/patch.tcl``
-     - the new logic built from cells on release 1.1's final database, placed, stitched into the chains and repaired
-   * - route
-     - ``eco/abort/route.tcl``
-     - global routes of the touched nets; every signal wire taken off and the top routed again in detail on the guides (release 1.1's for untouched nets)
-   * - final
-     - ``eco/abort/final.tcl``
-     - fill, final database, DEF and parasitics
-   * - views
-     - the release's own scripts
-     - GDS, LEF, Liberty at SS, TT and FF, netlist, SPEF, SDC and STIL
-
-No tool computes a functional patch, so ``eco/abort/patch.tcl`` builds the
-logic that ``eco/abort/rtl.patch`` adds from library cells. It finds every
-net it taps by the name of a released register (its ``QN`` output) or of an
-SRAM pin, never by a gate or net that synthesis numbered. The header and
-address decode is rebuilt from the input registers, the bitmap SRAM's
-enable, write, address and data pins each get a gate in front of their
-released nets, and the count is ORed into each bit of the response value
-register's released D net, since release 1.1 reads 0x18 as 0. The counter is
-a new clock gate, 32 scan flops and a carry in groups of four bits. The gate
-takes the padded clock branch of counter 7's gate and drives its registers
-through a root and four leaf buffers, as the tree builder gave the released
-counters. Without those buffers the new registers were clocked 90 ps ahead
-of their neighbours at FF; with the gate on the response register's leaf
-instead, 207 ps behind them at SS, and six scan hops into them missed hold
-by up to 24.5 ps after routing (run 031, first trials). Each bit of the abort slot
-reaches the SRAM's address pins through a delay cell, since the SRAM needs
-50 ps of hold and that path is two gates long.
-
-Released cells and nets are closed to the repair of the new logic, so that
-it sizes and buffers only what the patch added. Only the hold repair may
-place a delay cell in front of a released register's scan input that a new
-register now drives. Every fill cell is taken out for placement and routing
-and put back, under its own name and in its own place, unless a new cell
-overlaps it. The gaps are filled with new fill cells. The released cells
-are locked while the new ones are legalized.
-
-The abort enters the slot protocol's Murphi model before the RTL patch, and
-``make model`` checks that model twice, as release 1.1 with the abort off
-and as release 1.2 with it on. The slice pipeline model is unchanged,
-because the slices are unchanged. A restarted round enters them with
-``first`` set, which that model already has (see Model checking). Run
-031 records the ECO's trials and run 032 its clean build.
-
-The ECO's patch stage starts only from release 1.1's database: it compares
-the rebuilt top's SHA-256 with the released one's (``eco/abort/start.sha256``)
-and stops on any other, since the top's global route does not always make
-the same database again (run 032).
+The abort enters the slot protocol's Murphi model, and ``make model``
+checks that model twice, as release 1.1 with the abort off and with it on.
+The slice pipeline model is unchanged, because the slices are unchanged. A
+restarted round enters them with ``first`` set, which that model already
+has (see Model checking).
 
 Arithmetic
 ----------
