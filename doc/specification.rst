@@ -1178,5 +1178,227 @@ drops every SLVT cell. Synthesis, the clock tree, repair, fill and ECO steps
 all take their cells from it. ``scripts/vt_mix.tcl`` counts SLVT instances
 (none allowed) and reports the Vt mix of a netlist or a database.
 
+Spare cells
+-----------
+
+Release 2.0 adds spare cells to both levels, so that a later fix can be
+made in the metal layers alone. They are placed in small clusters on a
+grid over each level's standard-cell area, and every cluster holds the
+same mix of cells. A fix cuts a net, runs to the nearest cluster and back,
+and rewires the spares it needs. Spares take part in nothing until then.
+
+Cluster mix
+~~~~~~~~~~~
+
+A typical small fix inverts or buffers a signal, adds a term to an enable
+or a select, or adds a register stage. Each cluster therefore holds the
+cells below, all from the allowed cell list (``build/cells/``):
+
+.. list-table::
+   :header-rows: 1
+
+   * - kind
+     - cell
+     - count
+     - area (um2)
+   * - ``inverter``
+     - ``INVx2_ASAP7_75t_R``
+     - 2
+     - 0.117
+   * - ``buffer``
+     - ``BUFx4_ASAP7_75t_R``
+     - 1
+     - 0.102
+   * - ``nand``
+     - ``NAND2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - ``nor``
+     - ``NOR2x1_ASAP7_75t_R``
+     - 2
+     - 0.175
+   * - ``aoi``
+     - ``AOI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - ``oai``
+     - ``OAI22x1_ASAP7_75t_R``
+     - 1
+     - 0.146
+   * - ``mux``
+     - ``AO22x1_ASAP7_75t_R``
+     - 1
+     - 0.131
+   * - ``xor``
+     - ``XOR2x2_ASAP7_75t_R``
+     - 1
+     - 0.160
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 1
+     - 0.365
+   * - ``fast_buffer``
+     - ``BUFx4_ASAP7_75t_L``
+     - 1
+     - 0.102
+   * - ``fast_nand``
+     - ``NAND2x1_ASAP7_75t_L``
+     - 1
+     - 0.088
+   * - ``tie_low``, ``tie_high``
+     - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
+     - 1 each
+     - 0.087
+   * - cluster
+     -
+     - 16
+     - 1.79
+
+The kit has no two-input multiplexer, so the ``mux`` is an AO22 that
+takes its select and the select's inverse (one of the cluster's
+inverters). The logic gates are the x1 sizes that synthesis chose for the
+design's own logic, since the xp sizes are barred by the platform. The
+inverters and buffers are larger, because a fix often has to drive the
+detour's wire or a larger load: at SS a BUFx4 drives about 1.7 kohm
+against 6.4 kohm for an x1 gate. XOR2x2 is taken because it is smaller
+than XOR2x1 in this kit. The flop is the design's own scan flop. With its
+scan enable and scan input low it is a plain register, and a fix that
+needs it in a chain can connect those two pins in metal as well.
+
+The spares are RVT, as 96% of the design is, because they leak while they
+wait and RVT leaks least. The implant is a base layer, so a fix cannot
+change a spare's Vt later. Each cluster therefore also holds an LVT buffer
+and an LVT NAND2 for a fix on a path with little slack. No spare is SLVT.
+
+Count
+~~~~~
+
+We size the spares at 1 to 2% of each level's standard-cell area, measured
+on release 1.1's routed databases (run 028). The slice's design area is
+9,894 um2 of its 18,571 um2 core (53.3%), and its SRAMs take 5,969 um2,
+which leaves 3,925 um2 of standard cells and taps. The top's design area is
+87,337 um2 of 119,822 um2. Less the four slices (19,121 um2 each) and the
+three SRAMs (3,473 um2), the top's own cells take 7,378 um2. Its 35,268
+synthesized cells grew into that area by scan, the clock tree and repair.
+
+The grid (see Placement below) gives 29 clusters in the slice and 68 at
+the top, counted on the as-built floorplans:
+
+.. list-table::
+   :header-rows: 1
+
+   * - level
+     - pitch (um)
+     - clusters
+     - spare area (um2)
+     - share of own cells
+     - utilization (run 028, then with spares)
+   * - slice
+     - 25
+     - 29
+     - 52
+     - 1.3%
+     - 53.3%, then about 53.6%
+   * - top
+     - 30
+     - 68
+     - 122
+     - 1.7%
+     - 72.9%, then about 73.0%
+
+The slice's outline is locked, and its routed utilization must stay at 53%
+within one point. The spares add 0.28 points, which leaves 0.4 points for
+the growth of the rest between builds. The floorplan does not count the
+spares when it solves the outline, so the outline stays as it is. Each
+slice gains 464 cells and the top 1,088, which the synthesized netlists do
+not contain.
+
+Placement
+~~~~~~~~~
+
+Each level's core is divided into columns and rows no larger than the
+level's pitch. A region gets a cluster when at least 15% of it is free row
+area, that is rows less the SRAMs and slices with their halos, the
+placement blockages over the channels, and the taps. The cluster is placed
+on the free sites nearest the centroid of its region's free area. A region
+with less free area is a sliver beside an SRAM or a slice, and the
+neighbouring region's cluster serves it.
+
+The pitch is set by the detour that a fix may take at SS. At SS an x1
+gate drives about 6.4 kohm (the NAND2x1 and INVx1 tables between 5.8 and
+11.5 fF), and M2 and M3 carry about 0.17 fF and 41 ohm per um (the
+platform's figures are 0.185 and 0.154 fF, 46 and 36 ohm). Every um of wire
+that an x1 gate drives therefore costs about 1.1 ps, while the wire's own
+resistance adds only 0.5 r c L^2, 1.4 ps at 20 um. A detour of ``d`` um to a
+spare and ``d`` um back adds about 2.2 ``d`` ps to the path, and the spare
+itself about 20 ps (a NAND2x1 with a light load).
+
+In a trial build of the slice's current RTL, at its global route stage with
+wires estimated from placement, 90% of the flops' data inputs have 185 ps
+or more of setup slack at SS, and half of them 440 ps. We let a fix spend
+at most 100 ps at SS on the spare and its detour, which keeps 85 ps for the
+fix's own logic and for the extraction on nine paths in ten. That allows
+``d`` up to (100 - 20) / 2.2, about 36 um. On a grid of pitch ``p`` the
+farthest free site lies about ``p`` from its cluster. With the rule above,
+the longest distance from a free site to the nearest cluster comes out at
+26 um in the slice at a 25 um pitch, and 27 um at the top at a 30 um pitch,
+where the top's free area lies in bands 14 to 19 um high. A detour of 26 um
+costs about 20 + 57 + 5 = 82 ps at SS. A fix on one of the slice's few
+paths with less slack than that takes the LVT spares or a closer site.
+
+Each cluster's cells are named ``spare_<row>_<column>_<kind>`` (with an
+index where a kind has two), placed on legal sites in the row's
+orientation, and fixed, so that no later legalization moves them.
+
+Tie-off
+~~~~~~~
+
+Every spare input is tied to one of its cluster's two tie cells, and every
+output is left open. The NAND2 and AOI22 inputs go to the tie-high cell and
+all others to the tie-low cell, so that both tie nets exist and a fix finds
+either constant beside it. The spare flop's clock, data, scan input and
+scan enable are tied low.
+
+The gates are marked ``dont_touch``, so that repair, resizing and the Vt
+swap of the final stage leave them alone. The flop is not, because the
+clock tree builder stops on a ``dont_touch`` flop (ODB-0370). Its tied
+clock keeps it off every clock net, so the builder never sees it. The
+spare flops stay out of the scan chains, so that the chain record, the
+STIL description and the scan shift simulation describe the function alone.
+The stitching and the scan description skip every cell named ``spare_``.
+
+How the checks see them
+~~~~~~~~~~~~~~~~~~~~~~~
+
+No sign-off run has seen the spares yet, so what follows is what we
+expect, from what ``signoff help`` says and from the cells' connections.
+
+- ``equiv`` and ``rtl`` compare the final netlist with the RTL register by
+  register and output by output. The spare flop is a register that the RTL
+  lacks. It has constant inputs and drives nothing, so it reaches no
+  compared output or register, and we expect it to appear at most among
+  the unmatched points. Sign-off's notes on ECOs say that spares need no
+  entry.
+- The structure check looks for unread inputs, constant outputs,
+  undriven nets and nets with several drivers. A spare output has no net
+  and every spare input is on a driven tie net, so we expect no finding.
+  Should the check count a tie net into a spare as unread, the remedy is an
+  ``[[allow]]`` entry for ``spare_*`` with this section as its reason.
+- Scan: the chains, the STIL description and the scan shift simulation
+  leave the spare flops out, and the floorplan check counts them apart from
+  the design's scan flops.
+- LVS compares the final netlist with the layout, and both hold the
+  spares and their tie nets, so we expect it clean.
+- In the four-state reset simulation the spare flop is never clocked, so
+  its output stays unknown. It is open, so the unknown reaches no control
+  output, and the gates' outputs are constants that go nowhere.
+- The timer sees a flop whose clock pin is constant, which we expect it to
+  leave out of the unclocked registers. The flow's own setup check stops
+  on any unclocked register, so the trial placement and clock tree show
+  this first.
+- The floorplan check counts the clusters in each region of the grid and
+  reports a miss where a region that should hold one has none, or a
+  cluster lacks a cell of the mix.
+
 .. include:: model_checking.rst
    :start-line: 0
