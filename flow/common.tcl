@@ -7,6 +7,9 @@ set constraints [expr {[info exists ::env(CONSTRAINTS)] ? $::env(CONSTRAINTS) : 
 set platform $::env(FLOW_HOME)/platforms/asap7
 set_thread_count $::env(THREADS)
 suppress_message STA 1212
+# Every later global_connect warns once for each dont_touch spare gate,
+# whose supplies were connected when it was made.
+suppress_message ODB 383
 
 source flow/$level/settings.tcl
 source $build/cells/cells.tcl
@@ -90,6 +93,14 @@ proc read_constraints {mode} {
     tee -variable findings -quiet {
         check_setup -verbose -unconstrained_endpoints -multiple_clock -no_clock \
             -loops -generated_clocks
+    }
+    # A spare flop's clock is tied low, so the timer counts it as an
+    # unclocked register. Such a finding is dropped when it names spare
+    # flops alone.
+    if {[regexp {Warning: There are \d+ unclocked register/latch pins\.\n((?:[ \t]+\S+\n?)+)} $findings block pins]
+        && [llength [lsearch -all -inline -not -glob $pins spare_*_flop/CLK]] == 0} {
+        set findings [string map [list $block ""] $findings]
+        puts "Constraints: [llength $pins] spare flops with their clock tied"
     }
     if {[string trim $findings] ne ""} {
         error "$file leaves timing open:\n$findings"

@@ -80,7 +80,8 @@ $(BUILD)/$(1)/scan/scan.odb: $(BUILD)/$(1)/scan/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) $(OPENROAD) -log $$(@D)/scan.log flow/scan_swap.tcl
 
 # Placement
-$(BUILD)/$(1)/place/inputs.sha: FORCE flow/place.tcl flow/constraints.tcl flow/$(1)/settings.tcl \
+$(BUILD)/$(1)/place/inputs.sha: FORCE flow/place.tcl flow/spare_cells.tcl flow/spare_grid.tcl \
+		flow/constraints.tcl flow/$(1)/settings.tcl \
 		$(PHYSICAL_COMMON) constraints/$(1).func.sdc constraints/$(1).shift.sdc \
 		$(BUILD)/$(1)/scan/scan.odb
 	$$(call update_stamp)

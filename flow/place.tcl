@@ -52,6 +52,10 @@ if {[info exists max_wire_length]} {
 }
 repair_design {*}$repair_options
 set_case_analysis 0 [get_ports scan_en]
+
+# Spare cells
+# They are fixed ahead of legalization, which makes room around them.
+source flow/spare_cells.tcl
 report_design_area
 
 # Legalization

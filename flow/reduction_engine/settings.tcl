@@ -37,6 +37,26 @@ set place_density 0.60
 set place_routability 0
 set picture_width 1600
 
+# Spare cells
+# A cluster of the mix goes in every region of the grid whose rows are at
+# least 15% free. Each entry gives a kind, its cell, the count and the tie
+# of its inputs.
+set spare_pitch 30.0
+set spare_min_free 0.15
+set spare_mix {
+    inverter INVx2_ASAP7_75t_R 2 low
+    buffer BUFx4_ASAP7_75t_R 1 low
+    nand NAND2x1_ASAP7_75t_R 2 high
+    nor NOR2x1_ASAP7_75t_R 2 low
+    aoi AOI22x1_ASAP7_75t_R 1 high
+    oai OAI22x1_ASAP7_75t_R 1 low
+    mux AO22x1_ASAP7_75t_R 1 low
+    xor XOR2x2_ASAP7_75t_R 1 low
+    flop SDFHx1_ASAP7_75t_R 1 low
+    fast_buffer BUFx4_ASAP7_75t_L 1 low
+    fast_nand NAND2x1_ASAP7_75t_L 1 high
+}
+
 # Long nets
 # Deal nets reach two slices 170 um apart, and the estimate from placement
 # put them under the slew limit, but routed they reached 444 ps at SS (run
