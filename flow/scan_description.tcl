@@ -235,9 +235,16 @@ for {set k 0} {$k < $chain_count} {incr k} {
     puts "scan_description: chain $k from $scan_in to $scan_out, $length flops, inversion $total"
 }
 
-# Every scan flop of the level's own is in exactly one chain.
+# Every scan flop of the level's own is in exactly one chain, and no spare
+# flop is in any.
 set flops 0
 foreach inst [$block getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+        if {[lsearch -exact $chained [$inst getName]] >= 0} {
+            fail "spare flop [$inst getName] is in a chain"
+        }
+        continue
+    }
     if {[regexp {^SDF[HL]} [[$inst getMaster] getName]]} {
         incr flops
     }

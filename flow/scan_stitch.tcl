@@ -85,11 +85,14 @@ proc place_key {x y} {
 
 # Chain elements
 # Flops are dealt to one chain each. At the top, a slice is a stop of every
-# chain, placed at its scan pins.
+# chain, placed at its scan pins. Spare flops stay out of the chains.
 set flops {}
 set slices {}
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDFH* [$master getName]]} {
         lappend flops [list $inst {*}[place_key {*}[center $inst]]]
     } elseif {[$master getName] eq "reduction_slice"} {
@@ -323,11 +326,20 @@ for {set k 0} {$k < $chain_count} {incr k} {
 puts "Stitch: $ties_removed tie cells removed"
 
 # Checks
-# Every flop is in exactly one chain, no scan input is left on a tie, and
-# the chains are balanced within 5%.
+# Every flop but the spares is in exactly one chain, no scan input is left
+# on a tie, and the chains are balanced within 5%. A spare flop's scan
+# input stays on its cluster's tie.
 set stitched 0
+set spare_flops 0
 foreach inst [$block getInsts] {
     if {![string match SDFH* [[$inst getMaster] getName]]} {
+        continue
+    }
+    if {[string match spare_* [$inst getName]]} {
+        if {[lsearch -exact $records "flop [$inst getName]"] >= 0} {
+            error "spare flop [$inst getName] is in a chain"
+        }
+        incr spare_flops
         continue
     }
     incr stitched
@@ -345,6 +357,7 @@ set chained [lsearch -all -inline -glob $records "flop *"]
 if {[llength [lsort -unique $chained]] != $stitched || [llength $chained] != $stitched} {
     error "[llength $chained] places in chains for $stitched flops"
 }
+puts "Stitch: $spare_flops spare flops left out of the chains"
 set longest [tcl::mathfunc::max {*}$lengths]
 set shortest [tcl::mathfunc::min {*}$lengths]
 if {$longest - $shortest > 0.05 * $longest} {
