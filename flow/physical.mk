@@ -194,10 +194,11 @@ $(eval $(call physical_stages,reduction_engine,$(SLICE_VIEWS),$(SLICE_GDS)))
 # Floorplan and scan targets of the placed levels
 check-floorplan: $(foreach level,$(LEVELS),check-floorplan-$(level))
 
-# The check must refuse a slice whose SRAM 0 turns its pins to the die edge
+# The check must refuse a slice whose SRAM 0 turns its pins to the die edge,
+# and one that lacks a spare cell cluster
 check-floorplan-fault: $(BUILD)/reduction_slice/place/place.odb
 	mkdir -p $(BUILD)/reduction_slice/fault
-	LEVEL=reduction_slice BUILD=$(BUILD) $(OPENROAD) scripts/floorplan_fault.tcl \
+	LEVEL=reduction_slice BUILD=$(BUILD) FAULT=orientation $(OPENROAD) scripts/floorplan_fault.tcl \
 		> $(BUILD)/reduction_slice/fault/make.log 2>&1
 	@if LEVEL=reduction_slice ODB=$(BUILD)/reduction_slice/fault/place.odb $(OPENROAD) \
 			scripts/check_floorplan.tcl > $(BUILD)/reduction_slice/fault/check.log 2>&1; then \
@@ -206,6 +207,16 @@ check-floorplan-fault: $(BUILD)/reduction_slice/place/place.odb
 	@grep -q '^check_floorplan: MISS orientation' $(BUILD)/reduction_slice/fault/check.log \
 		|| { cat $(BUILD)/reduction_slice/fault/check.log; echo "check_floorplan failed for another reason"; exit 1; }
 	@echo "check_floorplan refused the turned SRAM"
+	LEVEL=reduction_slice BUILD=$(BUILD) FAULT=spare $(OPENROAD) scripts/floorplan_fault.tcl \
+		> $(BUILD)/reduction_slice/fault/spare_make.log 2>&1
+	@if LEVEL=reduction_slice ODB=$(BUILD)/reduction_slice/fault/spare.odb $(OPENROAD) \
+			scripts/check_floorplan.tcl > $(BUILD)/reduction_slice/fault/spare_check.log 2>&1; then \
+		echo "check_floorplan passed a slice without one spare cell cluster"; exit 1; \
+	fi
+	@grep -q '^check_floorplan: MISS spare-cells: .* has no cluster' $(BUILD)/reduction_slice/fault/spare_check.log \
+		&& [ $$(grep -c '^check_floorplan: MISS' $(BUILD)/reduction_slice/fault/spare_check.log) -eq 1 ] \
+		|| { cat $(BUILD)/reduction_slice/fault/spare_check.log; echo "check_floorplan failed for another reason"; exit 1; }
+	@echo "check_floorplan refused the missing spare cell cluster"
 
 # Pictures for the documents
 # The placement picture is scaled to a third and cut to 32 colors, which

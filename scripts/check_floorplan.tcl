@@ -271,6 +271,9 @@ set loose 0
 set scan 0
 foreach inst $cells {
     set master [[$inst getMaster] getName]
+    if {[string match spare_* [$inst getName]]} {
+        continue
+    }
     if {[string match SDFH* $master]} {
         incr scan
         set net [[$inst findITerm SE] getNet]
@@ -283,6 +286,76 @@ foreach inst $cells {
 }
 result scan-flops [expr {$plain == 0 && $loose == 0 && $scan > 0}] \
     "$scan SDFH flops, $plain other flops, $loose with the scan enable from elsewhere"
+
+# Spare cells
+# Every region of the level's spare grid holds one cluster of the planned
+# mix, fixed inside the region, with every input on one of its own tie
+# cells and every output open.
+if {![info exists spare_pitch] || ![info exists spare_min_free] || ![info exists spare_mix]} {
+    error "check_floorplan: flow/$level/settings.tcl has no spare cell settings"
+}
+set planned {TIELOx1_ASAP7_75t_R TIEHIx1_ASAP7_75t_R}
+foreach {kind cell count tie} $spare_mix {
+    lappend planned {*}[lrepeat $count $cell]
+}
+set planned [lsort $planned]
+foreach inst $cells {
+    if {[regexp {^spare_(\d+)_(\d+)_} [$inst getName] -> r c]} {
+        lappend cluster($r,$c) $inst
+    }
+}
+source flow/spare_grid.tcl
+set regions [spare_regions $spare_pitch $spare_min_free]
+set expected {}
+set faults {}
+foreach region [dict get $regions regions] {
+    lassign $region r c x0 y0 x1 y1
+    dict set expected $r,$c 1
+    if {![info exists cluster($r,$c)]} {
+        lappend faults "region $r $c has no cluster"
+        continue
+    }
+    set masters [lsort [lmap inst $cluster($r,$c) {[$inst getMaster] getName}]]
+    if {$masters ne $planned} {
+        lappend faults "cluster $r $c holds [llength $masters] cells, not the planned mix"
+    }
+    foreach inst $cluster($r,$c) {
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        if {$x < $x0 || $x >= $x1 || $y < $y0 || $y >= $y1 || [$inst getPlacementStatus] ne "FIRM"} {
+            lappend faults "[$inst getName] is not fixed inside its region"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal]} {
+                if {$net ne "NULL" && ![string match TIE* [[$inst getMaster] getName]]} {
+                    lappend faults "[$inst getName] drives [$net getName]"
+                }
+            } elseif {[$iterm isInputSignal]} {
+                set tied 0
+                if {$net ne "NULL"} {
+                    foreach other [$net getITerms] {
+                        if {[$other isOutputSignal] && [string match spare_${r}_${c}_tie_* [[$other getInst] getName]]} {
+                            set tied 1
+                        }
+                    }
+                }
+                if {!$tied} {
+                    lappend faults "[$inst getName]/[[$iterm getMTerm] getName] is not on its cluster's tie"
+                }
+            }
+        }
+    }
+}
+foreach key [array names cluster] {
+    if {![dict exists $expected $key]} {
+        lappend faults "cluster [string map {, " "} $key] lies outside the grid's regions"
+    }
+}
+result spare-cells [expr {[dict size $expected] > 0 && [llength $faults] == 0}] \
+    [format "%d regions of %s um, %d clusters of %d cells%s" [dict size $expected] $spare_pitch \
+        [array size cluster] [llength $planned] [expr {[llength $faults] ? ", [join [lrange $faults 0 3] {; }]" : ""}]]
 
 puts "check_floorplan: $level [expr {$misses ? "$misses misses" : "meets every target"}]"
 if {$misses} {
