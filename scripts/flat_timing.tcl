@@ -173,6 +173,14 @@ set findings [captured {
 set report [open $out/check_setup.rpt w]
 puts $report $findings
 close $report
+# The spare flops' clocks are tied low, so the timer counts them as
+# unclocked registers. Such a finding is dropped when it names spare flops
+# alone, at either level.
+if {[regexp {Warning: There are \d+ unclocked register/latch pins\.\n((?:[ \t]+\S+\n?)+)} $findings block pins]
+    && [llength [lsearch -all -inline -not -glob $pins *spare_*_flop/CLK]] == 0} {
+    set findings [string map [list $block ""] $findings]
+    note "$label, $scope: [llength $pins] spare flops with their clock tied"
+}
 set findings [string trim $findings]
 result constrained [expr {$findings eq ""}] "$label, $scope: [expr {$findings eq ""
     ? "every endpoint constrained" : [lindex [split $findings \n] 0]}]"
