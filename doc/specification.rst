@@ -1392,13 +1392,65 @@ expect, from what ``signoff help`` says and from the cells' connections.
 - In the four-state reset simulation the spare flop is never clocked, so
   its output stays unknown. It is open, so the unknown reaches no control
   output, and the gates' outputs are constants that go nowhere.
-- The timer sees a flop whose clock pin is constant, which we expect it to
-  leave out of the unclocked registers. The flow's own setup check stops
-  on any unclocked register, so the trial placement and clock tree show
-  this first.
+- OpenSTA's ``check_setup`` counts a flop with a constant clock pin as an
+  unclocked register, even with case analysis on the pin. The flow's
+  constraint check and the flat timing therefore drop that finding when it
+  names spare flops alone, and stop on any other. Sign-off's early run
+  counted no register clock pin without a clock on the placed slice with
+  spares.
 - The floorplan check counts the clusters in each region of the grid and
   reports a miss where a region that should hold one has none, or a
   cluster lacks a cell of the mix.
+
+Trial placement
+~~~~~~~~~~~~~~~
+
+A trial build of the slice's current RTL with the spares, from synthesis
+through global route, gave the figures below beside a build of the same
+RTL without them. Both are the flow's own figures on estimated wires.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - without spares
+     - with spares
+   * - clusters, spare area
+     - none
+     - 29 of 29 regions, 52.0 um2, 464 cells
+   * - design area placed
+     - 9,663 um2 (52.0%)
+     - 9,715 um2 (52.3%)
+   * - design area at global route
+     - 9,863 um2 (53.1%)
+     - 9,904 um2 (53.3%)
+   * - setup at SS, placed
+     - +76.1 ps
+     - +75.3 ps
+   * - setup at SS and hold at FF, global route after repair
+     - -11.4 ps, +2.3 ps
+     - +32.0 ps, 0.0 ps
+   * - clock tree
+     - 281 buffers, 4,376 sinks
+     - 281 buffers, 4,376 sinks
+   * - scan chains
+     - 545 to 546 flops
+     - 545 to 546 flops, 29 spare flops left out
+
+Every spare was still fixed, tied and open at global route, with
+``dont_touch`` on every gate. The clusters came out compact, each cell
+within 1.0 um of its region's centroid. Setup at global route moved with
+the new placement, in the spares' favour here, and only a routed build will
+show what the spares cost. The floorplan check counted 29 clusters in 29
+regions, and ``signoff run --early`` on the placed slice gave SIGNOFF
+PARTIAL with placement, exceptions, constrained and sdc passed. The scan
+shift simulation of the stitched slice shifted through its eight chains and
+passed.
+
+The top's placement stage has not run with spares. A trial floorplan of
+the top, built with an abstract of the placed slice, gave 68 regions on a
+grid of 6 by 26 and took all 68 clusters (121.9 um2) on legal sites, with
+the longest distance from a free site to its nearest cluster at 27.3 um.
 
 .. include:: model_checking.rst
    :start-line: 0
