@@ -198,7 +198,8 @@ $(eval $(call physical_stages,reduction_engine,$(SLICE_VIEWS),$(SLICE_GDS)))
 
 # Guides of the top
 # The stage runs under a fixed environment, with only the variables that
-# the flow reads, when STAGE_ENV is set to fixed.
+# the flow reads, unless STAGE_ENV is set empty (make's environment).
+STAGE_ENV ?= fixed
 .PHONY: guides-reduction_engine
 guides-reduction_engine: $(BUILD)/reduction_engine/guides/guides.odb
 

@@ -36,8 +36,10 @@ set picture_width 900
 # Spare cells
 # A cluster of the mix goes in every region of the grid whose rows are at
 # least 15% free. Each entry gives a kind, its cell, the count and the tie
-# of its inputs.
-set spare_pitch 25.0
+# of its inputs. The pitch keeps an AO22 or NAND2 detour within the
+# specification's 100 ps at SS, and the delay cell gives a new register
+# stage into an SRAM pin its 50 ps of hold with the cluster's buffers.
+set spare_pitch 20.0
 set spare_min_free 0.15
 set spare_mix {
     inverter INVx2_ASAP7_75t_R 2 low
@@ -51,6 +53,7 @@ set spare_mix {
     flop SDFHx1_ASAP7_75t_R 1 low
     fast_buffer BUFx4_ASAP7_75t_L 1 low
     fast_nand NAND2x1_ASAP7_75t_L 1 high
+    delay HB4xp67_ASAP7_75t_R 1 low
 }
 
 # Scan enable tree
