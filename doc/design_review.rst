@@ -10,7 +10,8 @@ C6 are findings on the first full pass through layout (runs 016 to 022).
 T1 to T6 came from a review of the new top clock tree plan, before it was
 built, by a reviewer who had no part in it and had only the requirements
 and the plan. D1 to D3 came from a review of release 1.1 (commit 6215209).
-The review of the release 1.2 plan has its own table below.
+The reviews of the release 1.2 plan and of release 2.0 have their own
+tables below.
 
 .. list-table::
    :header-rows: 1
@@ -260,3 +261,61 @@ bench run ``abort`` is to cover the first point amid back-to-back packets
 and the third with ``abort_restart_round_bit`` and
 ``abort_restart_after_completion``. The second is seen in every abort case
 that reads 0x18.
+
+Release 2.0
+-----------
+
+E1 to E3 are findings on release 1.2 as delivered, and P1 to P5 the
+findings of a review of the spare cell plan (specification, Spare cells),
+which was given only the requirements and the plan before any layout with
+spares.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - id
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - E1
+     - Release 1.2 builds only when the top's global route lays the repairs' 33 nets the released way, which two of five builds of the top's flow did (run 032).
+     - serious
+     - The global route stage writes the top before its incremental round ends, and a stage of its own lays the detailed router's guides with one full global route in a new process, under a fixed environment. ``make signoff`` prints every stage's SHA-256.
+     - the stage runs and the two clean builds of run 033
+   * - E2
+     - The 1.2 ECO rerouted 24,449 of 50,275 nets for 446 cells, so its bar of 30,000 bounds a whole reroute. A metal-only ECO must route only its changed nets.
+     - minor
+     - None in release 2.0. Listed in the integration notes' open items.
+     - none
+   * - E3
+     - Neither level has a spare cell, so the next fix after tape-out needs base layers again (D3).
+     - minor
+     - Spare cell clusters on a grid at both levels (specification, Spare cells).
+     - the floorplan check's ``spare-cells`` item and its fault, run 033
+   * - P1
+     - The plan's detour budget took a spare at 20 ps with a sharp input edge. From the SS tables a 26 um detour costs 95 to 104 ps for a NAND2x1 and about 123 ps for the AO22 that stands for a multiplexer, over the 100 ps that the plan allows. The 100 ps hold to about 25 um for a NAND2 and 17 um for the AO22.
+     - serious
+     - The pitch is 20 um in the slice and 22 um at the top, which brings the farthest free site within about 21 and 23 um of a cluster. The specification gives the budget from the tables with the detour's edge.
+     - the floorplan check's figures in run 033
+   * - P2
+     - Adding spares changes both databases, so release 1.2's ECO, which starts only from release 1.1's top by SHA-256, could no longer be built by ``make signoff``. The plan did not say whether 2.0 holds the abort.
+     - serious
+     - Release 2.0 has the abort in its RTL, and the ECO and its configuration left ``make signoff`` and CI. Release 1.2 is built from its own commit.
+     - CI's bench run ``abort`` on the RTL; run 033
+   * - P3
+     - A spare flop's clock is tied low, and a fix that clocks it taps a leaf net. A spare 41 um from the leaf's buffer would be past the 35 to 38 um at which run 027's clock pins reached 65 ps of slew at TT, and a new sink fails a later ECO's frozen clock tree check unless listed.
+     - minor
+     - A fix clocks a spare flop from a leaf net whose buffer lies within 20 um, checks clock-pin slew, and lists ``spare_*`` under the frozen check's exceptions. Stated in the specification.
+     - none until a fix uses a spare flop
+   * - P4
+     - A new register stage into an SRAM pin needs 50 ps of hold at FF. One cluster's buffers and inverters gave about 46 ps.
+     - minor
+     - Each cluster holds an HB4xp67 delay cell as well (about 34 ps at FF).
+     - the floorplan check's mix in run 033
+   * - P5
+     - The plan said the platform bars the xp sizes, while the platform's list also bars ``SDF*``, the spare flop's cell.
+     - minor
+     - Reworded: the cell list bars the xp and x1p sizes but the HB delay cells, and keeps SDF and ICG out of synthesis only, so the scan swap and the spares can use them.
+     - the spare stage's check that each cell of the mix is allowed (run 033)

@@ -1129,25 +1129,36 @@ cells below, all from the allowed cell list (``build/cells/``):
      - ``NAND2x1_ASAP7_75t_L``
      - 1
      - 0.088
+   * - ``delay``
+     - ``HB4xp67_ASAP7_75t_R``
+     - 1
+     - 0.102
    * - ``tie_low``, ``tie_high``
      - ``TIELOx1_ASAP7_75t_R``, ``TIEHIx1_ASAP7_75t_R``
      - 1 each
      - 0.087
    * - cluster
      -
-     - 16
-     - 1.79
+     - 17
+     - 1.90
 
 The kit has no two-input multiplexer, so the ``mux`` is an AO22 that
 takes its select and the select's inverse (one of the cluster's
 inverters). The logic gates are the x1 sizes that synthesis chose for the
-design's own logic, since the xp sizes are barred by the platform. The
+design's own logic, since the cell list bars the xp and x1p sizes (the HB
+delay cells aside) against pin congestion. It keeps SDF and ICG cells out
+of synthesis only, so the scan swap and the spares can use them. The
 inverters and buffers are larger, because a fix often has to drive the
 detour's wire or a larger load: at SS a BUFx4 drives about 1.7 kohm
 against 6.4 kohm for an x1 gate. XOR2x2 is taken because it is smaller
 than XOR2x1 in this kit. The flop is the design's own scan flop. With its
 scan enable and scan input low it is a plain register, and a fix that
 needs it in a chain can connect those two pins in metal as well.
+
+A new register stage into an SRAM pin needs 50 ps of hold at FF, and the
+cluster's buffers and inverters give about 46 ps. Each cluster therefore
+also holds an HB4xp67 delay cell, about 34 ps at FF as placed in release
+1.2's ECO.
 
 The spares are RVT, as 96% of the design is, because they leak while they
 wait and RVT leaks least. The implant is a base layer, so a fix cannot
@@ -1208,27 +1219,29 @@ on the free sites nearest the centroid of its region's free area. A region
 with less free area is a sliver beside an SRAM or a slice, and the
 neighbouring region's cluster serves it.
 
-The pitch is set by the detour that a fix may take at SS. At SS an x1
-gate drives about 6.4 kohm (the NAND2x1 and INVx1 tables between 5.8 and
-11.5 fF), and M2 and M3 carry about 0.17 fF and 41 ohm per um (the
-platform's figures are 0.185 and 0.154 fF, 46 and 36 ohm). Every um of wire
-that an x1 gate drives therefore costs about 1.1 ps, while the wire's own
-resistance adds only 0.5 r c L^2, 1.4 ps at 20 um. A detour of ``d`` um to a
-spare and ``d`` um back adds about 2.2 ``d`` ps to the path, and the spare
-itself about 20 ps (a NAND2x1 with a light load).
+The pitch is set by the detour that a fix may take at SS. In a trial
+build of the slice at its global route stage, 90% of the flops' data
+inputs had 185 ps or more of setup slack at SS, and half of them 440 ps.
+We let a fix spend at most 100 ps at SS on the spare and its detour, which
+keeps 85 ps for the fix's own logic and for the extraction on nine paths
+in ten.
 
-In a trial build of the slice's current RTL, at its global route stage with
-wires estimated from placement, 90% of the flops' data inputs have 185 ps
-or more of setup slack at SS, and half of them 440 ps. We let a fix spend
-at most 100 ps at SS on the spare and its detour, which keeps 85 ps for the
-fix's own logic and for the extraction on nine paths in ten. That allows
-``d`` up to (100 - 20) / 2.2, about 36 um. On a grid of pitch ``p`` the
-farthest free site lies about ``p`` from its cluster. With the rule above,
-the longest distance from a free site to the nearest cluster comes out at
-26 um in the slice at a 25 um pitch, and 27 um at the top at a 30 um pitch,
-where the top's free area lies in bands 14 to 19 um high. A detour of 26 um
-costs about 20 + 57 + 5 = 82 ps at SS. A fix on one of the slice's few
-paths with less slack than that takes the LVT spares or a closer site.
+A detour of ``d`` um to a spare and ``d`` um back costs more than the
+wire's load. M2 and M3 carry about 0.17 fF and 41 ohm per um, and an x1
+gate at SS drives about 6.4 kohm, so each um costs the driver about 1.1
+ps. The long wire also slows the edge at the spare's input, from about 20
+to 86 ps at 26 um, and the spare and the sink behind it slow with it.
+Worked from the SS tables with the 5% derate, a 26 um detour costs 100 to
+104 ps through a NAND2x1, about 102 ps through the XOR2x2 or the BUFx4,
+and about 123 ps through the AO22 that stands for a multiplexer. The 100 ps
+therefore hold up to about 25 um for a NAND2 and about 17 um for the AO22.
+
+On a grid of pitch ``p`` the farthest free site lies about ``p`` from its
+cluster, so the pitch is 20 um in the slice and 22 um at the top, where
+the free area lies in bands 14 to 19 um high. A NAND2, an inverter or a
+buffer then serves every site within the budget. The AO22 serves a site
+within about 17 um, and a fix farther out builds the multiplexer from two
+NAND2 and an inverter, or takes the LVT cells.
 
 Each cluster's cells are named ``spare_<row>_<column>_<kind>`` (with an
 index where a kind has two), placed on legal sites in the row's
@@ -1250,6 +1263,12 @@ clock keeps it off every clock net, so the builder never sees it. The
 spare flops stay out of the scan chains, so that the chain record, the
 STIL description and the scan shift simulation describe the function alone.
 The stitching and the scan description skip every cell named ``spare_``.
+
+A fix that uses a spare flop clocks it from a leaf net of the tree whose
+buffer lies within 20 um of it, since clock pins 35 to 38 um from their
+buffer reached 65 ps of slew at TT in run 027, against 60 ps. The fix then
+checks clock-pin slew, and its ECO configuration lists ``spare_*`` under
+the frozen check's exceptions, since the flop becomes a new sink.
 
 How the checks see them
 ~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,48 @@
+033: release 2.0, the top's guides and two clean builds
+=========================================================
+
+Release 2.0 takes the abort into the RTL (commit 158a0cc), adds spare
+cell clusters to both levels and lays the top's detailed-routing guides in
+a stage of its own. This run first tried the new global route and guides
+stages on release 1.1's clock tree database, and then built commit
+37d6ac2 twice from clean checkouts, side by side.
+
+The global route and guides stages
+----------------------------------
+
+Run 032 found the top's global route stage writing other guides for the
+33 nets that its repairs make, from run to run, on one thread as on 14
+and with address space randomization off. Commit 4763856 changes two
+things. The stage writes the repaired top before its incremental round
+ends, so the database holds the guides of the stage's first, full route
+and none from the round. A new stage (``flow/guides.tcl``) reads that
+database in a process of its own and lays every net's guides with one
+full global route, which the detailed router takes. The guides stage can
+run under make's environment or under ``env -i`` with only the variables
+that the flow reads (``STAGE_ENV``).
+
+A clean checkout of 65ce189 with these two scripts built the top to its
+clock tree on 7 threads. Its clock tree database was release 1.1's
+(``c28d755c2874``, as in run 032). Every stage below then ran under make,
+on 4 threads, each in a build folder of its own linked to that one, up to
+four at a time:
+
+.. code-block:: text
+
+   stage      runs                          input          result
+   grt        3, side by side               c28d755c2874   3e1e7b0b94e8 in all 3
+   guides     5, make's environment         3e1e7b0b94e8   072365b5b4d2 in all 5
+   guides     5, fixed environment (env -i) 3e1e7b0b94e8   072365b5b4d2 in all 5
+
+Both changes hold. The global route stage wrote the same bytes three times,
+where run 032 saw five databases in six runs, and the guides stage wrote
+the same bytes ten times, under either environment. The environment that
+make passes is therefore not what moved the guides in run 032, and the
+fixed environment is kept only as the stage's default. The cause stays the
+incremental round's order of the repairs' nets, which no longer reaches a
+database.
+
+The full route lays the guides in 29 s and reads setup 15.6 ps worse at
+SS than the incremental round's estimate (-12.8 ps against +2.8 ps, hold
+-1.0 against +0.9 ps at FF, two pins over the slew limit by 5.1 and 29.2
+ps), all on global routing estimates that the routed ECO stage repairs.
