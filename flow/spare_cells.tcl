@@ -5,8 +5,12 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set grid [spare_regions $spare_pitch $spare_min_free]
+# Rows are searched in the block's own order, since an array's order
+# follows the handles' addresses and broke ties differently from run to run.
+set row_order {}
 foreach {row intervals} [dict get $grid rows] {
     set free($row) $intervals
+    lappend row_order $row
 }
 
 # Cells of one cluster, widest first
@@ -30,10 +34,10 @@ set cluster [lsort -integer -decreasing -command {apply {{a b} {
 # Free site nearest a target, inside a region
 # Returns the row, the x of the site and the distance, or an empty list.
 proc nearest_site {master x0 y0 x1 y1 target_x target_y} {
-    global free
+    global free row_order
     set width [$master getWidth]
     set best {}
-    foreach row [array names free] {
+    foreach row $row_order {
         set box [$row getBBox]
         set y [expr {([$box yMin] + [$box yMax]) / 2}]
         if {$y < $y0 || $y >= $y1} continue
