@@ -263,7 +263,8 @@ check-floorplan-fault: $(BUILD)/reduction_slice/place/place.odb
 # The placement picture is scaled to a third and cut to 32 colors, which
 # keeps it under 300 kB.
 images: doc/images/reduction_slice_placed.png doc/images/reduction_engine_placed.png \
-	doc/images/reduction_slice_routed.png doc/images/reduction_engine_routed.png
+	doc/images/reduction_slice_routed.png doc/images/reduction_engine_routed.png \
+	doc/images/reduction_slice_spares.png doc/images/reduction_engine_spares.png
 
 doc/images/%_placed.png: $(BUILD)/%/place/place.odb
 	mkdir -p $(@D)
@@ -276,4 +277,14 @@ $(BUILD)/%/final/routed.png: $(BUILD)/%/final/final.odb scripts/routed_image.tcl
 doc/images/%_routed.png: $(BUILD)/%/final/routed.png
 	mkdir -p $(@D)
 	convert -limit thread $(THREADS) $< -resize 33.334% -strip -colors 32 $@
+	test $$(stat -c %s $@) -lt 300000 || { rm -f $@; echo "$@ exceeds 300 kB"; exit 1; }
+
+# The spare picture keeps its full width, since a cluster is only a few
+# pixels wide at the others' scale.
+$(BUILD)/%/final/spares.png: $(BUILD)/%/final/final.odb scripts/spare_image.tcl
+	LEVEL=$* BUILD=$(BUILD) QT_QPA_PLATFORM=offscreen $(OPENROAD) scripts/spare_image.tcl
+
+doc/images/%_spares.png: $(BUILD)/%/final/spares.png
+	mkdir -p $(@D)
+	convert -limit thread $(THREADS) $< -strip -colors 16 $@
 	test $$(stat -c %s $@) -lt 300000 || { rm -f $@; echo "$@ exceeds 300 kB"; exit 1; }
