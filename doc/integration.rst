@@ -10,7 +10,8 @@ SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
 These notes describe release 1.1 (commit cd84036), built from a clean
-checkout by run 028. Both levels are signed off (SIGNOFF PASS), and the
+checkout by run 028, and what release 2.0 changes (see Release 2.0 at the
+end). Both levels are signed off (SIGNOFF PASS), and the
 project's own checks passed on the same build: flat timing across both
 levels, the routed checks, the scan shift and reset simulations and the
 hand-off checks. The top's timing models are those of commit 2f6a849,
@@ -580,6 +581,44 @@ Figures come from the run records, and each names its run.
    * - The top has three times its planned cells of its own.
      - 35,268 against 12,000, within the sign-off size bar
      - 028 (synthesis)
+   * - A metal-only fix must route only its changed nets. The release 1.2 ECO rerouted 24,449 of 50,275 nets for 446 cells, and no incremental way of routing the top has held yet (design review E2).
+     - 24,449 nets rerouted, 61 min
+     - 032a
+   * - A single slot cannot drop its last completed round; a new job on a slot starts with the round bit after the slot's last result (design review A5).
+     - none
+     - 031
+
+Release 2.0
+-----------
+
+Release 2.0 is a base-layer respin of both levels. It takes the per-slot
+abort of release 1.2 into the RTL and adds spare cells to both levels. The
+chip team must take every view of both levels again (GDS, LEF, Liberty at
+SS, TT and FF, netlist, SPEF, SDC and STIL), since both levels' cells,
+placement and wiring change.
+
+What stays:
+
+- the outline of both levels (780.300 x 156.060 um and 162.432 x 117.720
+  um), their pins and pin order, so the chip team's floorplan and the
+  slices' places in the top do not change. ``make check-release-pins``
+  compares both abstracts with release 1.1's lists in ``tests/cases/``.
+- the register map and function of release 1.2, with ``SLOT_ABORT`` at
+  0x02 and ``ABORTS`` at 0x18, and the three points on the abort under
+  Release 1.2 below.
+- the clocks, modes, SDC, port budgets and the power grid.
+
+Spare cells stand in clusters of 17 cells on a grid over each level's
+standard-cell area, 20 um in the slice and 22 um at the top. Their cells
+are named ``spare_<row>_<column>_<kind>``, where row and column count the
+grid's regions from the core's lower left corner, and the kinds are those
+of the specification (Spare cells). Each slice holds 44 clusters, spread
+between and around its SRAMs. Every spare input is tied to its cluster's
+tie cells, every output is open, the gates are ``dont_touch``, and the
+spare flops are outside the scan chains with their clocks tied. A fix that
+uses spares cuts their inputs free from the tie nets and wires them in the
+metal layers. ``doc/images/reduction_slice_spares.png`` and
+``reduction_engine_spares.png`` show the clusters of run 033's build.
 
 Release 1.2
 -----------
@@ -627,5 +666,5 @@ Three points concern the switch and later releases:
   032), so ``make`` checks the rebuilt top against release 1.1's SHA-256
   before the ECO and stops on any other database.
 - Release 1.1 has no spare cells. The release 1.2 ECO places its new cells
-  where fill cells were, and any later fix to the engine will need new base
-  layers as well, not a metal change alone.
+  where fill cells were, so a fix to release 1.1 or 1.2 needs new base
+  layers as well. Release 2.0 has spare cells for that purpose.

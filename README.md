@@ -10,134 +10,77 @@ hardened slices, and is placed eight times on the switch.
 
 ![Routed top level, run 028](doc/images/reduction_engine_routed.png)
 
+## Release 2.0 (in progress, run 033)
+
+Release 2.0 is a base-layer respin of both levels for the switch's next
+mask set. What changes for the chip team:
+
+- The per-slot abort of release 1.2 (`SLOT_ABORT` at 0x02, `ABORTS` at
+  0x18) is now in the RTL (commit 158a0cc), and the flow synthesizes and
+  lays it out with the rest. Release 1.2's patches were applied as they
+  were, so the function and register map are release 1.2's. RTL freeze is
+  declared again at that commit. The top synthesizes to 35,332 cells.
+- Both levels carry spare cell clusters of 17 cells (inverters, buffers,
+  NAND2, NOR2, AOI22, OAI22, AO22 as a multiplexer, XOR2, a scan flop, LVT
+  buffer and NAND2, a delay cell and two ties) on a grid of 20 um in the
+  slice and 22 um at the top, so that a later fix can be made in metal
+  alone. They are placed by `flow/spare_cells.tcl` in the placement stage,
+  fixed and tied, and the floorplan check counts them per region (44 in
+  the slice). The plan, its derivation and its review are in the
+  specification (Spare cells) and `doc/design_review.rst` (E1 to E3, P1
+  to P5).
+- Pins, pin order and outlines of both levels stay release 1.1's, and the
+  hand-off checks compare both abstracts with release 1.1's lists
+  (`make check-release-pins`).
+- Every view of both levels must be taken again: GDS, LEF, Liberty, netlist,
+  SPEF, SDC and STIL.
+
+The top's global route stage now writes the database before its
+incremental round ends, and a stage of its own (`flow/guides.tcl`) lays the
+detailed router's guides with one full global route in a new process. On
+release 1.1's clock tree database the global route stage wrote the same
+bytes in three runs and the guides stage in ten, five under make's
+environment and five under `env -i` (run 033). The environment made no
+difference. `make signoff` prints every stage's SHA-256
+(`build/signoff/stages.sha256`), and the GDS carries no date stamps.
+
+**Not yet signed off.** Two clean builds of commit 92ecff7 run `make
+signoff` side by side (run 033). The state they had reached when this
+README was written, and their stage-by-stage comparison, are in
+`runs/033-release-37d6ac2.rst`. Until one of them gives SIGNOFF PASS at
+both levels with the project's checks, release 2.0 is open, and the
+figures below are release 1.1's.
+
 ## Release 1.2 (signed off, run 032a)
 
-Release 1.2 adds a per-slot abort: a write to `SLOT_ABORT` (0x02) ends one
-slot's open round without a result and leaves the other 127 slots alone,
-and `ABORTS` (0x18) counts such writes. It is delivered as a functional ECO
-on release 1.1's routed top (`eco/abort/`, `make eco-signoff`): release
-1.1's RTL, testbench, model and flow scripts stay as they are, the RTL,
-reference model and testbench changes are patches applied to a copy, and a
-script builds the new logic from cells on the routed database, by the
-names of released registers and SRAM pins. The slices, the top's pins, pin
-order, outline and abstract stay release 1.1's. The plan, its design review
-and its Murphi model are in the specification, `doc/design_review.rst` and
-`doc/model_checking.rst`; the chip team's part is in the integration notes.
-The ECO is signed off with `signoff/reduction_engine_eco.toml`, which
-includes the locked limits, holds ports, pins, pin order, outline,
-placement and clock tree to release 1.1's database (`[frozen]`), proves the
-patched top against the resynthesized patched RTL, and sets goals on the
-frozen figures, with their reasons in the specification ("The ECO's
-goals").
+Release 1.2 added the per-slot abort as a functional ECO on release 1.1's
+routed top. It is commit 65ce189, where `make signoff` builds release 1.1
+and then the ECO (`eco/abort/`, `signoff/reduction_engine_eco.toml`). Run
+032a gave SIGNOFF PASS at both levels and on the ECO's configuration (446
+cells added, none removed, resized or moved, 24,449 of 50,275 nets
+rerouted; setup +12.7 ps at SS, hold +11.0 ps at FF), with the project's
+checks passed, in 5 h 28 min. Its build depends on the top's global
+route: the ECO starts only from release 1.1's top database, checked by
+SHA-256, and two of five builds of that commit's top flow gave it (run
+032). A build that falls the other way stops at the ECO's patch stage with
+a message.
 
-![Routed top of release 1.2, run 032a](doc/images/reduction_engine_eco_routed.png)
+## Release 1.1 (signed off, run 028)
 
-What has run:
-
-- The patched copy passes `signoff run signoff/reduction_engine_eco.toml
-  --only lock,design,bench,coverage,mutants` (twelve bench runs, the abort
-  run among them), and CI runs the same. `make model` checks the slot
-  protocol as release 1.1 and as release 1.2; the abort's counterexamples
-  are directed cases in `tests/cases`.
-- Run 031, trial 6, on run 028's build folder: the whole `signoff` run of
-  the ECO's configuration (commit 48ab3bd) passed every check but `record`,
-  which compared it with an older trial's row in that folder's own table.
-  446 cells added, none removed, resized or moved, 24,449 of the top's
-  50,275 nets rerouted; setup +12.7 ps at SS, hold +11.0 ps at FF; DRC and
-  LVS clean; the LEF abstract byte for byte release 1.1's. The project's
-  checks on that build passed: flat timing (setup +12.7 ps, hold +2.4 ps
-  inside slice 1, as in release 1.1), routed checks, scan shift through the
-  eight chains (40 new registers in chains 0 to 2), reset simulation, the
-  STIL and timing-model checks, and the Vt mix (no SLVT; run by hand after
-  its command line was fixed in 366e66d).
-- Run 032a, a clean `make signoff` of 366e66d: release 1.1's databases
-  came out byte for byte those of run 028 (SIGNOFF PASS at both levels,
-  same figures), so the ECO started from the released database, and every
-  ECO stage wrote the same bytes as run 031's trial 6 (patch, route, final
-  database, LEF, netlist, Liberty, STIL; SPEF and GDS apart from their date
-  stamps). The project's checks on the ECO's build (`make eco-checks`)
-  passed: flat setup +12.7 ps and hold +2.4 ps, routed checks, scan shift
-  through the eight chains, reset simulation, STIL and model checks, the
-  LEF equal to release 1.1's, no SLVT cell. The ECO's `signoff` run gave
-  **SIGNOFF PASS reduction_engine_eco** (29 passed; lock, antenna,
-  rebuilt and faults not applicable, record written): 446 cells added,
-  none removed, resized or moved, 24,449 of the top's 50,275 nets
-  rerouted; setup +12.7 ps at SS, hold +11.0 ps at FF (shift), clock-pin
-  slew 53.5 ps, port registers within 45.0 ps of the mean, DRC and LVS
-  clean, IR drop 1.94%, mutants 96.7% (control 95.0%). `make signoff`
-  ended with "every level and check passed" and status 0 after 5 h 28 min.
-
-**Open for 1.2:** a clean `make signoff` builds release 1.2 only when the
-top's global route falls the released way (see Rebuilds); and routing
-only what the ECO changed: the ECO
-reroutes the whole top (about 65 minutes on 14 threads), since the
-router's track assignment lays new wires for every guided net, and the one
-sequence that kept every untouched wire (held nets as special wiring) left
-21 corner-spacing faults that the router does not see (run 031).
-
-**Rebuilds:** the top does not always rebuild exactly from one commit. In
-run 032 two clean builds of 366e66d agreed byte for byte at every slice
-stage and every top stage up to the clock tree, and parted at the top's
-global route, where the router lays the 33 nets that the stage's repairs
-make another way from run to run: with address space randomization off
-(commit b8bd1d6), on one thread as on 14, and with a full global route
-after the incremental round (tried in 0fdab29 and reverted). No flow
-setting was found that reaches it, so it is listed as the tool's. Of five
-builds of the top's flow (runs 027, 028, 029, 032a, 032b), runs 028 and
-032a gave the same top database, release 1.1's. The ECO applies to that
-database only: its patch stage checks the rebuilt top against release
-1.1's SHA-256 (`eco/abort/start.sha256`) and stops with a message on any
-other, and `make eco-check-start-fault` shows the check refusing a changed
-database. A clean `make signoff` therefore builds release 1.2 only when
-the top's global route falls the released way.
-
-## Release 1.1
-
-Release 1.1 is commit cd84036. `make signoff` ran to its end from a
-clean checkout of it in 3 h 11 min (run 028, `runs/028-release-cd84036.rst`)
-and gave **SIGNOFF PASS at both levels**. Run 032a, a clean checkout of
-366e66d (whose release 1.1 stages differ from cd84036's only in the
-timing models' clock tree paths, 2f6a849, and in running under
-`setarch -R`),
-rebuilt the same slice and top databases byte for byte and gave SIGNOFF
-PASS at both levels again, with the same figures but one: the top's port
-registers lie within 44.6 ps of the mean arrival (37.9 ps in run 028),
-since the slices' timing models of 2f6a849 bring their registers' own
-clock tree into the mean. The project's own checks passed
-on the same build: flat timing across both levels, the routed checks, the
-scan shift simulation through all eight chains, the four-state reset
-simulation, the Vt mix and the hand-off checks. `make views` built every
-hand-off view from that build: GDS, LEF abstract, Liberty at SS, TT and FF,
-gate netlist, SPEF at each corner, the SDC of each mode and the STIL scan
-description, for both levels. The design is **signed off**, and
-`signoff/pending` is empty. The figures below are from run 028. The
-integration notes (`doc/integration.rst`) are written for the chip team.
-
-**After 1.1:** the top's timing models from cd84036 carry wrong clock
-tree paths (486.9 ps minimum above 394.8 ps maximum at FF), since
-`write_timing_model` stops them at the slices' clock pins. Commit 2f6a849
-writes them again from the registers' arrivals, and the hand-off check now
-refuses a minimum above its maximum. On run 028's build (run 028b, not a
-clean checkout) only the timing models were written again, and they read
-697.1 to 884.5 ps at SS and 462.6 to 595.8 ps at FF; the hand-off checks
-passed. Run 032a, a clean checkout of 366e66d, built them and passed the
-hand-off checks. The chip team should take the top's models of 2f6a849 or
-later.
-
-Release 1.0 (commit 9e808e2, run 024) had the slice signed off and the top
-not, for two placement repeaters 1.6 and 0.1 ps over the slew limit, and
-flat timing missed. The fixes since then are in the final stage (an LVT
-swap for a driver close to the slew limit, commit 1333675), in the flow's
-timing across the slice pins (commit ba951f0), and in the top's ECO (a
-repeater on a long scan-input wire and leaf buffers moved to their
-registers, commits db56cbf and b3d8ee1). Runs 024c, 025, 026, 027 and 027c
-on the way are recorded in `runs/`.
+Release 1.1 is commit cd84036. `make signoff` from a clean checkout took 3 h
+11 min and gave SIGNOFF PASS at both levels (run 028), with the project's
+checks passed. Run 032a rebuilt the same databases byte for byte from
+366e66d. The chip team should take the top's timing models of 2f6a849 or
+later, whose clock tree paths follow the tree (run 028b). Release 1.0
+(9e808e2, run 024) had the slice signed off and the top not.
 
 ## Status
 
-**RTL freeze** is declared at commit 6bb7aba, the last commit that changed
-`rtl/`. Later RTL changes need a reason from a report, a review or a
-failing test.
+**RTL freeze** is declared again at commit 158a0cc, which takes release
+1.2's abort into the RTL, the only RTL change since the first freeze at
+6bb7aba. Later RTL changes need a reason from a report, a review or a
+failing test. The figures below are release 1.1's until run 033 ends, but
+for the function rows, which CI measures on the current RTL.
 
 | target | limit | measured (run 028, commit cd84036; run 032a rebuilt the same databases) | source |
 |---|---|---|---|
@@ -156,7 +99,7 @@ failing test.
 | Vt mix, routed (with fill) | | slice LVT 3.8%, RVT 96.2%; top LVT 3.5%, RVT 96.5% | `scripts/check_routed.tcl` |
 | lanes per slice | 16 to 32 | 32 | synthesis |
 | slice cells (estimate) | 24,000 | 24,224 | synthesis |
-| top cells of its own (estimate) | 12,000 | 35,268 | synthesis |
+| top cells of its own (estimate) | 12,000 | 35,268 (35,332 with the abort, release 2.0) | synthesis |
 | cells over both levels (estimate) | about 108,000 | 122,011 (sign-off's count of both levels) | sign-off |
 | SRAMs | 23 | 23 | synthesis |
 | slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off |
@@ -172,15 +115,22 @@ failing test.
 
 Open items:
 
-- The ECO still routes the whole top again (50 min in run 028): four ways
+- The flow's own ECO stage still routes the whole top again (50 min in run 028): four ways
   of keeping the unchanged nets' wires (guides kept or taken off, the
   incremental round started before or after the repairs) each ran the
   router's first pass on the slice to 850,000 violations or more, and two
   ended in a segmentation fault (runs 024 and 025).
-- The top's global route does not always repeat (run 032; see Rebuilds
-  under Release 1.2): two of five builds of the top's flow gave release
-  1.1's database. The cause is listed as the tool's; the ECO checks its
-  start database by SHA-256.
+- Release 2.0 is not signed off until run 033's builds end (see Release
+  2.0); whether two clean builds of one commit give the same databases at
+  every stage is shown there stage by stage.
+- Release 1.2 builds only when its commit's top falls the released way at
+  global route (run 032). Release 2.0's flow no longer keeps the
+  incremental round's guides.
+- A metal-only ECO must route only its changed nets. The release 1.2 ECO
+  rerouted 24,449 of 50,275 nets for 446 cells, and no incremental way of
+  routing has held yet (design review E2).
+- A single slot cannot drop its last completed round (design review A5),
+  as in release 1.2.
 - The ECO's own slew report, taken in its session after the extraction is
   read back, showed stale figures in run 027c; sign-off's figures were
   right.
@@ -224,9 +174,10 @@ The test command, which CI runs through `.ci/run`:
 
     make ci
 
-It runs `signoff` on the RTL (lock, design, bench, coverage, mutants), takes
-the slice through placement with the Vt-mix and floorplan checks, and runs
-`signoff --early` on both levels.
+It runs `signoff` on the RTL (lock, design, bench, coverage, mutants; the
+twelve bench runs, the abort among them), takes the slice through placement
+with its spare clusters, the Vt-mix and floorplan checks and their faults,
+and runs `signoff --early` on both levels.
 
 Other targets: `make synth`, `make place`, `make route`, `make gds`,
 `make views` (GDS, LEF, Liberty for each corner, netlist, SPEF and SDC of
@@ -234,6 +185,13 @@ both levels), `make signoff` (every level to GDS, `signoff` on both and the
 project's own checks; hours), `make model` (Murphi, outside CI),
 `make check-floorplan`, `make check-routed`, `make flat-timing`,
 `make scan-sim`, `make xcheck` and `make check-handoff` (the STIL scan
-description, abstract and timing models against the final databases), each
-of the last six with a `-fault` target that shows the check refusing a bad
-input. `make -j2 signoff` runs the slice's sign-off beside the top's flow.
+description, abstract and timing models against the final databases, and
+both abstracts' pins and outlines against release 1.1's), each of the last
+six with a `-fault` target that shows the check refusing a bad input.
+`make stage-hashes` prints every stage's SHA-256, and `make images` draws
+the pictures in `doc/images/`. `make -j2 signoff` runs the slice's
+sign-off beside the top's flow.
+
+Releases 1.1 and 1.2 are built from their own commits, cd84036 and 65ce189,
+with the same command, `make signoff`. The 1.2 build depends on the top's
+global route, as run 032 records.
