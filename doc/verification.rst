@@ -143,10 +143,14 @@ Release 1.2 runs
 ----------------
 
 Release 1.2 adds ``SLOT_ABORT`` and ``ABORTS`` (see "Reduction engine
-interface", Registers). Its reference model and testbench are the patches
-``eco/abort/model.patch`` and ``eco/abort/tb.patch``, which ``make
-eco-source`` applies with the RTL patch to a copy in ``build/eco/src``.
-Release 1.1's bench is unchanged and still reads only ``tests/cases/index``.
+interface", Registers). In release 1.2 its reference model and testbench
+were patches that make applied with the RTL patch to a copy (commit
+65ce189). Release 2.0 applied the three patches to ``rtl/``, ``model/`` and
+``tb/`` as they were, so the bench below is now the project's own, run by
+CI with ``signoff run signoff/reduction_engine.toml --only
+lock,design,bench,coverage,mutants``. On commit 158a0cc that passed with
+the twelve runs, lines and branches at 100%, and mutants at 96.7%
+(control 95.0%).
 
 In the model an abort writes zero to the slot's bitmap and leaves its last
 completed round alone, so the next accepted packet for the slot is ``first``
@@ -216,8 +220,8 @@ has it fall in the second, so this check follows the plan.
 Results
 ~~~~~~~
 
-Release 1.2 was run with ``signoff run signoff/reduction_engine_eco.toml
---only design,bench`` on the patched sources. Both groups passed (14 of 14
+Release 1.2 was run with its own configuration (commit 65ce189), ``--only
+design,bench``, on the patched sources. Both groups passed (14 of 14
 and 16 of 16 items), with figures of 1000 flits per kcycle, 32 lanes and
 17 cycles. The twelve runs took 0.73 s of simulation together, and the
 bench group 22.5 s with the build. The same bench was also built against
