@@ -1176,8 +1176,8 @@ which leaves 3,925 um2 of standard cells and taps. The top's design area is
 three SRAMs (3,473 um2), the top's own cells take 7,378 um2. Its 35,268
 synthesized cells grew into that area by scan, the clock tree and repair.
 
-The grid (see Placement below) gives 29 clusters in the slice and 68 at
-the top, counted on the as-built floorplans:
+The grid (see Placement below) sets the count. Run 033 placed 44 clusters
+in the slice and 93 at the top:
 
 .. list-table::
    :header-rows: 1
@@ -1185,28 +1185,32 @@ the top, counted on the as-built floorplans:
    * - level
      - pitch (um)
      - clusters
+     - spare cells
      - spare area (um2)
      - share of own cells
-     - utilization (run 028, then with spares)
+     - utilization
    * - slice
-     - 25
-     - 29
-     - 52
-     - 1.3%
-     - 53.3%, then about 53.6%
+     - 20
+     - 44
+     - 748
+     - 83.4
+     - 2.1%
+     - 53.3% in run 028, 53.7% routed in run 033
    * - top
-     - 30
-     - 68
-     - 122
-     - 1.7%
-     - 72.9%, then about 73.0%
+     - 22
+     - 93
+     - 1,581
+     - 176.3
+     - 2.4%
+     - 86,662 um2 placed without spares (release 1.1's commit), 86,866 um2 with them (run 033)
 
-The slice's outline is locked, and its routed utilization must stay at 53%
-within one point. The spares add 0.28 points, which leaves 0.4 points for
-the growth of the rest between builds. The floorplan does not count the
-spares when it solves the outline, so the outline stays as it is. Each
-slice gains 464 cells and the top 1,088, which the synthesized netlists do
-not contain.
+The pitch that the detour budget sets (see Placement) gives a little more
+than the 2% aimed at, and we keep the pitch, since a sparser grid would
+leave sites beyond the budget. The slice's outline is locked, and its
+routed utilization must stay at 53% within one point, which it does. The
+floorplan does not count the spares when it solves the outline, so the
+outline stays as it is. The synthesized netlists do not contain the
+spares, so the sign-off size bar does not count them.
 
 Placement
 ~~~~~~~~~
@@ -1273,8 +1277,10 @@ the frozen check's exceptions, since the flop becomes a new sink.
 How the checks see them
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-No sign-off run has seen the spares yet, so what follows is what we
-expect, from what ``signoff help`` says and from the cells' connections.
+What follows was first written as what we expected, from what ``signoff
+help`` says and from the cells' connections. Run 033's sign-off of the
+slice with its 44 clusters passed equiv, rtl, structure, lvs, gatesim and
+every other check, with no entry for the spares.
 
 - ``equiv`` and ``rtl`` compare the final netlist with the RTL register by
   register and output by output. The spare flop is a register that the RTL
@@ -1308,6 +1314,8 @@ expect, from what ``signoff help`` says and from the cells' connections.
 Trial placement
 ~~~~~~~~~~~~~~~
 
+The first trial used the plan's first pitch of 25 um (29 clusters of 16
+cells), before the review moved it to 20 um and added the delay cell.
 A trial build of the slice's current RTL with the spares, from synthesis
 through global route, gave the figures below beside a build of the same
 RTL without them. Both are the flow's own figures on estimated wires.
@@ -1350,10 +1358,11 @@ PARTIAL with placement, exceptions, constrained and sdc passed. The scan
 shift simulation of the stitched slice shifted through its eight chains and
 passed.
 
-The top's placement stage has not run with spares. A trial floorplan of
-the top, built with an abstract of the placed slice, gave 68 regions on a
-grid of 6 by 26 and took all 68 clusters (121.9 um2) on legal sites, with
-the longest distance from a free site to its nearest cluster at 27.3 um.
+A trial floorplan of the top at 30 um, built with an abstract of the
+placed slice, gave 68 regions and took all 68 clusters on legal sites,
+with the longest distance from a free site to its nearest cluster at 27.3
+um. At the final pitches run 033 placed 44 clusters in the slice and 93 at
+the top, every cell within 1.0 um of its region's centroid.
 
 .. include:: model_checking.rst
    :start-line: 0
