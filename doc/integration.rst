@@ -617,8 +617,15 @@ between and around its SRAMs. Every spare input is tied to its cluster's
 tie cells, every output is open, the gates are ``dont_touch``, and the
 spare flops are outside the scan chains with their clocks tied. A fix that
 uses spares cuts their inputs free from the tie nets and wires them in the
-metal layers. ``doc/images/reduction_slice_spares.png`` and
-``reduction_engine_spares.png`` show the clusters of run 033's build.
+metal layers. Run 033's pictures show them: the slice's 44 on its final database and
+the top's 93 on its placed one (the clusters are fixed at placement), in
+the west margin, the north and south bands and the center column.
+
+.. image:: images/reduction_slice_spares.png
+   :width: 45%
+
+.. image:: images/reduction_engine_spares.png
+   :width: 100%
 
 Release 1.2
 -----------
