@@ -1,11 +1,12 @@
 033: release 2.0, the top's guides and two clean builds
-=========================================================
+=======================================================
 
 Release 2.0 takes the abort into the RTL (commit 158a0cc), adds spare
 cell clusters to both levels and lays the top's detailed-routing guides in
 a stage of its own. This run first tried the new global route and guides
-stages on release 1.1's clock tree database, and then built commit
-37d6ac2 twice from clean checkouts, side by side.
+stages on release 1.1's clock tree database, and then built release 2.0
+twice from clean checkouts, side by side, first of 37d6ac2 and then of
+92ecff7.
 
 The global route and guides stages
 ----------------------------------
@@ -46,3 +47,36 @@ The full route lays the guides in 29 s and reads setup 15.6 ps worse at
 SS than the incremental round's estimate (-12.8 ps against +2.8 ps, hold
 -1.0 against +0.9 ps at FF, two pins over the slew limit by 5.1 and 29.2
 ps), all on global routing estimates that the routed ECO stage repairs.
+
+The spare stage's row order
+---------------------------
+
+The first two clean builds (033a and 033b, commit 37d6ac2, ``make -j2
+signoff THREADS=7``) agreed on the slice's synthesis, floorplan, grid and
+scan swap, and parted at its placement. Their placement logs were the same
+up to the spare stage, and the DEF showed the clusters on other sites
+(``spare_0_0_aoi`` at y 8,370 in one and 7,560 in the other), with the
+legalized cells around them moved to suit:
+
+.. code-block:: text
+
+   slice stage   033a           033b
+   scan          d283b7a05948   d283b7a05948
+   place         3ef680fe7ea4   0d13fed1057c
+   stitch        acf00b5a362e   e7e96da35f48
+
+``flow/spare_cells.tcl`` looked for each spare's site over the rows of a
+Tcl array, whose order follows the rows' handles, that is their addresses,
+and kept the first of equally near sites. Commit 92ecff7 searches the
+rows in the block's own order. Two runs of the new stage on the scan
+database, one with address randomization on and one off, placed all 748
+spares on the same sites. Both builds were stopped in the slice's ECO and
+started again from clean checkouts of 92ecff7 (033c and 033d).
+
+Builds of 92ecff7
+-----------------
+
+033c and 033d started at 21:10, each ``make -j2 signoff THREADS=7
+SIGNOFF_CORES=8 SLICE_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a clean
+checkout of its own, side by side on the machine's 15 cores.
+

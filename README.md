@@ -47,7 +47,7 @@ difference. `make signoff` prints every stage's SHA-256
 **Not yet signed off.** Two clean builds of commit 92ecff7 run `make
 signoff` side by side (run 033). The state they had reached when this
 README was written, and their stage-by-stage comparison, are in
-`runs/033-release-37d6ac2.rst`. Until one of them gives SIGNOFF PASS at
+`runs/033-release-92ecff7.rst`. Until one of them gives SIGNOFF PASS at
 both levels with the project's checks, release 2.0 is open, and the
 figures below are release 1.1's.
 
