@@ -36,8 +36,9 @@ proc percentile {values share} {
 # Top registers
 set arrivals {}
 foreach pin [sta::all_registers -clock_pins] {
-    set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
-    if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set master [$inst getMaster]
+    if {[$master isBlock] || [string match ICG* [$master getName]] || [string match spare_* [$inst getName]]} continue
     lappend arrivals [trunk_arrival [sta::get_full_name $pin]]
 }
 if {[llength $arrivals] == 0} {

@@ -609,8 +609,11 @@ proc trunk_groups {} {
     sta::find_timing
     set groups {}
     foreach pin [sta::all_registers -clock_pins] {
-        set master [[sta::sta_to_db_inst [$pin instance]] getMaster]
+        set inst [sta::sta_to_db_inst [$pin instance]]
+        set master [$inst getMaster]
         if {[$master isBlock] || [string match ICG* [$master getName]]} continue
+        # Spare flops have their clock tied, off every tree
+        if {[string match spare_* [$inst getName]]} continue
         set iterm [sta::sta_to_db_pin $pin]
         set gate ""
         while {$gate eq ""} {
