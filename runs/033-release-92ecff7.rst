@@ -80,3 +80,37 @@ Builds of 92ecff7
 SIGNOFF_CORES=8 SLICE_SIGNOFF_CORES=4 SIGNOFF_FLAGS=--record`` in a clean
 checkout of its own, side by side on the machine's 15 cores.
 
+Both builds agreed at every slice stage, from synthesis to the final
+database, its DEF and GDS, and at the slice's views (LEF, netlist, Liberty
+at SS, TT and FF, STIL). The GDS now carries no date stamps, so it
+compares byte for byte too. ``signoff`` gave the same verdict on both:
+
+.. code-block:: text
+
+   SIGNOFF PASS reduction_slice: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+   setup +28.6 ps at SS, hold +0.2 ps at FF (shift, scan_en into a1_partial[229]_reg/SE)
+   clock-pin slew 35.0 ps at TT, port registers within 33.0 ps of the mean (func, SS)
+   utilization 53.7% routed, IR drop 0.37%, power 31.5 mW, DRC and LVS clean
+   equiv, rtl, structure and lvs passed with the 44 spare clusters and no entry for them
+
+The lock check is not applicable in these checkouts, since they stand
+outside the project's working folder. Against release 1.1 (run 028) the
+slice lost 0.9 ps of setup and 13.2 ps of hold. The worst hold path is now
+the slice's scan enable input in shift mode, timed against the slice's own
+input budget, and at the top flat timing sees that pin driven by the top's
+scan enable tree.
+
+Both builds then stopped at the top's clock tree stage:
+
+.. code-block:: text
+
+   Error: cts.tcl, 323 clock of spare_0_0_flop/CLK comes from TIELOx1_ASAP7_75t_R spare_0_0_tie_low
+
+The top's trunk groups every register by the clock gate or trunk net
+above it, and a spare flop's clock comes from its tie cell. Commit cc137a1
+leaves the spare flops out of those groups and of the clock report. It
+changes only the clock trunk script, an input of the top's clock tree and
+later stages, so both checkouts were moved to cc137a1 and make went on
+from the top's clock tree stage. Every earlier stage has the same inputs
+in 92ecff7 and cc137a1, so the two builds stand for clean builds of
+cc137a1.
