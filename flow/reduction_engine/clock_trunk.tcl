@@ -758,6 +758,13 @@ proc trunk_reroute {cells pins {doomed {}}} {
         }
     }
     global_route -end_incremental
+
+    # Pads taken out by odb leave the estimator's state behind, and the next
+    # round's first insert_buffer then stopped with EST-0104 (run 033, a
+    # round that took 104 pads out and put none in). An estimate from
+    # placement sets it up again, and the next measure takes the global
+    # route's.
+    estimate_parasitics -placement
 }
 
 # Layer capacitance of the clock layers, scaled from the platform's
