@@ -114,3 +114,27 @@ later stages, so both checkouts were moved to cc137a1 and make went on
 from the top's clock tree stage. Every earlier stage has the same inputs
 in 92ecff7 and cc137a1, so the two builds stand for clean builds of
 cc137a1.
+
+Both builds went on to the top's global route stage, and both stopped in
+its clock balance:
+
+.. code-block:: text
+
+   Clock balance: round 1, target 791.6 ps, group means 780.5 to 841.4 ps
+   Clock balance: round 1, 0 pads in, 104 out
+   Clock balance: round 2, target 791.6 ps, group means 779.3 to 823.9 ps
+   [ERROR EST-0104] inconsistent parasitics state
+
+The slices of release 2.0 clock their registers earlier than release
+1.1's (the balance's target fell from 827.1 to 791.6 ps), so the first
+round only took pads out, and the second round's first ``insert_buffer``
+met the estimator's state that the removals by odb had left. Release 1.1's
+rounds always put pads in before they took any out. Two variants were run
+on the builds' clock tree database by hand: an estimate from placement
+before each measure, and one after each round's reroute. Both ran through
+the balance and the stage, with the same group means (778.1 to 823.9 ps)
+and the same repaired figures (setup -15.3 ps at SS on ``in_data[114]``
+into the ingress register, hold -2.7 ps at FF, on global route
+estimates). Commit ba6c565 takes the second. The clock trunk script is an
+input of the top's clock tree stage as well, so both checkouts were moved
+to ba6c565 and make went on from the top's clock tree stage.
