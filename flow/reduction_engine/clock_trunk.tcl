@@ -893,7 +893,10 @@ proc trunk_rebalance {} {
         # deleted net, on which the next estimate crashed (run 024, on its
         # own tree).
         detailed_placement
-        set doomed [lsort -unique $doomed]
+        # Pads go out in the order of their names. A list of handles sorts
+        # by address, which differed between two builds, and so did the
+        # ids that the later repairs' nets took (run 033).
+        set doomed [lmap name [lsort -unique [lmap pad $doomed {$pad getName}]] {$block findInst $name}]
         set removed [llength $doomed]
         trunk_reroute $cells $pins $doomed
         puts [format "Clock balance: round %d, %d pads in, %d out" $round $added $removed]
