@@ -138,3 +138,25 @@ into the ingress register, hold -2.7 ps at FF, on global route
 estimates). Commit ba6c565 takes the second. The clock trunk script is an
 input of the top's clock tree stage as well, so both checkouts were moved
 to ba6c565 and make went on from the top's clock tree stage.
+
+Both builds then parted at the top's global route. Their logs were the same
+up to the stage's slew resize, which sized the same 122 drivers but two of
+them in the other order (``wire25754`` and ``wire25752``), and the repaired
+setup came out at -1.6 ps in one and -3.6 ps in the other, on global route
+estimates:
+
+.. code-block:: text
+
+   top stage   build c        build d
+   cts         a0da62dfe0fc   a0da62dfe0fc
+   grt         2d94417d4048   8ca7bb3e84de
+   guides      c94c9d6b12a1   9c4eb7e2b7a9
+
+The resize walks the block's nets in the order of their ids, and the ids
+that the repair's new nets take come from those that the clock balance
+freed. The balance took its pads out in the order of a sorted list of
+handles, that is of addresses, which differ between the two processes, so
+the same 104 pads went out in another order and freed their nets' ids in
+another order. Commit 4234570 takes the pads out in the order of their
+names. The top's clock tree stage ran again on it, since the clock trunk
+script is one of its inputs, and both builds went on from there.
