@@ -44,12 +44,22 @@ environment and five under `env -i` (run 033). The environment made no
 difference. `make signoff` prints every stage's SHA-256
 (`build/signoff/stages.sha256`), and the GDS carries no date stamps.
 
-**Not yet signed off.** Two clean builds of commit 92ecff7 run `make
-signoff` side by side (run 033). The state they had reached when this
-README was written, and their stage-by-stage comparison, are in
-`runs/033-release-92ecff7.rst`. Until one of them gives SIGNOFF PASS at
-both levels with the project's checks, release 2.0 is open, and the
-figures below are release 1.1's.
+**Not yet signed off.** Two clean builds of release 2.0 ran `make signoff`
+side by side on 7 threads each (run 033). On the way they met four faults
+of the new flow, each now fixed. Two made the builds differ, since a
+result followed the order of addresses: the spare stage's search over
+rows (92ecff7) and the order in which the top's clock balance takes pads
+out (4234570). Two stopped both builds: a spare flop in the top's clock
+groups (cc137a1) and the clock balance's estimator state after a round
+that only took pads out (ba6c565). With commit 4234570
+the two builds wrote the same bytes at every slice stage, the slice's
+views and GDS, and every top stage up to the guides; the slice gave
+SIGNOFF PASS in both (setup +28.6 ps, hold +0.2 ps, routed utilization
+53.7%, equiv, structure and LVS clean with the spares). The top's detailed
+route, ECO, final stage, views, sign-off and the project's checks had not
+run to their end when this README was written, so release 2.0 is open and
+the figures below are release 1.1's. Run 033's record gives the
+stage-by-stage table.
 
 ## Release 1.2 (signed off, run 032a)
 
