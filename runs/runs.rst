@@ -504,3 +504,23 @@ router's markers.
      - 0
      -
      -
+   * - `033 <033-release-92ecff7.rst>`_
+     - slice
+     - release 2.0, two clean builds with spare cells (44 clusters), the same bytes at every stage and view; SIGNOFF PASS in both
+     - +28.6
+     - 0
+     - +0.2
+     - 0
+     - 0
+     - 9,964
+     - 53.7%
+   * - `033 <033-release-92ecff7.rst>`_
+     - top
+     - release 2.0, two clean builds (93 spare clusters, the guides stage): the same bytes up to the guides after four fixes of the flow; global route estimates after repair (see the record for the detailed route)
+     - -8.6
+     - -8.8
+     - -2.7
+     - 0
+     -
+     - 86,866 (placed)
+     - 72%
