@@ -160,3 +160,22 @@ the same 104 pads went out in another order and freed their nets' ids in
 another order. Commit 4234570 takes the pads out in the order of their
 names. The top's clock tree stage ran again on it, since the clock trunk
 script is one of its inputs, and both builds went on from there.
+
+Timeline
+--------
+
+Times of day on the run's machine, both builds together:
+
+.. code-block:: text
+
+   19:11  clean checkout of 65ce189 built to the top's clock tree (7 threads)
+   20:29  global route stage 3 runs, guides stage 10 runs (to 20:51)
+   20:40  builds of 37d6ac2 start; 21:02 apart at the slice's placement, stopped
+   21:10  builds of 92ecff7 start
+   22:09  slice: SIGNOFF PASS in both, every slice stage and view the same
+   22:20  both stop at the top's clock tree (spare flop); moved to cc137a1
+   22:31  both stop at the top's global route (EST-0104); moved to ba6c565
+   22:52  top global route apart (pad order); moved to 4234570
+   23:15  top global route and guides the same in both; detailed route starts
+   23:48  detailed route's first pass: 17,039 violations in both
+   00:09  after the second pass: 1,801 violations in both
