@@ -179,3 +179,72 @@ Times of day on the run's machine, both builds together:
    23:15  top global route and guides the same in both; detailed route starts
    23:48  detailed route's first pass: 17,039 violations in both
    00:09  after the second pass: 1,801 violations in both
+   00:31  detailed route: 0 violations in both (69 min, peak 18.8 GB each); ECO starts
+
+Stage by stage
+--------------
+
+Each stage's result, build c against build d, both of commit 4234570 (the
+SHA-256's first twelve digits). The slice's GDS and the top's later stages
+follow:
+
+.. code-block:: text
+
+   level   stage                  build c        build d
+   slice   synth                  3dd48fa545ea   same
+   slice   floorplan              7640b61c03c8   same
+   slice   pdn                    198bd9dc0aea   same
+   slice   scan                   d283b7a05948   same
+   slice   place (spares)         08de1ff79ea3   same
+   slice   stitch                 06e7a8ac1280   same
+   slice   cts                    d1b6c7a24516   same
+   slice   grt                    269e2425bd99   same
+   slice   route                  e0143aaab0b0   same
+   slice   eco, reroute           221b96055aae   same
+   slice   final                  50c9dce6fb0f   same
+   slice   final DEF              8c0e67bdd6e4   same
+   slice   GDS                    bf9fc5cfbefa   same
+   slice   LEF                    383a90d73374   same
+   slice   netlist                8eee9431d6c3   same
+   slice   Liberty SS, TT, FF     170a9f4b87d3, cff67ed65f4d, c85f16c2a4fc   same
+   slice   STIL                   d9beffc1d7cd   same
+   top     synth                  f68ad3e533df   same
+   top     floorplan              75e0948512b6   same
+   top     pdn                    261f03abcdbb   same
+   top     scan                   950fe5e81782   same
+   top     place (spares)         5385559635bb   same
+   top     stitch                 b72c4100e0e8   same
+   top     cts                    a0da62dfe0fc   same
+   top     grt                    ea7c239491ef   same
+   top     guides                 17128407c327   same
+   top     route                  bec012765276   same
+
+The top's clock tree stage ran three times in each build (on 92ecff7's
+fault, on cc137a1 and on 4234570) and wrote ``a0da62dfe0fc`` every time
+it finished. The detailed route took both builds through the same
+violation counts (17,039 after the first pass, 1,801 after the second, 16
+before the last) to none.
+
+What did not run
+----------------
+
+Both builds were stopped in the top's ECO stage when the session's time
+ran out. The
+top's ECO, reroute and final stages, its views and GDS, its ``signoff``
+run, ``make views`` and the project's checks on the final databases (flat
+timing, routed checks, scan shift, reset simulation, Vt mix, floorplan
+and hand-off checks) did not run for release 2.0, so release 2.0 is not
+signed off, and whether the two builds stay equal past the detailed route
+is not shown. Before the ECO, the top's figures are the global route's
+estimates: setup -8.6 ps at SS after repair (``in_data`` inputs into the
+ingress registers, whose clock the balance now brings 35 ps earlier,
+since 2.0's slices clock their registers earlier), hold -2.7 ps at FF, and
+-8.7 ps at SS on the guides stage's full route. Release 1.1's flow went
+from +2.8 ps at the same point to +7.7 ps signed off. The slice's hold of
++0.2 ps at FF (shift) sits on its scan enable input, which flat timing
+sees driven by the top's tree; the 4 to 6 ps that flat timing has read
+worse than a block alone would make it a miss there.
+
+The hand-off check against release 1.1's pins passed on 2.0's slice LEF
+(870 pin shapes and the outline) and on an abstract written from 2.0's
+placed top (1,263 pin shapes), not on the top's final LEF.

@@ -516,11 +516,11 @@ router's markers.
      - 53.7%
    * - `033 <033-release-92ecff7.rst>`_
      - top
-     - release 2.0, two clean builds (93 spare clusters, the guides stage): the same bytes up to the guides after four fixes of the flow; global route estimates after repair (see the record for the detailed route)
+     - release 2.0, two clean builds (93 spare clusters, the guides stage): the same bytes at every stage up to the detailed route after four fixes of the flow, stopped in the ECO; timing is the global route's estimate after repair
      - -8.6
      - -8.8
      - -2.7
      - 0
-     -
+     - 0
      - 86,866 (placed)
      - 72%

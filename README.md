@@ -53,12 +53,15 @@ out (4234570). Two stopped both builds: a spare flop in the top's clock
 groups (cc137a1) and the clock balance's estimator state after a round
 that only took pads out (ba6c565). With commit 4234570
 the two builds wrote the same bytes at every slice stage, the slice's
-views and GDS, and every top stage up to the guides; the slice gave
+views and GDS, and every top stage up to the detailed route (0
+violations in both); the slice gave
 SIGNOFF PASS in both (setup +28.6 ps, hold +0.2 ps, routed utilization
-53.7%, equiv, structure and LVS clean with the spares). The top's detailed
-route, ECO, final stage, views, sign-off and the project's checks had not
-run to their end when this README was written, so release 2.0 is open and
-the figures below are release 1.1's. Run 033's record gives the
+53.7%, equiv, structure and LVS clean with the spares). The top's ECO, final
+stage, views, sign-off and the project's checks did not run (the builds
+were stopped in the top's ECO stage), so release 2.0 is open and the
+figures below are release 1.1's. Before the ECO the top read setup -8.6 ps
+at SS on global route estimates, and the slice's hold of +0.2 ps may read
+a few picoseconds worse in flat timing. Run 033's record gives the
 stage-by-stage table.
 
 ## Release 1.2 (signed off, run 032a)
