@@ -965,6 +965,15 @@ changed nets again, in two rounds. Once, on run 023c's tree, this brought
 the spread to 40 ps. Paths from the center column
 into the slices get their hold delay from repair at FF.
 
+The balance takes pads out in the order of their names and sets the
+estimator up again after each round, and the stage writes the top before
+the incremental round of its repairs ends. A stage of its own
+(``flow/guides.tcl``) then lays every net's guides with one full global
+route in a new process, and the detailed router takes those. Both keep the
+database a function of the netlist and placement alone, where the
+incremental round's guides and orders that followed addresses had
+differed from build to build (runs 032 and 033).
+
 The global route's estimate is itself off on the trunk. It gives each wire
 the capacitance of a wire at normal spacing, and the trunk runs at double
 spacing. On run 023c's routed top, a 131 um trunk stage had 22.6 fF on the
