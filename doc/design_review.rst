@@ -265,7 +265,7 @@ that reads 0x18.
 Release 2.0
 -----------
 
-E1 to E3 are findings on release 1.2 as delivered, and P1 to P5 the
+E1 to E4 are findings on release 1.2 as delivered, and P1 to P5 the
 findings of a review of the spare cell plan (specification, Spare cells),
 which was given only the requirements and the plan before any layout with
 spares.
@@ -294,6 +294,11 @@ spares.
      - minor
      - Spare cell clusters on a grid at both levels (specification, Spare cells).
      - the floorplan check's ``spare-cells`` item and its fault, run 033
+   * - E4
+     - The top synthesizes to 35,332 cells with the abort, against the size bar of 36,000 (1.5 times the specification's 24,000), which leaves 668 cells for any later RTL change.
+     - note
+     - Spare cells are added after synthesis and do not count against the bar. No other RTL change is made to the top in release 2.0.
+     - the top's synthesis log in runs 033 and 034 (35,332 cells)
    * - P1
      - The plan's detour budget took a spare at 20 ps with a sharp input edge. From the SS tables a 26 um detour costs 95 to 104 ps for a NAND2x1 and about 123 ps for the AO22 that stands for a multiplexer, over the 100 ps that the plan allows. The 100 ps hold to about 25 um for a NAND2 and 17 um for the AO22.
      - serious
