@@ -617,9 +617,19 @@ between and around its SRAMs. Every spare input is tied to its cluster's
 tie cells, every output is open, the gates are ``dont_touch``, and the
 spare flops are outside the scan chains with their clocks tied. A fix that
 uses spares cuts their inputs free from the tie nets and wires them in the
-metal layers. Run 033's pictures show them: the slice's 44 on its final database and
-the top's 93 on its placed one (the clusters are fixed at placement), in
-the west margin, the north and south bands and the center column.
+metal layers. The pictures below, drawn by ``make images`` on run 034's
+final databases of both levels, show the slice's 44 clusters and the
+top's 93, in the west margin, the north and south bands and the center
+column.
+
+Release 2.0's views were built twice by run 034 (commit 671305e), with the
+same bytes in both builds. The slice is signed off. The top is not: it
+fails sign-off on one pin at 323.8 ps against the slew limit of 320 ps at
+SS, on a deal net from the center column to slices 0 and 2, and passes
+every other check. Its views are therefore for floorplanning and early
+timing only, until a build with the flow's fix signs it off. Its pins,
+pin order and outline already equal release 1.1's (``make
+check-release-pins``), so the chip team's floorplan can stay.
 
 .. image:: images/reduction_slice_spares.png
    :width: 45%

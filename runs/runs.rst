@@ -524,3 +524,23 @@ router's markers.
      - 0
      - 86,866 (placed)
      - 72%
+   * - `034 <034-release-671305e.rst>`_
+     - slice
+     - release 2.0, two clean builds of 671305e: the same bytes at every stage and view; SIGNOFF PASS in both (hold +0.2 ps in shift)
+     - +28.6
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 9,964
+     - 53.65%
+   * - `034 <034-release-671305e.rst>`_
+     - top
+     - release 2.0, two clean builds of 671305e: the same bytes at every stage, view and GDS but the placement stage (one cell's orientation); SIGNOFF FAIL in both on one pin's slew at SS (323.8 ps against 320); every project check passed
+     - +9.0
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 87,504
+     - 73.0%

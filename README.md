@@ -8,9 +8,9 @@ contributed, the engine rounds the sum back to INT8 blocks and sends it out.
 It is built on ASAP7 without SLVT cells at 900 MHz, as a 5:1 strip with four
 hardened slices, and is placed eight times on the switch.
 
-![Routed top level, run 028](doc/images/reduction_engine_routed.png)
+![Routed top level, release 2.0, run 034](doc/images/reduction_engine_routed.png)
 
-## Release 2.0 (in progress, run 033)
+## Release 2.0 (commit 671305e, run 034; top not signed off)
 
 Release 2.0 is a base-layer respin of both levels for the switch's next
 mask set. What changes for the chip team:
@@ -26,43 +26,43 @@ mask set. What changes for the chip team:
   slice and 22 um at the top, so that a later fix can be made in metal
   alone. They are placed by `flow/spare_cells.tcl` in the placement stage,
   fixed and tied, and the floorplan check counts them per region (44 in
-  the slice). The plan, its derivation and its review are in the
-  specification (Spare cells) and `doc/design_review.rst` (E1 to E3, P1
-  to P5).
-- Pins, pin order and outlines of both levels stay release 1.1's, and the
-  hand-off checks compare both abstracts with release 1.1's lists
-  (`make check-release-pins`).
+  the slice, 93 at the top). The plan, its derivation and its review are
+  in the specification (Spare cells) and `doc/design_review.rst` (E1 to
+  E4, P1 to P5).
+- Pins, pin order and outlines of both levels stay release 1.1's. The
+  hand-off checks compared both 2.0 abstracts with release 1.1's lists
+  and found them equal (`make check-release-pins`, run 034).
 - Every view of both levels must be taken again: GDS, LEF, Liberty, netlist,
   SPEF, SDC and STIL.
 
-The top's global route stage now writes the database before its
-incremental round ends, and a stage of its own (`flow/guides.tcl`) lays the
-detailed router's guides with one full global route in a new process. On
-release 1.1's clock tree database the global route stage wrote the same
-bytes in three runs and the guides stage in ten, five under make's
-environment and five under `env -i` (run 033). The environment made no
-difference. `make signoff` prints every stage's SHA-256
-(`build/signoff/stages.sha256`), and the GDS carries no date stamps.
+The top's global route stage writes the database before its incremental
+round ends, and a stage of its own (`flow/guides.tcl`) lays the detailed
+router's guides with one full global route in a new process. On release
+1.1's clock tree database the global route stage wrote the same bytes in
+three runs and the guides stage in ten, five under make's environment and
+five under `env -i` (run 033). `make signoff` prints every stage's
+SHA-256 (`build/signoff/stages.sha256`), and the GDS carries no date
+stamps.
 
-**Not yet signed off.** Two clean builds of release 2.0 ran `make signoff`
-side by side on 7 threads each (run 033). On the way they met four faults
-of the new flow, each now fixed. Two made the builds differ, since a
-result followed the order of addresses: the spare stage's search over
-rows (92ecff7) and the order in which the top's clock balance takes pads
-out (4234570). Two stopped both builds: a spare flop in the top's clock
-groups (cc137a1) and the clock balance's estimator state after a round
-that only took pads out (ba6c565). With commit 4234570
-the two builds wrote the same bytes at every slice stage, the slice's
-views and GDS, and every top stage up to the detailed route (0
-violations in both); the slice gave
-SIGNOFF PASS in both (setup +28.6 ps, hold +0.2 ps, routed utilization
-53.7%, equiv, structure and LVS clean with the spares). The top's ECO, final
-stage, views, sign-off and the project's checks did not run (the builds
-were stopped in the top's ECO stage), so release 2.0 is open and the
-figures below are release 1.1's. Before the ECO the top read setup -8.6 ps
-at SS on global route estimates, and the slice's hold of +0.2 ps may read
-a few picoseconds worse in flat timing. Run 033's record gives the
-stage-by-stage table.
+Run 034 built 671305e twice from clean checkouts, side by side on 7
+threads each, with `make -j2 signoff` (5 h 23 min). The two builds wrote
+the same bytes at every stage, view and GDS of both levels, apart from the
+SPEF files' date line and the top's placement stage, where one inverter
+was mirrored the other way. The next stage wrote the same bytes again in
+both, and the cause was not found. The slice gave SIGNOFF PASS in both.
+
+**The top is not signed off.** It fails `signoff` in both builds on one
+check: one pin at 323.8 ps against the slew limit of 320 ps at SS, the
+output of an inverter that drives a deal net to slices 0 and 2. The ECO's
+reroute raised that net's capacitance from 32.5 to 46.8 fF, and the final
+stage's Vt swap, which moves no wire, brought it from 400.7 ps only to
+323.8 ps. Every other check of the top passed (setup +9.0 ps, hold +9.4
+ps, DRC and LVS clean), as did every project check in both builds: flat
+timing (setup +1.2 ps, hold +2.7 ps), routed checks, Vt mix with no SLVT,
+floorplan and scan checks with the spare clusters, scan shift through all
+eight chains, the four-state reset simulation and the hand-off checks.
+The miss is listed in `signoff/pending`. Run 034's record gives the
+stage-by-stage table and the timeline.
 
 ## Release 1.2 (signed off, run 032a)
 
@@ -92,50 +92,61 @@ later, whose clock tree paths follow the tree (run 028b). Release 1.0
 **RTL freeze** is declared again at commit 158a0cc, which takes release
 1.2's abort into the RTL, the only RTL change since the first freeze at
 6bb7aba. Later RTL changes need a reason from a report, a review or a
-failing test. The figures below are release 1.1's until run 033 ends, but
-for the function rows, which CI measures on the current RTL.
+failing test. The figures below are release 2.0's, from run 034 (both
+clean builds of 671305e gave the same figures); the function rows are
+also measured by CI on the current RTL.
 
-| target | limit | measured (run 028, commit cd84036; run 032a rebuilt the same databases) | source |
+| target | limit | measured (run 034, commit 671305e) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.5 ps; top +7.7 ps | sign-off |
-| hold at FF, func and shift | >= 0 | slice +13.4 ps; top +11.1 ps | sign-off |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 33.1 ps; top 56.5 ps | sign-off |
-| port registers from the mean clock arrival | 55.6 ps | slice 29.6 ps; top 44.6 ps (run 032a, with the slices' timing models of 2f6a849; 37.9 ps in run 028) | sign-off |
-| top clock insertion (mean of the top's registers) | | 810 ps at SS, 627 at TT, 519 at FF | sign-off |
-| slew at SS | 320 ps | slice within; top 299.6 ps worst | sign-off |
-| flat timing across both levels | >= 0 | setup +7.7 ps at SS, hold +2.4 ps at FF | `make flat-timing` |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +28.6 ps; top +9.0 ps | sign-off |
+| hold at FF, func and shift | >= 0 | slice +10.9 ps (func), +0.2 ps (shift); top +10.1 ps (func), +9.4 ps (shift) | sign-off |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 35.0 ps; top 48.6 ps | sign-off |
+| port registers from the mean clock arrival | 55.6 ps | slice 33.0 ps; top 33.4 ps | sign-off |
+| top clock insertion (timing model, minimum to maximum clock tree path) | | 668 to 863 ps at SS, 529 to 695 at TT, 437 to 601 at FF | `make check-handoff` |
+| slew at SS | 320 ps | slice 296.7 ps; **top 323.8 ps at one pin (missed)** | sign-off |
+| flat timing across both levels | >= 0 | setup +1.2 ps at SS, hold +2.7 ps at FF | `make flat-timing` |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off |
 | mutants caught | 85% (control 70%) | top 96.7% (95%); slice 96.7% (75%) | sign-off |
 | SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/check_routed.tcl` |
-| Vt mix, routed (with fill) | | slice LVT 3.8%, RVT 96.2%; top LVT 3.5%, RVT 96.5% | `scripts/check_routed.tcl` |
+| Vt mix, routed (with fill) | | slice LVT 4.3%, RVT 95.7%; top LVT 4.8%, RVT 95.2% | `scripts/check_routed.tcl` |
 | lanes per slice | 16 to 32 | 32 | synthesis |
 | slice cells (estimate) | 24,000 | 24,224 | synthesis |
-| top cells of its own (estimate) | 12,000 | 35,268 (35,332 with the abort, release 2.0) | synthesis |
-| cells over both levels (estimate) | about 108,000 | 122,011 (sign-off's count of both levels) | sign-off |
+| top cells of its own (estimate) | 12,000 | 35,332 | synthesis |
+| cells over both levels (estimate) | about 108,000 | 122,071 (sign-off's count of both levels) | sign-off |
 | SRAMs | 23 | 23 | synthesis |
+| spare cell clusters (17 cells each) | one per region | slice 44 (2.1% of its cell area); top 93 (2.4%) | `make check-floorplan` (runs 033, 034) |
 | slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off |
 | top die area (locked goal) | 121,200 to 122,400 um2 | 121,774 um2 (780.300 x 156.060 um), 5:1 | sign-off |
-| slice utilization (routed) | 53% +-1 | 53.3% | sign-off |
+| slice utilization (routed) | 53% +-1 | 53.65% | sign-off |
 | channels between slices | 12 um | 7.78 um | `scripts/check_routed.tcl` |
 | routing layers | slice M1-M6, top M1-M7 | slice within M6; top within M7, 0 nets unrouted | `scripts/check_routed.tcl` |
 | static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top 1.94% | sign-off |
 | DRC and LVS | clean | both clean | sign-off |
-| scan | 8 chains | 8 chains of 3,444 to 3,449 flops shifted through | `make scan-sim`, `make check-handoff` |
-| power (workload, TT) | | slice 31.5 mW; top 152.4 mW (estimate, typical-only SRAM models) | sign-off |
-| `make signoff` from a clean checkout | about 5 h | release 1.1: 3 h 11 min on 14 threads (run 028); with the release 1.2 ECO, 5 h 28 min on 14 threads, beside other runs (run 032a) | runs 028, 032a |
+| scan | 8 chains | 8 chains of 3,449 to 3,454 flops shifted through | `make scan-sim`, `make check-handoff` |
+| power (workload, TT) | | slice 31.5 mW; top 152.1 mW (estimate, typical-only SRAM models) | sign-off |
+| `make signoff` from a clean checkout | about 5 h | 5 h 23 min on 7 threads, two builds side by side (run 034) | run 034 |
 
 Open items:
 
-- The flow's own ECO stage still routes the whole top again (50 min in run 028): four ways
-  of keeping the unchanged nets' wires (guides kept or taken off, the
-  incremental round started before or after the repairs) each ran the
-  router's first pass on the slice to 850,000 violations or more, and two
-  ended in a segmentation fault (runs 024 and 025).
-- Release 2.0 is not signed off until run 033's builds end (see Release
-  2.0); whether two clean builds of one commit give the same databases at
-  every stage is shown there stage by stage.
+- The top of release 2.0 fails `signoff` on one pin's slew (323.8 ps
+  against 320 ps at SS, see Release 2.0). The fix is for the flow: after
+  the ECO's reroute, a driver that the final Vt swap cannot bring under
+  the limit must be sized up or buffered and only its nets routed again.
+  Then two clean builds must be run again.
+- The top's placement stage wrote other bytes in one build in four (one
+  inverter mirrored the other way by `optimize_mirroring`); the next
+  stage evened it out, and the cause was not found (run 034).
+- The flow's own ECO stage still routes the whole top again (113 min in
+  run 034): four ways of keeping the unchanged nets' wires (guides kept
+  or taken off, the incremental round started before or after the
+  repairs) each ran the router's first pass on the slice to 850,000
+  violations or more, and two ended in a segmentation fault (runs 024
+  and 025).
+- Flat setup (+1.2 ps) and flat hold inside slice 1 (+2.7 ps) pass with
+  little margin, and the slice alone holds +0.2 ps in shift on its scan
+  enable input.
 - Release 1.2 builds only when its commit's top falls the released way at
   global route (run 032). Release 2.0's flow no longer keeps the
   incremental round's guides.
