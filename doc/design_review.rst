@@ -283,7 +283,7 @@ spares.
      - Release 1.2 builds only when the top's global route lays the repairs' 33 nets the released way, which two of five builds of the top's flow did (run 032).
      - serious
      - The global route stage writes the top before its incremental round ends, and a stage of its own lays the detailed router's guides with one full global route in a new process, under a fixed environment. ``make signoff`` prints every stage's SHA-256.
-     - run 033: the global route stage wrote the same bytes 3 times and the guides stage 10 times on release 1.1's clock tree database; two clean builds of release 2.0 wrote the same bytes at every stage up to the top's detailed route. Run 034: two clean builds of 671305e wrote the same bytes at every stage, view and GDS of both levels but the top's placement stage, where one inverter's orientation differed and the next stage wrote the same bytes again (cause not found).
+     - run 033: the global route stage wrote the same bytes 3 times and the guides stage 10 times on release 1.1's clock tree database; two clean builds of release 2.0 wrote the same bytes at every stage up to the top's detailed route. Run 034: two clean builds of 671305e wrote the same bytes at every stage, view and GDS of both levels but the top's placement stage, where one inverter's orientation differed and the next stage wrote the same bytes again; by hand, optimize_mirroring mirrored it either way from the same legalized database.
    * - E2
      - The 1.2 ECO rerouted 24,449 of 50,275 nets for 446 cells, so its bar of 30,000 bounds a whole reroute. A metal-only ECO must route only its changed nets.
      - minor

@@ -85,10 +85,28 @@ orientation, which the stage's ``optimize_mirroring`` set:
 Everything else in the two placement logs is the same, timing reports
 included. The stitch stage, which places the chains' cells again and
 mirrors once more, wrote the same bytes in all four builds, and so did
-every later stage. The cause inside the mirroring step was not found: the
-tool is run without address randomization and on the same thread count,
-and its source is not on the machine. It is listed as open, since a
-later stage that kept the placement as it is would carry the difference.
+every later stage.
+
+After the builds, the top's placement stage was run by hand on build a's
+scan database, first twice side by side on 7 threads as in the build,
+and then three times with the legalized database written just before
+``optimize_mirroring`` and that step alone on one thread:
+
+.. code-block:: text
+
+   runs                                     legalized      placed
+   2, as in the flow                        not written    5385559635bb, cb68b9f98a68
+   3, optimize_mirroring on one thread      8bf4eef6c470   cb68b9f98a68 (2), 5385559635bb (1)
+
+So the stage does not repeat on its own, and the difference arises in
+``optimize_mirroring``: it starts from the same bytes in all three runs
+and mirrors 14,204 cells in two and 14,205 in one, on one thread as on
+seven. Its source is not on the machine, so the reason inside the step
+was not read. Two ways out are left for a later build and need runs to
+show that they repeat: mirror in a process of its own that reads the
+legalized database, or leave the mirroring to the stitch stage, which
+places the cells again and has repeated in every build. The flow is
+unchanged here.
 
 Sign-off
 --------
@@ -244,9 +262,9 @@ What this run leaves open
 
 - The top is not signed off: one pin at 323.8 ps against the slew limit
   of 320 ps (above). The flow's fix and two more clean builds are next.
-- The top's placement stage wrote other bytes in one build of four (one
-  inverter's orientation from ``optimize_mirroring``); the cause was not
-  found.
+- The top's placement stage does not repeat exactly: ``optimize_mirroring``
+  mirrors one inverter either way from the same legalized database, on
+  one thread as on seven. The next stage evens it out.
 - The ECO rerouted the whole top again (the stage took 113 minutes here,
   most of it in the detailed route), as in every release (design review E2).
 - Flat setup (+1.2 ps) and flat hold inside slice 1 (+2.7 ps) have little

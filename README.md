@@ -48,8 +48,9 @@ Run 034 built 671305e twice from clean checkouts, side by side on 7
 threads each, with `make -j2 signoff` (5 h 23 min). The two builds wrote
 the same bytes at every stage, view and GDS of both levels, apart from the
 SPEF files' date line and the top's placement stage, where one inverter
-was mirrored the other way. The next stage wrote the same bytes again in
-both, and the cause was not found. The slice gave SIGNOFF PASS in both.
+was mirrored the other way by `optimize_mirroring`, which does so from
+the same legalized database on one thread too. The next stage wrote the
+same bytes again in both. The slice gave SIGNOFF PASS in both.
 
 **The top is not signed off.** It fails `signoff` in both builds on one
 check: one pin at 323.8 ps against the slew limit of 320 ps at SS, the
@@ -135,9 +136,10 @@ Open items:
   the ECO's reroute, a driver that the final Vt swap cannot bring under
   the limit must be sized up or buffered and only its nets routed again.
   Then two clean builds must be run again.
-- The top's placement stage wrote other bytes in one build in four (one
-  inverter mirrored the other way by `optimize_mirroring`); the next
-  stage evened it out, and the cause was not found (run 034).
+- The top's placement stage does not repeat exactly: from the same
+  legalized database, `optimize_mirroring` mirrored one inverter either
+  way in runs by hand, on one thread as on seven. The next stage evened
+  it out in every build (run 034).
 - The flow's own ECO stage still routes the whole top again (113 min in
   run 034): four ways of keeping the unchanged nets' wires (guides kept
   or taken off, the incremental round started before or after the
