@@ -7,8 +7,8 @@ FLAT_TIMING = $(BUILD)/flat_timing
 .PHONY: flat-timing flat-timing-fault check-routed check-routed-fault
 
 # Flat timing
-# Both modes, setup at the slow corner and hold at the fast one, a session
-# each. Each level is also timed alone from the same files, for the figures
+# Both modes at both corners, a session each, with setup and hold timed in
+# every session. Each level is also timed alone from the same files, for the figures
 # beside the flat ones. Every session runs, and the target fails at the end
 # if any of them failed.
 FLAT_TIMING_INPUTS = $(foreach level,$(LEVELS),$(BUILD)/$(level)/views/$(level).v \
@@ -61,6 +61,8 @@ flat-timing-fault: $(FLAT_TIMING_INPUTS)
 	$(call flat_timing_refuses,unconstrained,BUILD=$(BUILD) \
 		CONSTRAINTS=$(FLAT_TIMING)/fault/unconstrained/constraints CORNER=slow MODE=func, \
 		^flat_timing: MISS constrained: ,the egress ports without output delay)
+	$(call flat_timing_refuses,hold,BUILD=$(BUILD) CONSTRAINTS=$(FLAT_TIMING)/fault/hold/constraints \
+		CORNER=slow MODE=func,^flat_timing: MISS hold: func SS,the hold uncertainty of 300 ps at SS)
 
 # Routed databases
 check-routed: final

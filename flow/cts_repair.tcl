@@ -11,11 +11,12 @@ estimate_parasitics -placement
 
 # Electrical repair
 # The scan enable is freed and its paths cut, as in placement, so that its
-# tree gets slew repair too.
+# tree gets slew repair too. The cut is for this repair alone.
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 
 # Setup at SS, then hold at FF
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
@@ -23,7 +24,9 @@ repair_timing -hold -hold_margin $hold_margin
 
 # Shift paths
 # A stitched chain runs from each QN straight to the next SI, which only a
-# free scan enable times. Hold is repaired once more with it free.
+# free scan enable times. Hold is repaired once more with it free, on those
+# paths and on the scan enable's own paths into every SE pin, which the
+# shift sign-off times from the port with a minimum input delay of 0.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $hold_margin
 set_case_analysis 0 [get_ports scan_en]

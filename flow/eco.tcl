@@ -99,7 +99,10 @@ if {[info exists slew_resize_margin]} {
     source flow/slew_resize.tcl
     resize_slew_drivers 320e-12 $slew_resize_margin
 }
+# The cut is for the electrical repair alone: the hold repair below times
+# the scan enable's paths into the SE pins, as the shift sign-off does.
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 
 # Hold on paths from input ports
 # A level's ECO settings can ask for more hold margin on paths that start
@@ -175,7 +178,8 @@ if {[info exists eco_port_hold_margin]} {
 
 # Hold at FF
 # The scan enable is free, so that the shift paths from each QN to the next
-# SI are repaired with the functional ones.
+# SI and from the scan enable into each SE pin are repaired with the
+# functional ones.
 unset_case_analysis [get_ports scan_en]
 repair_timing -hold -hold_margin $eco_hold_margin
 set_case_analysis 0 [get_ports scan_en]

@@ -41,7 +41,9 @@ if {[info exists slew_resize_margin]} {
     source flow/slew_resize.tcl
     resize_slew_drivers 320e-12 $slew_resize_margin
 }
+# The cut ends with the electrical repair.
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -36,9 +36,10 @@ global_placement {*}$options
 # Scan enable
 # The func SDC holds scan_en low, and repair leaves a constant net alone, so
 # its thousands of SE pins would stay on one wire. Once the cells are placed
-# we free the port and cut its paths: repair then buffers the net for slew
-# and load, while shift timing is left to the shift mode. The port is held
-# low again for the func reports. Timing-driven placement must not see it
+# the port is freed and its paths cut for the electrical repair alone:
+# repair then buffers the net for slew and load. The port is held low again
+# for the func reports, and the cut is taken off, so that no later report
+# or hold repair loses the scan enable's paths. Timing-driven placement must not see it
 # free, since its rebuffering stops on that net at the top (RSZ-2008, wire
 # step options empty).
 unset_case_analysis [get_ports scan_en]
@@ -52,6 +53,7 @@ if {[info exists max_wire_length]} {
 }
 repair_design {*}$repair_options
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 
 # Spare cells
 # They are fixed ahead of legalization, which makes room around them.

@@ -34,10 +34,11 @@ write_spef $reports/port_hold_$corner.spef
 read_spef $reports/port_hold_$corner.spef
 file delete $reports/port_hold_$corner.spef
 
-# Shift paths from the scan inputs count too, so scan_en is free. Its own
-# paths are held by case analysis in both sign-off modes, so they are cut.
+# Shift paths count too, so scan_en is free: the shift sign-off times its
+# paths into the SE pins with a minimum input delay of 0. test_mode is held
+# by case analysis in both sign-off modes, so its paths are cut.
 unset_case_analysis [get_ports scan_en]
-set_false_path -from [get_ports {scan_en test_mode}]
+set_false_path -from [get_ports test_mode]
 
 set target [expr {$eco_hold_margin + $eco_port_hold_margin}]
 set listed 0

@@ -47,16 +47,14 @@ proc ps {seconds} {
 }
 
 # Inputs
-# Setup is judged at the slow corner and hold at the fast one. Besides the
-# flat design, each level can be timed alone (SCOPE set to the level) with
-# the same files, to give the figures that the flat ones are set against.
-if {![dict exists {slow setup fast hold} $corner] || $mode ni {func shift}
+# Setup and hold are both judged at each corner. Besides the flat design,
+# each level can be timed alone (SCOPE set to the level) with the same
+# files, to give the figures that the flat ones are set against.
+if {$corner ni {slow fast} || $mode ni {func shift}
     || $scope ni {flat reduction_engine reduction_slice}} {
     stop "CORNER must be slow or fast, MODE func or shift, SCOPE flat or a level"
 }
-set check [dict get {slow setup fast hold} $corner]
-set delay [dict get {setup max hold min} $check]
-set label "$mode [dict get {slow SS fast FF} $corner] $check"
+set label "$mode [dict get {slow SS fast FF} $corner]"
 set top_netlist $build/reduction_engine/views/reduction_engine.v
 set slice_netlist $build/reduction_slice/views/reduction_slice.v
 set top_spef $build/reduction_engine/views/reduction_engine_$corner.spef
@@ -186,75 +184,80 @@ result constrained [expr {$findings eq ""}] "$label, $scope: [expr {$findings eq
     ? "every endpoint constrained" : [lindex [split $findings \n] 0]}]"
 
 # Slack
-report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} -digits 1 \
-    > $out/$check.rpt
-set worst [sta::worst_slack_cmd $delay]
-set total [ps [sta::total_negative_slack_cmd $delay]]
-set failing [sta::endpoint_violation_count $delay]
-set figures "WNS [ps $worst] ps, TNS $total ps, $failing failing endpoints"
-if {$scope eq "flat"} {
-    result $check [expr {$worst >= 0}] "$label, flat: $figures"
-} else {
-    note "$label, $scope alone: $figures"
-}
+# Setup and hold at this corner, each with the same reports
+foreach check {setup hold} {
+    set delay [dict get {setup max hold min} $check]
+    set check_label "$label $check"
+    report_checks -path_delay $delay -group_path_count 20 -fields {slew cap fanout} -digits 1 \
+        > $out/$check.rpt
+    set worst [sta::worst_slack_cmd $delay]
+    set total [ps [sta::total_negative_slack_cmd $delay]]
+    set failing [sta::endpoint_violation_count $delay]
+    set figures "WNS [ps $worst] ps, TNS $total ps, $failing failing endpoints"
+    if {$scope eq "flat"} {
+        result $check [expr {$worst >= 0}] "$check_label, flat: $figures"
+    } else {
+        note "$check_label, $scope alone: $figures"
+    }
 
-# Endpoints by level
-# Each endpoint's worst slack is counted in the level that it lies in.
-if {$scope eq "flat"} {
-    foreach part [concat top $slices] {
-        set part_worst($part) ""
-        set part_failing($part) 0
-    }
-    foreach pin [sta::endpoints] {
-        set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $delay]
-        if {$path eq "NULL"} continue
-        set slack [ps [$path slack]]
-        set part top
-        regexp {^(u_slice\d)/} [get_full_name $pin] -> part
-        if {$part_worst($part) eq "" || $slack < $part_worst($part)} {
-            set part_worst($part) $slack
+    # Endpoints by level
+    # Each endpoint's worst slack is counted in the level that it lies in.
+    if {$scope eq "flat"} {
+        foreach part [concat top $slices] {
+            set part_worst($part) ""
+            set part_failing($part) 0
         }
-        if {$slack < 0} {
-            incr part_failing($part)
-        }
-    }
-    foreach part [concat top $slices] {
-        note "$label, flat, endpoints in [string map {top "the top"} $part]: WNS $part_worst($part) ps,\
-            $part_failing($part) failing"
-    }
-}
-
-# Paths across the slice pins
-# A path crosses when it reaches a load on the far side of a slice pin: a
-# cell inside the slice for an input, a cell of the top for an output.
-# With the clock's loads among them, -through ran for over half an hour, as
-# it did on the slice pins themselves, so they are left out.
-if {$scope eq "flat"} {
-    set far_loads {}
-    foreach slice $slices {
-        foreach slice_pin [get_pins $slice/*] {
-            set inward [expr {[get_property $slice_pin direction] eq "input"}]
-            set connected [$slice_pin connected_pin_iterator]
-            while {[$connected has_next]} {
-                set pin [$connected next]
-                if {[$pin is_leaf] && [$pin is_load] && ![sta::is_clock $pin]
-                    && [string match $slice/* [get_full_name $pin]] == $inward} {
-                    lappend far_loads $pin
-                }
+        foreach pin [sta::endpoints] {
+            set path [sta::vertex_worst_slack_path [lindex [$pin vertices] 0] $delay]
+            if {$path eq "NULL"} continue
+            set slack [ps [$path slack]]
+            set part top
+            regexp {^(u_slice\d)/} [get_full_name $pin] -> part
+            if {$part_worst($part) eq "" || $slack < $part_worst($part)} {
+                set part_worst($part) $slack
             }
-            $connected finish
+            if {$slack < 0} {
+                incr part_failing($part)
+            }
+        }
+        foreach part [concat top $slices] {
+            note "$check_label, flat, endpoints in [string map {top "the top"} $part]: WNS $part_worst($part) ps,\
+                $part_failing($part) failing"
         }
     }
-    report_checks -path_delay $delay -through $far_loads -group_path_count 10 \
-        -fields {slew cap fanout} -digits 1 > $out/crossing.rpt
-    set ends [find_timing_paths -path_delay $delay -through $far_loads -group_path_count 1]
-    if {![llength $ends]} {
-        stop "no path crosses a slice pin"
+
+    # Paths across the slice pins
+    # A path crosses when it reaches a load on the far side of a slice pin: a
+    # cell inside the slice for an input, a cell of the top for an output.
+    # With the clock's loads among them, -through ran for over half an hour, as
+    # it did on the slice pins themselves, so they are left out.
+    if {$scope eq "flat"} {
+        set far_loads {}
+        foreach slice $slices {
+            foreach slice_pin [get_pins $slice/*] {
+                set inward [expr {[get_property $slice_pin direction] eq "input"}]
+                set connected [$slice_pin connected_pin_iterator]
+                while {[$connected has_next]} {
+                    set pin [$connected next]
+                    if {[$pin is_leaf] && [$pin is_load] && ![sta::is_clock $pin]
+                        && [string match $slice/* [get_full_name $pin]] == $inward} {
+                        lappend far_loads $pin
+                    }
+                }
+                $connected finish
+            }
+        }
+        report_checks -path_delay $delay -through $far_loads -group_path_count 10 \
+            -fields {slew cap fanout} -digits 1 > $out/crossing_$check.rpt
+        set ends [find_timing_paths -path_delay $delay -through $far_loads -group_path_count 1]
+        if {![llength $ends]} {
+            stop "no path crosses a slice pin"
+        }
+        set end [lindex $ends 0]
+        set start [[[$end path] start_path] pin]
+        note "$check_label, flat, worst path across a slice pin: [ps [$end slack]] ps,\
+            [get_full_name $start] to [get_full_name [$end pin]]"
     }
-    set end [lindex $ends 0]
-    set start [[[$end path] start_path] pin]
-    note "$label, flat, worst path across a slice pin: [ps [$end slack]] ps,\
-        [get_full_name $start] to [get_full_name [$end pin]]"
 }
 
 if {$scope eq "flat"} {

@@ -53,3 +53,10 @@ file mkdir $out/unconstrained/constraints
 file copy constraints/reduction_engine.shift.sdc $out/unconstrained/constraints
 rewrite constraints/reduction_engine.func.sdc $out/unconstrained/constraints/reduction_engine.func.sdc \
     {(\nset_output_delay[^\n]*out_valid out_sop out_data[^\n]*){2}} ""
+
+# A hold uncertainty of 300 ps instead of 8, which no path meets; timed at
+# the slow corner, where only the hold check can refuse it
+file mkdir $out/hold/constraints
+file copy constraints/reduction_engine.shift.sdc $out/hold/constraints
+rewrite constraints/reduction_engine.func.sdc $out/hold/constraints/reduction_engine.func.sdc \
+    {set_clock_uncertainty -hold 8 } "set_clock_uncertainty -hold 300 "
