@@ -219,7 +219,7 @@ netlists.
    * - A3
      - An abort that meets the completion of its round finds no open round, and restart packets with the same bit are stale. The software cannot tell which came first.
      - minor
-     - No new register. Output order is input order, so every result of a round completed before the abort leaves ahead of the response to a read sent after it. The software writes the abort and then a read. A result for (s, b) ahead of the response means that the round completed and needs no restart, and otherwise it restarts with bit b. An abort of a slot with no open round changes nothing but ``ABORTS``.
+     - No new register. Output order is input order, so every result of a round completed before the abort leaves ahead of the response to a read sent after it. The software writes the abort and then a read, and the workers send their packets again by the recovery rule of the interface (Registers). An abort of a slot with no open round changes nothing but ``ABORTS``.
      - bench run ``abort``, completing packet in flight with a read after the abort (``abort_restart_after_completion``). Passed (runs 031, 032a).
    * - A4
      - A packet of the failed worker that is still upstream arrives after the abort and is accepted as the first of the restarted round.
@@ -254,9 +254,7 @@ lowers it, while back-pressure, a reset or a sweep can still hold it low.
 Two behaviours of release 1.1 change. A write to 0x02, which changed nothing
 in release 1.1, now ends the open round of slot value[6:0] and counts in
 0x18, and a read of 0x18 now returns ``ABORTS`` where it returned 0. The
-restart bit follows the rule of A3. After an abort that found an open round
-with bit b the workers restart with b, and after one that met the round's
-completion the round is done and the next round uses the toggled bit. The
+restart bit follows the recovery rule of the interface (Registers). The
 bench run ``abort`` is to cover the first point amid back-to-back packets
 and the third with ``abort_restart_round_bit`` and
 ``abort_restart_after_completion``. The second is seen in every abort case

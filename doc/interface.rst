@@ -183,7 +183,7 @@ Header fields, in every header:
      - out
      - header only
 
-Any other type in an input header is unknown.
+Any type but 1, 2 and 3 in an input header is unknown.
 
 A payload flit holds two blocks: block A in bits [263:0] and block B in bits
 [527:264]. Within a block, lane ``i`` (0 to 31) is the signed INT8 mantissa
@@ -332,7 +332,7 @@ Registers
      - ``SATURATIONS``
      - read
      - 0
-     - result blocks whose exponent saturated at 255 in their round
+     - result blocks whose saturation flag (specification, Arithmetic) was set in their round
    * - 0x17
      - ``STALE``
      - read
@@ -357,7 +357,9 @@ to a read-only or unused address changes nothing. A write of
 An accepted write of ``WORKER_COUNT`` ends every open round without a
 result, forgets every slot's last completed round, and holds ``in_ready``
 low while the bitmaps are swept. ``in_ready`` falls at most two cycles after
-the write is accepted and rises again at most 140 cycles after it. Contributions received before it are lost.
+the write is accepted and rises again at most 140 cycles after it, or once
+the FIFO has drained (Back-pressure), whichever is later. Contributions
+received before it are lost.
 
 A write of ``SLOT_ABORT`` ends the open round of one slot without a result
 and keeps that slot's last completed round. Contributions to the round
@@ -381,11 +383,13 @@ restart with the round's bit would be stale. Output flits leave in the
 order of their input packets, so every result of a round completed by a
 packet accepted before the abort leaves ahead of the response to any read
 sent after the abort. The software therefore follows the abort with a read
-(of 0x18, for example). Let ``s`` and ``b`` be the slot and the round bit
-of the round that the abort was meant for. If a result for slot ``s`` with
-round bit ``b`` arrives ahead of the read's response, the round completed
-and needs no restart, and the slot's next round uses the toggled bit.
-Otherwise the workers restart the round with ``b``.
+(of 0x18, for example). An abort of slot ``s`` ends whatever round of ``s``
+is open when it is accepted, also one opened after the round it was meant
+for. After the read's response, every worker of the job sends its packet
+for the round after the last result of ``s`` that arrived ahead of the
+response, with the other round bit than that result's, again if it had sent
+it before the abort. With no result of ``s`` since the last ``WORKER_COUNT``
+write or reset, they send it with the aborted round's bit.
 
 The switch's recovery software must fence and drain the failed worker's
 path into the engine, and every other path of the job, before it writes
@@ -420,8 +424,8 @@ Where requests meet
      - the framing error of the broken packet is cleared with the rest
    * - a read and the saturations of a result still in the slices
      - the order is free for counter 0x16 within 20 cycles of the acceptance of the completing packet's last flit; later saturations are counted
-   * - a ``COUNTER_CLEAR`` and a saturation in the same cycle
-     - the saturation is lost
+   * - a ``COUNTER_CLEAR`` and the saturations of a result still in the slices
+     - a ``COUNTER_CLEAR`` within 20 cycles of the acceptance of the completing packet's last flit clears each of the result's saturations or leaves it to be counted after the clear. A saturation in the same cycle as the clear is lost.
    * - a result and a response due in the same cycle
      - cannot happen: each takes its own packet's place in the output order
    * - a data packet broken by ``in_sop``
@@ -465,7 +469,8 @@ Back-pressure
 While ``out_ready`` is low the engine stores result and response flits in a
 64-entry FIFO. Once it has stored a flit, ``in_ready`` stays low until the
 FIFO is empty again. With ``out_ready`` high from then on, that takes at most
-``N + 24`` cycles, where ``N`` is the number of flits in the FIFO.
+``N + 24`` cycles, where ``N`` counts every output flit not yet sent when
+``out_ready`` returns, in the FIFO or still on its way to it.
 
 Reset
 -----

@@ -86,7 +86,8 @@ error.
 The model leaves out reset, the counters and their values, the counter
 clear, the arithmetic and cycle timing. A read only takes its place in the
 output order. The size of the real FIFO (64 entries) and the ``N + 24``
-bound on the drain rest on the cycle count in the specification (Egress).
+bound on the drain (interface, Back-pressure) rest on the cycle count in
+the specification (Egress).
 
 What the model had to decide:
 
@@ -432,8 +433,9 @@ software believes open is stale::
 The abort itself gives no output, so the workers cannot see which case
 they are in from the abort. Output flits keep the order of the input
 packets, and the specification therefore has a read placed right after the
-abort tell it: a result of the slot ahead of the read's response means that
-the round completed, and the next round uses the other round bit.
+abort tell it. The workers then send their packets with the other round bit
+than that of the last result of the slot ahead of the read's response, by
+the recovery rule of the interface (Registers).
 ``abort_restart_after_completion.case`` places a read of ``ABORTS`` right
 behind the abort. A restart that toggles the round bit
 (``restart_next_round_bit``) fails in the same trace, and is stale in every

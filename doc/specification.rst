@@ -296,9 +296,9 @@ low, the flits already inside still arrive and are written. The worst case
 in flight, when the first write happens, is 20 flits (five in the packet
 buffer, four release slots still to come and eleven between the deal register
 and the FIFO), so the 64 entries never fill. Every flit that still arrives
-takes one cycle of the SRAMs, so after ``out_ready`` returns high and stays
-high, ``in_ready`` rises again at most ``N + 24`` cycles later, where ``N`` is
-the number of flits in the FIFO.
+takes a write cycle of the SRAMs in which no read can be made, so the bound
+on the drain in the interface (Back-pressure) counts the flits still on
+their way to the FIFO as well as those in it.
 
 ``out_ready`` drives the output register's enable and the FIFO's read
 advance directly. A registered ready could not hold a flit in the cycle in
@@ -397,20 +397,20 @@ Restarting a round
 ~~~~~~~~~~~~~~~~~~
 
 An abort can meet the completion of its round. If the last worker's packet
-is accepted just before the abort, the round completes, its result is sent
-and the abort finds no open round. A restart with the round's bit would
-then be dropped as stale, and the abort alone does not show the software
-which of the two happened. No register is added for this, because the
-output order already tells. Output flits leave in the order of their input
-packets, so every result of a round completed by a packet accepted before
-the abort leaves ahead of the response to any read sent after the abort.
+is accepted before the abort, the round completes and its result is sent.
+The abort then ends the next round of the slot if a worker has already
+opened it, and otherwise finds no open round. A restart with the completed
+round's bit would be dropped as stale, and the abort alone does not show
+the software which of these happened. No register is added for this,
+because the output order already tells. Output flits leave in the order of
+their input packets, so every result of a round completed by a packet
+accepted before the abort leaves ahead of the response to any read sent
+after the abort.
 
 The software therefore writes the abort and then a read, of ``ABORTS`` for
-example. Let ``s`` and ``b`` be the slot and the round bit of the round
-that the abort was meant for. If a result for slot ``s`` with round bit
-``b`` leaves ahead of the read's response, the round completed and needs no
-restart, and the slot's next round takes the toggled bit. Otherwise the
-abort found the round open, and the workers restart it with ``b``.
+example. The workers then send their packets again by the recovery rule of
+the interface (Registers), which takes the round bit from the last result
+of the slot ahead of the read's response.
 
 Nothing but a ``WORKER_COUNT`` write or a reset forgets a slot's last
 completed round, and both act on every slot. A single slot therefore cannot
