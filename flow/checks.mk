@@ -97,3 +97,19 @@ check-routed-fault: final
 		the slice with an SLVT buffer)
 	$(call routed_refuses,reduction_engine,channel,^check_routed: MISS channels: slices 0 and 2, \
 		the top with slices 0 and 2 14 um apart)
+
+# Clock arrival at the top's registers
+# The final database at SS, TT and FF, one corner a session, for the
+# integration notes' clock figures.
+CLOCK_REPORT = $(BUILD)/clock_report
+
+.PHONY: clock-report
+clock-report: final
+	mkdir -p $(CLOCK_REPORT)
+	for corner in slow typical fast; do \
+		LEVEL=reduction_engine STAGE_INPUT=final/final.odb CORNER=$$corner BUILD=$(BUILD) $(OPENROAD) \
+			scripts/clock_report.tcl > $(CLOCK_REPORT)/$$corner.log 2>&1 \
+			|| { tail -5 $(CLOCK_REPORT)/$$corner.log; exit 1; }; \
+		grep -m 1 '^top registers: ' $(CLOCK_REPORT)/$$corner.log \
+			|| { echo "clock-report: no arrival figures at $$corner"; exit 1; }; \
+	done
