@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The reduction engine is a hard macro of 780.300 x 156.060 um (run 028), a
+The reduction engine is a hard macro of 780.300 x 156.060 um (run 035), a
 5:1 strip that holds four hardened slices, 23 SRAMs and the top's own logic.
 The switch places it eight times, once in each pipeline quad, in the channel
 between the quad's packet buffer (north) and its egress scheduler (south).
@@ -9,15 +9,15 @@ It cannot grow toward either neighbour. It runs at 900 MHz on ASAP7 without
 SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
-These notes describe release 1.1 (commit cd84036), built from a clean
-checkout by run 028, and what release 2.0 changes (see Release 2.0 at the
-end). Both levels are signed off (SIGNOFF PASS), and the
-project's own checks passed on the same build: flat timing across both
-levels, the routed checks, the scan shift and reset simulations and the
-hand-off checks. The top's timing models are those of commit 2f6a849,
-written on run 028's build (run 028b), since the models of cd84036 carry
-wrong clock tree paths (see Clocks). What is still open stands under
-"Known limits and open items" below.
+These notes describe release 2.0 (commit 6b2d535), built from a clean
+checkout by run 035, and what it changes against releases 1.1 and 1.2 (see
+Release 2.0 at the end). The slice is signed off (SIGNOFF PASS). The top is
+not: it misses setup at SS by 8.3 ps on one ingress port path and the slew
+limit at SS by 9.6 ps on one ingress port net, and flat timing misses setup
+on the same path. Every other check of sign-off and of the project passed
+on that build: the routed checks, the scan shift and reset simulations and
+the hand-off checks. What is still open stands under "Known limits and open
+items" below.
 
 Views
 -----
@@ -73,13 +73,13 @@ Outline and placement
    * - figure
      - value
    * - die
-     - 780.300 x 156.060 um, 5:1 (run 028)
+     - 780.300 x 156.060 um, 5:1 (run 035)
    * - core inside the die
      - 0.864 um from the west and east edges, 1.08 um from the north and south edges
    * - slices
      - 162.432 x 117.720 um each, west to east slice 0, slice 2, center column, slice 1, slice 3
    * - channels between slices 0 and 2, and 1 and 3
-     - 7.78 um (run 028)
+     - 7.78 um (run 035)
 
 The engine is placed upright (R0) or mirrored about its vertical axis (MY).
 Mirrored, its clock, reset, test and scan pins face east instead of west. It
@@ -208,35 +208,41 @@ through the same multiplexer and tree, so its insertion delay is that of
    :header-rows: 1
 
    * - corner
-     - top, ``clk`` pin to its registers (earliest, mean, latest)
+     - ``clk`` pin to the top's registers (earliest, mean, latest)
+     - ``clk`` pin to the slices' registers (four slices)
      - slice, clock pin to its registers (mean)
    * - SS
-     - 765, 810, 835 ps (run 028)
-     - 280 ps (run 028)
+     - 757, 783, 818 ps
+     - 815 to 836 ps
+     - 284 ps
    * - TT
-     - 604, 627, 660 ps (run 028)
-     - 204 ps (run 028)
+     - 577, 606, 652 ps
+     - 645 to 669 ps
+     - 207 ps
    * - FF
-     - 495, 519, 560 ps (run 028)
-     - 162 ps (run 028)
+     - 471, 502, 555 ps
+     - 547 to 572 ps
+     - 165 ps
 
-The top's figures come from ``scripts/clock_report.tcl`` on the extracted
-final database of run 028, without derates, one corner a session. The 147
-groups' means lie within 51 ps of each other at SS and 58 ps at FF.
-Sign-off gives the same means (810, 627 and 519 ps), and 835 ps at SS
-from ``scan_clk`` in ``shift``. The slice's figures are sign-off's clock
-arrival, the same for ``clk`` in ``func`` and in ``shift``.
+All figures are from run 035's final databases. The chip team balances
+each engine's ``clk`` pin by the mean of the top's registers at each
+corner, which is also the point that the port budgets count from. The
+top's figures come from ``scripts/clock_report.tcl`` (``make
+clock-report``) on the extracted final database, without derates, one
+corner a session. The 151 groups' means lie within 53 ps of each other at
+SS and 78 ps at FF. Sign-off gives the same means (783.4, 606.3 and 502.1
+ps), and 808.7 ps at SS from ``scan_clk`` in ``shift``. A slice's
+registers count as its pin's arrival plus its own tree from its timing
+model. The slice's own figures are its sign-off's clock arrival, the same
+for ``clk`` in ``func`` and in ``shift``.
 
-The top's timing models give the earliest and latest arrival at its
-registers as their minimum and maximum clock tree paths, with the SDC's 5%
-derates as on their port arcs: 697.1 to 884.5 ps at SS, 555.1 to 699.9 ps
-at TT and 462.6 to 595.8 ps at FF (run 028b). ``write_timing_model`` ends
-a clock tree path at a slice's clock pin and leaves out the slice's own
-tree, so ``flow/timing_model.tcl`` writes these two figures again from the
-registers' arrivals, counting a slice's registers as its pin's arrival plus
-its own model's paths. Models written by release 1.1's commit itself
-(run 028) lack that step and carry wrong figures (486.9 ps minimum above
-394.8 ps maximum at FF): take the models of commit 2f6a849 or later.
+The top's timing models give the earliest and latest arrival at the
+engine's registers, the slices' included, as their minimum and maximum
+clock tree paths, with the SDC's 5% derates as on their port arcs: 684.2
+to 883.0 ps at SS, 537.9 to 709.0 ps at TT and 439.5 to 608.9 ps at FF
+(run 035). ``write_timing_model`` ends a clock tree path at a slice's
+clock pin and leaves out the slice's own tree, so ``flow/timing_model.tcl``
+writes these two figures again from the registers' arrivals.
 
 Reset
 -----
@@ -362,10 +368,10 @@ SRAM power as 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each
      - static drop (estimate)
    * - top's grid
      - 2.0%
-     - 1.94% (run 028)
+     - 1.94% (run 035)
    * - slice
      - 0.5%
-     - 0.37% (runs 021 to 028)
+     - 0.37% (run 035)
 
 Power on the testbench's sustained workload at TT, at 900 MHz:
 
@@ -375,13 +381,13 @@ Power on the testbench's sustained workload at TT, at 900 MHz:
    * - level
      - power (estimate)
    * - engine, the top's sign-off figure
-     - 152.4 mW (run 028)
+     - 152.1 mW (run 035)
    * - one slice
-     - 31.5 mW (run 028), about four fifths of it in the SRAMs (25.8 of 31.4 mW in run 015)
+     - 31.5 mW (run 035), about four fifths of it in the SRAMs (25.8 mW)
 
 At the top, sign-off counts each slice with the figure of its own run.
 Both figures rest on the SRAMs' typical-only models and are estimates, and
-both are from run 028.
+both are from run 035.
 
 Test
 ----
@@ -415,7 +421,7 @@ shift and capture at 10 ns. The eight chains run from ``scan_in[k]`` to
 ``k`` of each slice, and leaves each slice through a lockup latch that is
 open while the clock is low. Each chain ends in a top flop beside its
 ``scan_out`` pin, so ``scan_out`` changes only after the rising edge. In run
-028 the chains held 3,444 to 3,449 flops each, 545 or 546 of them in each
+035 the chains held 3,449 to 3,454 flops each, 545 or 546 of them in each
 slice segment. The description of a build gives the exact lengths.
 
 The shift waveform is the one that the scan shift simulation drives, and
@@ -506,13 +512,13 @@ database and fails on any SLVT instance.
      - RVT
      - SLVT
    * - slice, routed (fill included)
-     - 3.8%
-     - 96.2%
-     - 0 (run 028)
+     - 4.3%
+     - 95.7%
+     - 0 (run 035)
    * - top, routed (fill included)
-     - 3.5%
-     - 96.5%
-     - 0 (run 028)
+     - 4.9%
+     - 95.1%
+     - 0 (run 035)
 
 Hand-off checks
 ---------------
@@ -560,27 +566,30 @@ Figures come from the run records, and each names its run.
    * - item
      - figure
      - run
-   * - The top's timing models of release 1.1's commit give clock tree paths that do not follow the tree. Commit 2f6a849 corrects them; its models were built on run 028's build, and no clean checkout of it has run ``make signoff``.
-     - before: 486.9 to 394.8 ps at FF; after: 462.6 to 595.8 ps
-     - 028, 028b
+   * - The top misses setup at SS on one ingress port path and the slew limit at SS on one ingress port net. The hold repairs put delay cells on port nets whose input buffers stand 51 to 64 um from their pins, and the ECO's slew repair runs before its hold repair. Flat timing misses setup on the same path.
+     - setup -8.3 ps (flat -14.9 ps) at ``u_ingress.input_data[105]_reg/D``; 329.6 ps at ``input10297/A`` against 320
+     - 035
+   * - The top's hold and the slices' hold inside the flat design have little margin.
+     - top +4.6 ps at FF; flat +4.3 ps in slice 1
+     - 035
+   * - The top's clock-pin slew and port registers are near their limits.
+     - 57.6 ps against 60 at TT; port registers within 48.5 ps of the mean against 55.6 at FF
+     - 035
    * - The ECO routes the whole top again.
-     - 50 min of the run's 3 h 11 min
-     - 028
-   * - The top's detailed route does not repeat exactly on 14 threads, so a clean run of the same commit can end a few picoseconds apart.
-     - first pass at 18,886 violations against 19,070; setup +7.7 ps against +9.7 ps at SS
-     - 028, 027
-   * - The top's clock tree is balanced on the global route's estimate, which puts the trunk's double-spaced wires at twice their extracted capacitance; measured with the clock layers at 0.7 of it, the estimate came within 8 to 56 ps of the extraction.
-     - mean arrival 810 ps at SS, 519 ps at FF; port registers within 37.9 ps of the mean against 55.6
-     - 028, 023
+     - 62 min of the run's 3 h 51 min
+     - 035
+   * - The top's placement stage does not repeat exactly: ``optimize_mirroring`` mirrored one inverter either way from the same legalized database.
+     - 14,204 or 14,205 cells mirrored
+     - 034
    * - The top's static drop and Vt mix.
-     - 1.94% against 2.0%; LVT 3.5%, RVT 96.5%, no SLVT
-     - 028
+     - 1.94% against 2.0%; LVT 4.9%, RVT 95.1%, no SLVT
+     - 035
    * - Power and IR drop rest on the SRAMs' typical-only models and on assumed SRAM power.
      - estimates
-     - 028
+     - 035
    * - The top has three times its planned cells of its own.
-     - 35,268 against 12,000, within the sign-off size bar
-     - 028 (synthesis)
+     - 35,332 against 12,000, within the sign-off size bar
+     - 035 (synthesis)
    * - A metal-only fix must route only its changed nets. The release 1.2 ECO rerouted 24,449 of 50,275 nets for 446 cells, and no incremental way of routing the top has held yet (design review E2).
      - 24,449 nets rerouted, 61 min
      - 032a
@@ -606,7 +615,13 @@ What stays:
 - the register map and function of release 1.2, with ``SLOT_ABORT`` at
   0x02 and ``ABORTS`` at 0x18, and the three points on the abort under
   Release 1.2 below.
-- the clocks, modes, SDC, port budgets and the power grid.
+- the clocks, their periods, the modes, SDC, port budgets and the power
+  grid.
+
+The clock insertion changes with the rebuilt tree. The chip team balances
+each engine's ``clk`` pin by release 2.0's figures in Clocks (mean arrival
+at the top's registers 783, 606 and 502 ps at SS, TT and FF) and takes
+the new timing models.
 
 Spare cells stand in clusters of 17 cells on a grid over each level's
 standard-cell area, 20 um in the slice and 22 um at the top. Their cells
@@ -617,17 +632,17 @@ between and around its SRAMs. Every spare input is tied to its cluster's
 tie cells, every output is open, the gates are ``dont_touch``, and the
 spare flops are outside the scan chains with their clocks tied. A fix that
 uses spares cuts their inputs free from the tie nets and wires them in the
-metal layers. The pictures below, drawn by ``make images`` on run 034's
+metal layers. The pictures below, drawn by ``make images`` on run 035's
 final databases of both levels, show the slice's 44 clusters and the
 top's 93, in the west margin, the north and south bands and the center
 column.
 
-Release 2.0's views were built twice by run 034 (commit 671305e), with the
-same bytes in both builds. The slice is signed off. The top is not: it
-fails sign-off on one pin at 323.8 ps against the slew limit of 320 ps at
-SS, on a deal net from the center column to slices 0 and 2, and passes
-every other check. Its views are therefore for floorplanning and early
-timing only, until a build with the flow's fix signs it off. Its pins,
+Release 2.0's views are run 035's build of commit 6b2d535. The slice is
+signed off. The top is not: it misses setup at SS by 8.3 ps on one
+ingress port path and the slew limit at SS on one ingress port net (329.6
+ps against 320), and passes every other check of sign-off. Its views are
+therefore for floorplanning and early timing only, until a build with the
+flow's fix signs it off. Its pins,
 pin order and outline already equal release 1.1's (``make
 check-release-pins``), so the chip team's floorplan can stay.
 

@@ -544,3 +544,23 @@ router's markers.
      - 0
      - 87,504
      - 73.0%
+   * - `035 <035-release-6b2d535.rst>`_
+     - slice
+     - release 2.0, a clean build of 6b2d535 (scan enable's hold repaired): SIGNOFF PASS, hold +14.9 ps in shift
+     - +29.3
+     - 0
+     - +14.9
+     - 0
+     - 0
+     - 9,964
+     - 53.66%
+   * - `035 <035-release-6b2d535.rst>`_
+     - top
+     - release 2.0, a clean build of 6b2d535: SIGNOFF FAIL on setup at SS (-8.3 ps, one ingress port path) and slew at SS (329.6 ps, one port net), both through delay cells of the hold repairs; flat setup -14.9 ps on the same path; every other project check passed
+     - -8.3
+     - -8.3
+     - +4.6
+     - 0
+     - 0
+     - 87,556
+     - 73.07%

@@ -8,9 +8,9 @@ contributed, the engine rounds the sum back to INT8 blocks and sends it out.
 It is built on ASAP7 without SLVT cells at 900 MHz, as a 5:1 strip with four
 hardened slices, and is placed eight times on the switch.
 
-![Routed top level, release 2.0, run 034](doc/images/reduction_engine_routed.png)
+![Routed top level, release 2.0, run 035](doc/images/reduction_engine_routed.png)
 
-## Release 2.0 (commit 671305e, run 034; top not signed off)
+## Release 2.0 (commit 6b2d535, run 035; top not signed off)
 
 Release 2.0 is a base-layer respin of both levels for the switch's next
 mask set. What changes for the chip team:
@@ -31,39 +31,42 @@ mask set. What changes for the chip team:
   E4, P1 to P5).
 - Pins, pin order and outlines of both levels stay release 1.1's. The
   hand-off checks compared both 2.0 abstracts with release 1.1's lists
-  and found them equal (`make check-release-pins`, run 034).
+  and found them equal (`make check-release-pins`, run 035).
 - Every view of both levels must be taken again: GDS, LEF, Liberty, netlist,
   SPEF, SDC and STIL.
 
+The clock insertion changes with the rebuilt tree: the chip team
+balances each `clk` pin by the mean arrival at the top's registers, 783,
+606 and 502 ps at SS, TT and FF (run 035, integration notes, Clocks).
+
+Run 035 built 6b2d535 from a clean checkout with `make -j2 signoff` on 12
+threads (3 h 51 min). Against release 2.0's first build (671305e, run
+034), the flow's hold repairs now time the paths from `scan_en` into the
+SE pins, which the shift sign-off times, and flat timing judges setup and
+hold at both corners. The slice gave SIGNOFF PASS, its hold in shift
+rising from +0.2 ps to +14.9 ps at FF.
+
+**The top is not signed off.** It fails `signoff` on two checks: setup at
+SS by 8.3 ps on one ingress port path (`in_data[105]` into its input
+register) and slew at SS on one ingress port net (329.6 ps against 320 at
+`input10297/A`). In both, delay cells of the hold repairs drive a port's
+net to an input buffer 51 to 64 um from its pin, and the ECO's reroute
+lengthened those wires. Flat timing fails setup on the same path (-14.9
+ps). Every other check of the top passed (hold +4.6 ps, DRC and LVS
+clean), as did every other project check: flat hold at SS and FF, routed
+checks, Vt mix with no SLVT, floorplan and scan checks with the spare
+clusters, scan shift through all eight chains, the four-state reset
+simulation and the hand-off checks. The misses are listed in
+`signoff/pending`, and run 035's record gives the paths and the
+timeline.
+
 The top's global route stage writes the database before its incremental
 round ends, and a stage of its own (`flow/guides.tcl`) lays the detailed
-router's guides with one full global route in a new process. On release
-1.1's clock tree database the global route stage wrote the same bytes in
-three runs and the guides stage in ten, five under make's environment and
-five under `env -i` (run 033). `make signoff` prints every stage's
-SHA-256 (`build/signoff/stages.sha256`), and the GDS carries no date
-stamps.
-
-Run 034 built 671305e twice from clean checkouts, side by side on 7
-threads each, with `make -j2 signoff` (5 h 23 min). The two builds wrote
-the same bytes at every stage, view and GDS of both levels, apart from the
-SPEF files' date line and the top's placement stage, where one inverter
-was mirrored the other way by `optimize_mirroring`, which does so from
-the same legalized database on one thread too. The next stage wrote the
-same bytes again in both. The slice gave SIGNOFF PASS in both.
-
-**The top is not signed off.** It fails `signoff` in both builds on one
-check: one pin at 323.8 ps against the slew limit of 320 ps at SS, the
-output of an inverter that drives a deal net to slices 0 and 2. The ECO's
-reroute raised that net's capacitance from 32.5 to 46.8 fF, and the final
-stage's Vt swap, which moves no wire, brought it from 400.7 ps only to
-323.8 ps. Every other check of the top passed (setup +9.0 ps, hold +9.4
-ps, DRC and LVS clean), as did every project check in both builds: flat
-timing (setup +1.2 ps, hold +2.7 ps), routed checks, Vt mix with no SLVT,
-floorplan and scan checks with the spare clusters, scan shift through all
-eight chains, the four-state reset simulation and the hand-off checks.
-The miss is listed in `signoff/pending`. Run 034's record gives the
-stage-by-stage table and the timeline.
+router's guides with one full global route in a new process. `make
+signoff` prints every stage's SHA-256 (`build/signoff/stages.sha256`),
+and the GDS carries no date stamps. Run 034 built 671305e twice and got
+the same bytes at every stage but the top's placement, where
+`optimize_mirroring` mirrored one inverter either way.
 
 ## Release 1.2 (signed off, run 032a)
 
@@ -93,62 +96,67 @@ later, whose clock tree paths follow the tree (run 028b). Release 1.0
 **RTL freeze** is declared again at commit 158a0cc, which takes release
 1.2's abort into the RTL, the only RTL change since the first freeze at
 6bb7aba. Later RTL changes need a reason from a report, a review or a
-failing test. The figures below are release 2.0's, from run 034 (both
-clean builds of 671305e gave the same figures); the function rows are
-also measured by CI on the current RTL.
+failing test. The figures below are release 2.0's, from run 035 (a clean
+build of 6b2d535); the function rows are also measured by CI on the
+current RTL.
 
-| target | limit | measured (run 034, commit 671305e) | source |
+| target | limit | measured (run 035, commit 6b2d535) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +28.6 ps; top +9.0 ps | sign-off |
-| hold at FF, func and shift | >= 0 | slice +10.9 ps (func), +0.2 ps (shift); top +10.1 ps (func), +9.4 ps (shift) | sign-off |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 35.0 ps; top 48.6 ps | sign-off |
-| port registers from the mean clock arrival | 55.6 ps | slice 33.0 ps; top 33.4 ps | sign-off |
-| top clock insertion (timing model, minimum to maximum clock tree path) | | 668 to 863 ps at SS, 529 to 695 at TT, 437 to 601 at FF | `make check-handoff` |
-| slew at SS | 320 ps | slice 296.7 ps; **top 323.8 ps at one pin (missed)** | sign-off |
-| flat timing across both levels | >= 0 | setup +1.2 ps at SS, hold +2.7 ps at FF | `make flat-timing` |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +29.3 ps; **top -8.3 ps at one endpoint (missed)** | sign-off |
+| hold at FF, func and shift | >= 0 | slice +14.9 ps (func and shift); top +4.6 ps (func and shift) | sign-off |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 34.7 ps; top 57.6 ps | sign-off |
+| port registers from the mean clock arrival | 55.6 ps | slice 32.6 ps; top 48.5 ps | sign-off |
+| top clock insertion (timing model, minimum to maximum clock tree path) | | 684 to 883 ps at SS, 538 to 709 at TT, 440 to 609 at FF | `make check-handoff` |
+| mean clock arrival at the top's registers | | 783 ps at SS, 606 at TT, 502 at FF | `make clock-report`, sign-off |
+| slew at SS | 320 ps | slice 312.4 ps; **top 329.6 ps at two pins of one net (missed)** | sign-off |
+| flat timing across both levels | >= 0 | **setup -14.9 ps at SS (missed)**, +184.5 ps at FF; hold +38.8 ps at SS, +4.3 ps at FF | `make flat-timing` |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off |
 | mutants caught | 85% (control 70%) | top 96.7% (95%); slice 96.7% (75%) | sign-off |
 | SLVT instances | 0 | 0 in both netlists and both routed databases | `scripts/check_routed.tcl` |
-| Vt mix, routed (with fill) | | slice LVT 4.3%, RVT 95.7%; top LVT 4.8%, RVT 95.2% | `scripts/check_routed.tcl` |
+| Vt mix, routed (with fill) | | slice LVT 4.3%, RVT 95.7%; top LVT 4.9%, RVT 95.1% | `scripts/check_routed.tcl` |
 | lanes per slice | 16 to 32 | 32 | synthesis |
 | slice cells (estimate) | 24,000 | 24,224 | synthesis |
 | top cells of its own (estimate) | 12,000 | 35,332 | synthesis |
 | cells over both levels (estimate) | about 108,000 | 122,071 (sign-off's count of both levels) | sign-off |
 | SRAMs | 23 | 23 | synthesis |
-| spare cell clusters (17 cells each) | one per region | slice 44 (2.1% of its cell area); top 93 (2.4%) | `make check-floorplan` (runs 033, 034) |
+| spare cell clusters (17 cells each) | one per region | slice 44 (2.1% of its cell area); top 93 (2.4%) | `make check-floorplan` (runs 033 to 035) |
 | slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off |
 | top die area (locked goal) | 121,200 to 122,400 um2 | 121,774 um2 (780.300 x 156.060 um), 5:1 | sign-off |
-| slice utilization (routed) | 53% +-1 | 53.65% | sign-off |
+| slice utilization (routed) | 53% +-1 | 53.66% | sign-off |
 | channels between slices | 12 um | 7.78 um | `scripts/check_routed.tcl` |
 | routing layers | slice M1-M6, top M1-M7 | slice within M6; top within M7, 0 nets unrouted | `scripts/check_routed.tcl` |
 | static IR drop | 2.0% top, 0.5% slice | slice 0.37%; top 1.94% | sign-off |
 | DRC and LVS | clean | both clean | sign-off |
 | scan | 8 chains | 8 chains of 3,449 to 3,454 flops shifted through | `make scan-sim`, `make check-handoff` |
 | power (workload, TT) | | slice 31.5 mW; top 152.1 mW (estimate, typical-only SRAM models) | sign-off |
-| `make signoff` from a clean checkout | about 5 h | 5 h 23 min on 7 threads, two builds side by side (run 034) | run 034 |
+| `make signoff` from a clean checkout | about 5 h | 3 h 51 min on 12 threads (run 035) | run 035 |
 
 Open items:
 
-- The top of release 2.0 fails `signoff` on one pin's slew (323.8 ps
-  against 320 ps at SS, see Release 2.0). The fix is for the flow: after
-  the ECO's reroute, a driver that the final Vt swap cannot bring under
-  the limit must be sized up or buffered and only its nets routed again.
-  Then two clean builds must be run again.
+- The top of release 2.0 fails `signoff` on setup (-8.3 ps at SS) and
+  slew (329.6 ps at SS) on ingress port nets, and flat timing on the same
+  setup path (see Release 2.0). The fix is for the flow and was not made:
+  the ECO's slew repair must also see the nets that its hold repair
+  creates, and a port path's delay cells should stand at its input
+  buffer rather than at the pin. Then a clean build must be run again.
+- Run 035 was a single build, so it does not show that the flow repeats
+  with the scan enable's hold repair.
 - The top's placement stage does not repeat exactly: from the same
   legalized database, `optimize_mirroring` mirrored one inverter either
   way in runs by hand, on one thread as on seven. The next stage evened
   it out in every build (run 034).
-- The flow's own ECO stage still routes the whole top again (113 min in
-  run 034): four ways of keeping the unchanged nets' wires (guides kept
+- The flow's own ECO stage still routes the whole top again (62 min in
+  run 035): four ways of keeping the unchanged nets' wires (guides kept
   or taken off, the incremental round started before or after the
   repairs) each ran the router's first pass on the slice to 850,000
   violations or more, and two ended in a segmentation fault (runs 024
   and 025).
-- Flat setup (+1.2 ps) and flat hold inside slice 1 (+2.7 ps) pass with
-  little margin, and the slice alone holds +0.2 ps in shift on its scan
-  enable input.
+- Flat hold inside slice 1 (+4.3 ps at FF) and the top's hold (+4.6 ps)
+  pass with little margin, and the top's clock-pin slew (57.6 ps against
+  60) and port registers (48.5 ps from the mean against 55.6) are closer
+  to their limits than in run 034.
 - Release 1.2 builds only when its commit's top falls the released way at
   global route (run 032). Release 2.0's flow no longer keeps the
   incremental round's guides.
@@ -214,8 +222,9 @@ project's own checks; hours), `make model` (Murphi, outside CI),
 description, abstract and timing models against the final databases, and
 both abstracts' pins and outlines against release 1.1's), each of the last
 six with a `-fault` target that shows the check refusing a bad input.
-`make stage-hashes` prints every stage's SHA-256, and `make images` draws
-the pictures in `doc/images/`. `make -j2 signoff` runs the slice's
+`make stage-hashes` prints every stage's SHA-256, `make clock-report`
+the clock arrival at the top's registers at SS, TT and FF, and `make
+images` draws the pictures in `doc/images/`. `make -j2 signoff` runs the slice's
 sign-off beside the top's flow.
 
 Releases 1.1 and 1.2 are built from their own commits, cd84036 and 65ce189,
