@@ -19,8 +19,10 @@ set_case_analysis 0 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_en]
 
 # Setup at SS, then hold at FF
+# The hold repair's delay cells go beside their loads (flow/hold_cells.tcl).
+source flow/hold_cells.tcl
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_loads $hold_margin
 
 # Shift paths
 # A stitched chain runs from each QN straight to the next SI, which only a
@@ -28,8 +30,13 @@ repair_timing -hold -hold_margin $hold_margin
 # paths and on the scan enable's own paths into every SE pin, which the
 # shift sign-off times from the port with a minimum input delay of 0.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $hold_margin
+repair_hold_beside_loads $hold_margin
+
+# Electrical repair of the nets that the hold repairs made
+set_false_path -from [get_ports scan_en]
+repair_design
 set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 
 # Legalization
 detailed_placement

@@ -181,7 +181,19 @@ if {[info exists eco_port_hold_margin]} {
 # SI and from the scan enable into each SE pin are repaired with the
 # functional ones.
 unset_case_analysis [get_ports scan_en]
-repair_timing -hold -hold_margin $eco_hold_margin
+source flow/hold_cells.tcl
+repair_hold_beside_loads $eco_hold_margin
+
+# Slew on the nets that the hold repair made
+# The repair above put delay cells on nets that the first electrical repair
+# never saw (run 035: an HB4xp67 of the hold repair drove the input buffer
+# of in_data[196] 51 um away at 329.6 ps at SS).
+set_false_path -from [get_ports scan_en]
+repair_design {*}$design_options
+if {[info exists slew_resize_margin]} {
+    resize_slew_drivers 320e-12 $slew_resize_margin
+}
+unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
 # Setup

@@ -45,7 +45,18 @@ if {[info exists slew_resize_margin]} {
 set_case_analysis 0 [get_ports scan_en]
 unset_path_exceptions -from [get_ports scan_en]
 repair_timing -setup -setup_margin $setup_margin -repair_tns 100
-repair_timing -hold -hold_margin $hold_margin
+source flow/hold_cells.tcl
+repair_hold_beside_loads $hold_margin
+
+# Electrical repair of the nets that the hold repair made
+unset_case_analysis [get_ports scan_en]
+set_false_path -from [get_ports scan_en]
+repair_design {*}$repair_options
+if {[info exists slew_resize_margin]} {
+    resize_slew_drivers 320e-12 $slew_resize_margin
+}
+set_case_analysis 0 [get_ports scan_en]
+unset_path_exceptions -from [get_ports scan_en]
 detailed_placement
 check_placement -verbose
 

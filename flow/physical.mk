@@ -94,7 +94,7 @@ $(BUILD)/$(1)/place/place.odb: $(BUILD)/$(1)/place/inputs.sha
 		-log $$(@D)/shift_timing.log flow/constraints.tcl || { rm -f $$@; exit 1; }
 
 # Clock tree, then repair with the tree's latencies
-$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/fanout_tree.tcl \
+$(BUILD)/$(1)/cts/inputs.sha: FORCE flow/cts.tcl flow/cts_repair.tcl flow/hold_cells.tcl flow/fanout_tree.tcl \
 		$$(wildcard flow/$(1)/clock_trunk.tcl) $$(if $$(wildcard flow/$(1)/clock_trunk.tcl),flow/eco_clock.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc \
 		$(BUILD)/$(1)/$(CTS_INPUT) $(2)
@@ -106,7 +106,7 @@ $(BUILD)/$(1)/cts/cts.odb: $(BUILD)/$(1)/cts/inputs.sha
 	LEVEL=$(1) BUILD=$(BUILD) CORNERS="slow fast" $(OPENROAD) -log $$(@D)/repair.log flow/cts_repair.tcl
 
 # Global route
-$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl flow/slew_resize.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
+$(BUILD)/$(1)/grt/inputs.sha: FORCE flow/global_route.tcl flow/hold_cells.tcl flow/slew_resize.tcl $$(wildcard flow/$(1)/clock_trunk.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) \
 		constraints/$(1).func.sdc $(BUILD)/$(1)/cts/cts.odb $(2)
 	$$(call update_stamp)
@@ -124,7 +124,7 @@ $(BUILD)/$(1)/route/route.odb: $(BUILD)/$(1)/route/inputs.sha
 
 # Timing repair on the routed database, rerouted incrementally
 # Hold on paths from input ports is first timed one corner a session.
-$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl flow/eco_clock.tcl flow/slew_resize.tcl \
+$(BUILD)/$(1)/eco/inputs.sha: FORCE flow/eco.tcl flow/port_hold.tcl flow/hold_cells.tcl flow/eco_clock.tcl flow/slew_resize.tcl \
 		$$(wildcard flow/$(1)/eco_*.tcl) \
 		flow/$(1)/settings.tcl $(PHYSICAL_COMMON) constraints/$(1).func.sdc $(BUILD)/$(1)/route/route.odb $(2)
 	$$(call update_stamp)
