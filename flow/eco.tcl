@@ -196,6 +196,58 @@ if {[info exists slew_resize_margin]} {
 unset_path_exceptions -from [get_ports scan_en]
 set_case_analysis 0 [get_ports scan_en]
 
+# Delay on port paths that miss setup
+# Every hold repair since the clock tree adds whole delay cells for its
+# own parasitics, so a port path can carry more delay at FF than its hold
+# needs and miss setup at SS (four HB4xp67 on in_data[105] at global
+# route, -13.4 ps). The setup repair would take such a cell out whole. Instead, each delay cell with one load on a port path short of the
+# level's setup margin is swapped for the next smaller one while the
+# endpoint keeps the hold margin at FF.
+if {[info exists eco_port_setup_margin]} {
+    proc endpoint_slack {pin check scene} {
+        set ends [find_timing_paths -to $pin -path_delay $check -scenes $scene]
+        return [get_property [lindex $ends 0] slack]
+    }
+    # Endpoints and cells are listed first, since a path found before a
+    # swap is not valid after it.
+    set port_paths {}
+    foreach end [find_timing_paths -path_delay max -scenes slow -group_path_count 10000 \
+                     -endpoint_path_count 1 -slack_max $eco_port_setup_margin] {
+        if {![[get_property $end startpoint] is_top_level_port]} continue
+        set delay_cells {}
+        foreach point [get_property $end points] {
+            set pin [get_property $point pin]
+            if {[$pin is_top_level_port] || [get_property $pin direction] ne "output"} continue
+            set cell [get_cells -of_objects $pin]
+            if {![regexp {^HB[234]xp67_} [get_property $cell ref_name]]} continue
+            if {[[sta::sta_to_db_inst $cell] isDoNotTouch]} continue
+            if {[llength [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction==input"]] != 1} continue
+            lappend delay_cells [get_full_name $cell]
+        }
+        lappend port_paths [get_full_name [get_property $end endpoint]] $delay_cells
+    }
+    set trimmed 0
+    foreach {end_name delay_cells} $port_paths {
+        set end_pin [get_pins $end_name]
+        foreach name $delay_cells {
+            set cell [get_cells $name]
+            while {[endpoint_slack $end_pin max slow] < $eco_port_setup_margin &&
+                   [regexp {^HB([234])xp67_(.*)$} [get_property $cell ref_name] -> size flavor]} {
+                set master [get_property $cell ref_name]
+                replace_cell $name HB[expr {$size - 1}]xp67_$flavor
+                if {[endpoint_slack $end_pin min fast] < $eco_hold_margin} {
+                    replace_cell $name $master
+                    break
+                }
+                incr trimmed
+            }
+        }
+        puts [format "ECO port setup: %s %.1f ps at SS, %.1f ps hold at FF" $end_name \
+                  [endpoint_slack $end_pin max slow] [endpoint_slack $end_pin min fast]]
+    }
+    puts "ECO port setup: $trimmed delay cells made one size smaller"
+}
+
 # Setup
 # Whatever the hold buffers took is repaired with a small margin, since the
 # parasitics are extracted ones.

@@ -49,3 +49,10 @@ set eco_max_wire_length 200
 # Clock leaves in the bands longer than twice the cluster diameter are split
 # (flow/eco_clock.tcl).
 set eco_split_clock_leaves 1
+
+# Setup on port paths
+# Delay cells on port paths that miss setup at SS by this margin are made
+# smaller while hold at FF keeps the ECO's margin (flow/eco.tcl). The
+# margin covers what the ECO's whole reroute takes from these paths (run
+# 035: +5.2 ps before it, -15.7 ps after it on in_data[105]).
+set eco_port_setup_margin 20
