@@ -1051,6 +1051,32 @@ segment ``k`` of each slice in placement order, with a lockup latch at each
 slice exit. Chains begin and end at the west edge, and each ends in a top
 register beside its ``scan_out`` pin.
 
+Hold on port paths
+~~~~~~~~~~~~~~~~~~
+
+A path from an input port has the narrowest window in the design. Setup at
+SS leaves it the cycle less the 445 ps input delay, hold at FF counts from
+a minimum input delay of 0, and both clock paths take the 5% derate. A
+delay cell gives about three times as much delay at SS as at FF (an
+HB4xp67 on a short wire about 40 ps at FF and 115 ps at SS), so every
+picosecond of hold delay beyond what a path needs costs it about three of
+setup.
+
+Every hold repair therefore moves the delay cells that it added onto the
+middle of their loads, and then repairs what the move took with HB1xp67
+alone (``flow/hold_cells.tcl``). Left where the repair puts them, halfway
+between driver and loads, the cells on a port net drove the long wire
+between the pin and the input register on a weak output. In run 035 two
+HB4xp67 on ``in_data[105]`` drove 5.0 and 6.7 fF and took 350 ps at SS,
+where two on short wires take about 230 ps. Each stage that repairs hold
+repairs slew again afterwards, on the nets that the hold repair made.
+
+The clock tree, global route and ECO stages each add whole cells for their
+own parasitics, so a port path can still end up with more delay than its
+hold needs. The ECO therefore makes the delay cells of every port path
+that is short of 20 ps of setup at SS one size smaller at a time, as long
+as its hold at FF keeps the ECO's 15 ps.
+
 Power
 -----
 

@@ -564,3 +564,23 @@ router's markers.
      - 0
      - 87,556
      - 73.07%
+   * - `036 <036-release-a2f6068.rst>`_
+     - slice
+     - release 2.0, a clean build of a2f6068 (hold repairs' delay cells beside their loads, slew repaired after each hold repair): SIGNOFF PASS
+     - +49.7
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 9,978
+     - 53.73%
+   * - `036 <036-release-a2f6068.rst>`_
+     - top
+     - release 2.0, a clean build of a2f6068 (port paths' delay cells made smaller in the ECO): setup and hold met; SIGNOFF FAIL on slew at SS (369.5 ps at 2 pins of the scan enable net to slice 3's scan-input gates) and on run 035's stale pending row; flat timing and every project check passed
+     - +18.5
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 87,606
+     - 73.11%
