@@ -29,35 +29,6 @@ foreach net [$block getNets] {
     set pins_before([$net getName]) [net_pins $net]
 }
 
-# A level's own netlist changes, and long clock leaves split
-# They are made before the parasitics are read, so that the new nets are
-# estimated from placement and the rest extracted, as for the repairs' own
-# changes (made after the extraction, they stopped the repair with EST-0104).
-set dbu [$block getDbUnitsPerMicron]
-set hook_file [file join flow $level eco_netlist.tcl]
-if {[file exists $hook_file]} {
-    source $hook_file
-}
-if {[info exists eco_split_clock_leaves] && $eco_split_clock_leaves} {
-    source flow/eco_clock.tcl
-}
-
-# Parasitics
-# Nets that the repair changes are estimated from placement, and every
-# other net takes the extracted values, read once for each corner as in the
-# final stage.
-estimate_parasitics -placement
-proc read_extraction {spef} {
-    global platform corners
-    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-    write_spef $spef
-    foreach view_corner $corners {
-        read_spef -corner $view_corner $spef
-    }
-}
-read_extraction $reports/routed.spef
-report_corners $reports routed
-
 # Legalization of the new and resized cells
 # Every other cell is locked, so that only those move.
 proc legalize {} {
@@ -76,11 +47,42 @@ proc legalize {} {
     }
 }
 
+# A level's own netlist changes, and long clock leaves split
+# They are made before the parasitics are read, so that the new nets are
+# estimated from placement and the rest extracted, as for the repairs' own
+# changes (made after the extraction, they stopped the repair with EST-0104).
+# Their cells are legalized before any repair, so that the repairs time
+# them where they stay (run 036: a scan-input gate placed over slice 1
+# went 59 um north in the legalization after the repairs).
+set dbu [$block getDbUnitsPerMicron]
+set hook_file [file join flow $level eco_netlist.tcl]
+if {[file exists $hook_file]} {
+    source $hook_file
+}
+if {[info exists eco_split_clock_leaves] && $eco_split_clock_leaves} {
+    source flow/eco_clock.tcl
+}
+legalize
+
+# Parasitics
+# Nets that the repair changes are estimated from placement, and every
+# other net takes the extracted values, read once for each corner as in the
+# final stage.
+estimate_parasitics -placement
+proc read_extraction {spef} {
+    global platform corners
+    extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+    write_spef $spef
+    foreach view_corner $corners {
+        read_spef -corner $view_corner $spef
+    }
+}
+read_extraction $reports/routed.spef
+report_corners $reports routed
+
 # Slew
 # A routed net can go over its slew limit where the estimate stayed under
 # it (a placement buffer driving 99 loads reached 350 ps at SS against 320).
-# This repair runs first, since after the hold repair it stopped on a guide
-# that misses pins (RSZ-0074).
 unset_case_analysis [get_ports scan_en]
 set_false_path -from [get_ports scan_en]
 set design_options {}

@@ -6,8 +6,8 @@
 # inputs toggle with the functional data (run 018: 32 of 1756 slice inputs
 # differ from the RTL). Inside a slice scan_in reaches only the SI pin of
 # its segment's first flop, so nothing observable changed, but the inputs
-# did. Each slice scan input now comes through an AND2 with the slice's own
-# scan_en net, so that it is 0 whenever scan_en is, as in the RTL, and the
+# did. Each slice scan input now comes through an AND2 with the slice's
+# scan enable, so that it is 0 whenever scan_en is, as in the RTL, and the
 # chain passes through it in shift. In functional mode it also stops the
 # chain's toggling at the slices' pins.
 #
@@ -16,14 +16,16 @@
 # pin (at the pin, the chain net from the slice before it reached 521 ps of
 # slew at SS in run 023) and legalized with the ECO's other new cells.
 # Halfway can fall on a slice, and the legalizer then moves the gate to
-# the nearest free row. In run 027 that put the gate of u_slice3/scan_in[1]
-# 232 um from its driver in the center column (338 ps at SS), and the
-# ECO's repair timed that net on the old wires to the slice pin. Where the
-# gate's free spot is more than the flow's 200 um repeater spacing from the
-# driver, a buffer goes halfway along that wire too. Moving the gate
-# itself away from the slice does not work, since its enable input shares
-# the scan enable net of the slice's own registers (run 027b: 28 pins up to
-# 439 ps on that net).
+# the nearest free row. Where the gate's free spot is more than the flow's
+# 200 um repeater spacing from the driver, a buffer goes halfway along that
+# wire too (run 027: 338 ps at SS on a gate 232 um from its driver).
+#
+# The gates' enables are a net of their own, driven by a buffer beside the
+# slice's scan_en pin. Hung on the slice's scan_en net, a gate that the
+# legalizer had put north of slice 1 added 230 um of wire there, and the
+# ECO's repair could not see it, because that net's extracted wires end at
+# the slice pin (run 036: 369.5 ps at SS on u_slice3_scan_in_7_gate/B).
+# The new net has no wires, so the repair estimates it from placement.
 
 set eco_gate_master [[ord::get_db] findMaster AND2x2_ASAP7_75t_R]
 if {$eco_gate_master eq "NULL"} {
@@ -75,10 +77,22 @@ set eco_repeaters 0
 set eco_gates 0
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne "reduction_slice"} continue
-    set enable [[$inst findITerm scan_en] getNet]
-    if {$enable eq "NULL"} {
+    set slice_enable [$inst findITerm scan_en]
+    if {[$slice_enable getNet] eq "NULL"} {
         error "eco_netlist: [$inst getName]/scan_en is not connected"
     }
+
+    # Enable buffer of the slice's gates
+    set name [string map {\\ "" [ _ ] ""} "[$inst getName]_scan_en_gates"]
+    set enable_buffer [odb::dbInst_create $block $eco_repeater_master ${name}_buffer]
+    set enable [odb::dbNet_create $block $name]
+    [$enable_buffer findITerm A] connect [$slice_enable getNet]
+    [$enable_buffer findITerm Y] connect $enable
+    lassign [$slice_enable getAvgXY] valid x y
+    lassign [free_spot $x $y] x y
+    $enable_buffer setLocation [expr {round($x)}] [expr {round($y)}]
+    $enable_buffer setPlacementStatus PLACED
+
     foreach iterm [$inst getITerms] {
         set pin [[$iterm getMTerm] getName]
         if {![string match {scan_in*} $pin]} continue
