@@ -115,8 +115,8 @@ tables below.
    * - C2
      - Deal and scan-input nets of 250 to 330 um reach 444 and 730 ps of slew, and flat timing misses by 21.8 ps into slice 0.
      - serious
-     - Repeaters every 200 um from placement on, from the wire's RC at SS; drivers sized again on the timer's own slew at global route and in the ECO (``flow/slew_resize.tcl``); the scan-input gates halfway along their chain nets, with a repeater where the legalized gate lands more than 200 um from its driver (run 027: 232 um and 337.7 ps into slice 3); the ECO's slew repair to 20% under the limit on the extracted wires.
-     - slew at global route and in sign-off; flat timing (run 024; run 027 passed flat timing and missed slew at 3 pins; run 028, a clean checkout, passed both, worst slew 299.6 ps at SS, flat setup +7.7 ps)
+     - Repeaters every 200 um from placement on, from the wire's RC at SS; drivers sized again on the timer's own slew at global route and in the ECO (``flow/slew_resize.tcl``); the scan-input gates halfway along their chain nets, with a repeater where the legalized gate lands more than 200 um from its driver (run 027: 232 um and 337.7 ps into slice 3), legalized before the ECO's repairs, and their enables on a net of their own from a buffer beside the slice's ``scan_en`` pin (run 036: 369.5 ps on the slice's own scan enable net); the ECO's slew repair to 20% under the limit on the extracted wires.
+     - slew at global route and in sign-off; flat timing (run 024; run 027 passed flat timing and missed slew at 3 pins; run 028, a clean checkout, passed both, worst slew 299.6 ps at SS, flat setup +7.7 ps; run 037, a clean checkout, worst slew 305.4 ps at SS, flat setup +14.2 ps)
    * - C3
      - 297 port endpoints short of hold at FF.
      - serious

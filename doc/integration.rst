@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-The reduction engine is a hard macro of 780.300 x 156.060 um (run 036), a
+The reduction engine is a hard macro of 780.300 x 156.060 um (run 037), a
 5:1 strip that holds four hardened slices, 23 SRAMs and the top's own logic.
 The switch places it eight times, once in each pipeline quad, in the channel
 between the quad's packet buffer (north) and its egress scheduler (south).
@@ -9,14 +9,13 @@ It cannot grow toward either neighbour. It runs at 900 MHz on ASAP7 without
 SLVT cells, and everything that the chip team needs comes from the views
 listed below.
 
-These notes describe release 2.0 (commit a2f6068), built from a clean
-checkout by run 036, and what it changes against releases 1.1 and 1.2 (see
-Release 2.0 at the end). The slice is signed off (SIGNOFF PASS). The top is
-not: it meets setup and hold but misses the slew limit at SS by 49.5 ps at
-two pins of one scan enable net. Every other check of sign-off and of the
-project passed on that build, flat timing included: the routed checks, the scan shift and reset simulations and
-the hand-off checks. What is still open stands under "Known limits and open
-items" below.
+These notes describe release 2.0 (commit 8dc8439), built from a clean
+checkout by run 037, and what it changes against releases 1.1 and 1.2 (see
+Release 2.0 at the end). Both levels are signed off (SIGNOFF PASS), and
+every check of the project passed on that build, flat timing included:
+the routed checks, the scan shift and reset simulations and the hand-off
+checks. What is still open stands under "Known limits and open items"
+below.
 
 Views
 -----
@@ -72,13 +71,13 @@ Outline and placement
    * - figure
      - value
    * - die
-     - 780.300 x 156.060 um, 5:1 (run 036)
+     - 780.300 x 156.060 um, 5:1 (run 037)
    * - core inside the die
      - 0.864 um from the west and east edges, 1.08 um from the north and south edges
    * - slices
      - 162.432 x 117.720 um each, west to east slice 0, slice 2, center column, slice 1, slice 3
    * - channels between slices 0 and 2, and 1 and 3
-     - 7.78 um (run 036)
+     - 7.78 um (run 037)
 
 The engine is placed upright (R0) or mirrored about its vertical axis (MY).
 Mirrored, its clock, reset, test and scan pins face east instead of west. It
@@ -212,34 +211,34 @@ through the same multiplexer and tree, so its insertion delay is that of
      - slice, clock pin to its registers (mean)
    * - SS
      - 745, 797, 823 ps
-     - 812 to 834 ps
+     - 814 to 835 ps
      - 280 ps
    * - TT
-     - 571, 614, 637 ps
-     - 639 to 663 ps
+     - 571, 614, 641 ps
+     - 641 to 665 ps
      - 204 ps
    * - FF
-     - 468, 506, 539 ps
-     - 541 to 568 ps
+     - 468, 507, 542 ps
+     - 543 to 569 ps
      - 163 ps
 
-All figures are from run 036's final databases. The chip team balances
+All figures are from run 037's final databases. The chip team balances
 each engine's ``clk`` pin by the mean of the top's registers at each
 corner, which is also the point that the port budgets count from. The
 top's figures come from ``scripts/clock_report.tcl`` (``make
 clock-report``) on the extracted final database, without derates, one
 corner a session. The 150 groups' means lie within 43 ps of each other at
-SS and 51 ps at FF. Sign-off gives the same means (796.6, 613.6 and 506.1
-ps), and 823.1 ps at SS from ``scan_clk`` in ``shift``. A slice's
+SS and 55 ps at FF. Sign-off gives the same means (797.4, 614.4 and 506.8
+ps), and 824.2 ps at SS from ``scan_clk`` in ``shift``. A slice's
 registers count as its pin's arrival plus its own tree from its timing
 model. The slice's own figures are its sign-off's clock arrival, the same
 for ``clk`` in ``func`` and in ``shift``.
 
 The top's timing models give the earliest and latest arrival at the
 engine's registers, the slices' included, as their minimum and maximum
-clock tree paths, with the SDC's 5% derates as on their port arcs: 692.1
-to 871.7 ps at SS, 533.1 to 688.6 ps at TT and 437.3 to 590.5 ps at FF
-(run 036). ``write_timing_model`` ends a clock tree path at a slice's
+clock tree paths, with the SDC's 5% derates as on their port arcs: 693.9
+to 871.2 ps at SS, 533.3 to 690.2 ps at TT and 437.5 to 592.0 ps at FF
+(run 037). ``write_timing_model`` ends a clock tree path at a slice's
 clock pin and leaves out the slice's own tree, so ``flow/timing_model.tcl``
 writes these two figures again from the registers' arrivals.
 
@@ -367,10 +366,10 @@ SRAM power as 3 mW for each 256x128 and 64x256 SRAM and 1 mW for each
      - static drop (estimate)
    * - top's grid
      - 2.0%
-     - 1.94% (run 036)
+     - 1.94% (run 037)
    * - slice
      - 0.5%
-     - 0.33% (run 036)
+     - 0.33% (run 037)
 
 Power on the testbench's sustained workload at TT, at 900 MHz:
 
@@ -380,13 +379,13 @@ Power on the testbench's sustained workload at TT, at 900 MHz:
    * - level
      - power (estimate)
    * - engine, the top's sign-off figure
-     - 152.5 mW (run 036)
+     - 152.5 mW (run 037)
    * - one slice
-     - 31.5 mW (run 036), about four fifths of it in the SRAMs (25.8 mW)
+     - 31.5 mW (run 037), about four fifths of it in the SRAMs (25.8 mW)
 
 At the top, sign-off counts each slice with the figure of its own run.
 Both figures rest on the SRAMs' typical-only models and are estimates, and
-both are from run 036.
+both are from run 037.
 
 Test
 ----
@@ -420,7 +419,7 @@ shift and capture at 10 ns. The eight chains run from ``scan_in[k]`` to
 ``k`` of each slice, and leaves each slice through a lockup latch that is
 open while the clock is low. Each chain ends in a top flop beside its
 ``scan_out`` pin, so ``scan_out`` changes only after the rising edge. In run
-036 the chains held 3,449 to 3,454 flops each, 545 or 546 of them in each
+037 the chains held 3,449 to 3,454 flops each, 545 or 546 of them in each
 slice segment. The description of a build gives the exact lengths.
 
 The shift waveform is the one that the scan shift simulation drives, and
@@ -513,11 +512,11 @@ database and fails on any SLVT instance.
    * - slice, routed (fill included)
      - 4.3%
      - 95.7%
-     - 0 (run 036)
+     - 0 (run 037)
    * - top, routed (fill included)
      - 4.7%
      - 95.3%
-     - 0 (run 036)
+     - 0 (run 037)
 
 Hand-off checks
 ---------------
@@ -565,33 +564,30 @@ Figures come from the run records, and each names its run.
    * - item
      - figure
      - run
-   * - The top misses the slew limit at SS on the scan enable net that the ECO joins to the AND2 gates on slice 3's scan inputs. The ECO's electrical repair judges that net on an estimate from placement and left it unbuffered.
-     - 369.5 ps at ``u_slice3_scan_in_7_gate/B`` and 348.5 ps at ``u_slice3_scan_in_0_gate/B`` against 320
-     - 036
    * - The ingress port paths reach the ECO with more hold delay than they need, and the ECO's port-path step sets their balance by a fixed setup margin.
      - setup -51.5 ps at SS at the ECO's start; after it +20.7 ps or more at SS with 33 to 94 ps of hold at FF
-     - 036
+     - 037
    * - Hold inside the slices in the flat design has little margin.
      - flat +2.8 ps at FF in slice 1; top +11.6 ps
-     - 036
-   * - The top's clock-pin slew and port registers are near their limits.
-     - 51.7 ps against 60 at TT; port registers within 51.6 ps of the mean against 55.6
-     - 036
+     - 037
+   * - The top's clock-pin slew is near its limit.
+     - 52.3 ps against 60 at TT
+     - 037
    * - The ECO routes the whole top again.
-     - 68 min of the run's 4 h 0 min
-     - 036
-   * - The top's placement stage does not repeat exactly: ``optimize_mirroring`` mirrored one inverter either way from the same legalized database.
+     - 57 min of the run's 3 h 42 min
+     - 037
+   * - The top's placement stage did not repeat exactly in run 034: ``optimize_mirroring`` mirrored one inverter either way from the same legalized database. Runs 036 and 037 gave the same bytes at every stage up to the top's routed database.
      - 14,204 or 14,205 cells mirrored
      - 034
    * - The top's static drop and Vt mix.
      - 1.94% against 2.0%; LVT 4.7%, RVT 95.3%, no SLVT
-     - 036
+     - 037
    * - Power and IR drop rest on the SRAMs' typical-only models and on assumed SRAM power.
      - estimates
-     - 036
+     - 037
    * - The top has three times its planned cells of its own.
      - 35,332 against 12,000, within the sign-off size bar
-     - 036 (synthesis)
+     - 037 (synthesis)
    * - A metal-only fix must route only its changed nets. The release 1.2 ECO rerouted 24,449 of 50,275 nets for 446 cells, and no incremental way of routing the top has held yet (design review E2).
      - 24,449 nets rerouted, 61 min
      - 032a
@@ -621,9 +617,8 @@ What stays:
   grid.
 
 The clock insertion changes with the rebuilt tree. The chip team balances
-each engine's ``clk`` pin by release 2.0's figures in Clocks (mean arrival
-at the top's registers 783, 606 and 502 ps at SS, TT and FF) and takes
-the new timing models.
+each engine's ``clk`` pin by release 2.0's mean arrival at the top's
+registers (Clocks, above) and takes the new timing models.
 
 Spare cells stand in clusters of 17 cells on a grid over each level's
 standard-cell area, 20 um in the slice and 22 um at the top. Their cells
@@ -634,19 +629,15 @@ between and around its SRAMs. Every spare input is tied to its cluster's
 tie cells, every output is open, the gates are ``dont_touch``, and the
 spare flops are outside the scan chains with their clocks tied. A fix that
 uses spares cuts their inputs free from the tie nets and wires them in the
-metal layers. The pictures below, drawn by ``make images`` on run 036's
+metal layers. The pictures below, drawn by ``make images`` on run 037's
 final databases of both levels, show the slice's 44 clusters and the
 top's 93, in the west margin, the north and south bands and the center
 column.
 
-Release 2.0's views are run 036's build of commit a2f6068. The slice is
-signed off. The top is not: it misses the slew limit at SS at two pins of
-one scan enable net (369.5 ps against 320), and passes every other check
-of sign-off, setup and hold included. Its views are therefore for
-floorplanning and early timing only, until a build with a fix for that
-net signs it off. Its pins,
-pin order and outline already equal release 1.1's (``make
-check-release-pins``), so the chip team's floorplan can stay.
+Release 2.0's views are run 037's build of commit 8dc8439, and both
+levels are signed off on it. Pins, pin order and outline equal release
+1.1's (``make check-release-pins``), so the chip team's floorplan can
+stay.
 
 .. image:: images/reduction_slice_spares.png
    :width: 45%

@@ -584,3 +584,23 @@ router's markers.
      - 0
      - 87,606
      - 73.11%
+   * - `037 <037-release-8dc8439.rst>`_
+     - slice
+     - release 2.0, a clean build of 8dc8439 (the same bytes as run 036 at every stage): SIGNOFF PASS
+     - +49.7
+     - 0
+     - +13.6
+     - 0
+     - 0
+     - 9,978
+     - 53.73%
+   * - `037 <037-release-8dc8439.rst>`_
+     - top
+     - release 2.0, a clean build of 8dc8439 (the scan-input gates' enables on a buffered net of their own, the ECO's new cells legalized before its repairs): every sign-off check passed, verdict FAIL only on run 036's stale pending row; SIGNOFF PASS on the same databases at 8fcec83 with the row removed; flat timing and every project check passed
+     - +18.4
+     - 0
+     - +11.6
+     - 0
+     - 0
+     - 87,607
+     - 73.11%

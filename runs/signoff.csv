@@ -2,20 +2,20 @@ name,figure,value
 reduction_engine,bench_ingress_flits_per_kcycle,1000
 reduction_engine,bench_lanes,32
 reduction_engine,bench_result_latency_cycles,17
-reduction_engine,cell_area_um2,7521.27
+reduction_engine,cell_area_um2,7522.26
 reduction_engine,core_area_um2,119822
 reduction_engine,die_area_um2,121774
 reduction_engine,excepted_endpoints,62
 reduction_engine,exceptions,5
-reduction_engine,hold_slack_ns,0.01163
+reduction_engine,hold_slack_ns,0.01164
 reduction_engine,ingress_flits_per_kcycle_at_32_lanes,1000
 reduction_engine,multicycles,3
 reduction_engine,period_ns,1.111
-reduction_engine,power_mw,152.465
-reduction_engine,setup_slack_ns,0.018457
+reduction_engine,power_mw,152.472
+reduction_engine,setup_slack_ns,0.018438
 reduction_engine,synth_cells,35332
 reduction_engine,timed_endpoints,55739
-reduction_engine,wire_length_um,582595
+reduction_engine,wire_length_um,582826
 reduction_engine_eco,bench_ingress_flits_per_kcycle,1000
 reduction_engine_eco,bench_lanes,32
 reduction_engine_eco,bench_result_latency_cycles,17

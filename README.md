@@ -8,9 +8,9 @@ contributed, the engine rounds the sum back to INT8 blocks and sends it out.
 It is built on ASAP7 without SLVT cells at 900 MHz, as a 5:1 strip with four
 hardened slices, and is placed eight times on the switch.
 
-![Routed top level, release 2.0, run 036](doc/images/reduction_engine_routed.png)
+![Routed top level, release 2.0, run 037](doc/images/reduction_engine_routed.png)
 
-## Release 2.0 (commit a2f6068, run 036; top not signed off)
+## Release 2.0 (signed off, commit 8dc8439, run 037)
 
 Release 2.0 is a base-layer respin of both levels for the switch's next
 mask set. What changes for the chip team:
@@ -31,37 +31,30 @@ mask set. What changes for the chip team:
   E4, P1 to P5).
 - Pins, pin order and outlines of both levels stay release 1.1's. The
   hand-off checks compared both 2.0 abstracts with release 1.1's lists
-  and found them equal (`make check-release-pins`, run 036).
+  and found them equal (`make check-release-pins`, run 037).
 - Every view of both levels must be taken again: GDS, LEF, Liberty, netlist,
   SPEF, SDC and STIL.
 
 The clock insertion changes with the rebuilt tree: the chip team
 balances each `clk` pin by the mean arrival at the top's registers, 797,
-614 and 506 ps at SS, TT and FF (run 036, integration notes, Clocks).
+614 and 507 ps at SS, TT and FF (run 037, integration notes, Clocks).
 
-Run 036 built a2f6068 from a clean checkout with `make -j2 signoff` on 12
-threads (4 h 0 min). Against run 035's 6b2d535, every hold repair of the
-flow puts its delay cells beside the pins that they drive and repairs the
-new nets' slew after it, and the top's ECO makes the delay cells of port
-paths short of 20 ps of setup at SS smaller while their hold at FF keeps
-15 ps (specification, Hold on port paths). The slice gave SIGNOFF PASS
-(setup +49.7 ps, hold +13.6 ps).
-
-**The top is not signed off.** It meets setup (+18.5 ps at SS, where run
-035 missed by 8.3 ps on an ingress port path) and hold (+11.6 ps at FF),
-but fails `signoff` on slew at SS at two pins of one net: 369.5 ps at
-`u_slice3_scan_in_7_gate/B` against 320. The net is the scan enable that
-the ECO joins to the AND2 gates on slice 3's scan inputs, and the ECO's
-electrical repair, which judges it on an estimate from placement, left
-it unbuffered. No port net is over the limit now. Its slack check also
-reads FAIL on run 035's pending row for the setup miss, under which
-nothing fails any more; that row is gone from the tree. Flat timing
-across both levels passed (setup +7.9 ps at SS, hold +2.8 ps at FF inside
+Run 037 built 8dc8439 from a clean checkout with `make -j2 signoff` on 12
+threads (3 h 42 min). Every sign-off check passed at both levels: slice
+setup +49.7 ps and hold +13.6 ps, top setup +18.4 ps at SS and hold +11.6
+ps at FF, worst slew at SS 305.4 ps at the top against 320. The top's
+verdict read FAIL on the pending row that run 036 had left for its slew
+miss, since nothing failed under it any more. That row was removed in
+8fcec83, which changes no flow file, and `make signoff` in the same
+checkout at 8fcec83 ran the top's sign-off and the project's checks again
+on the same databases: SIGNOFF PASS, beside the slice's SIGNOFF PASS of
+the first. Flat timing across
+both levels passed (setup +14.2 ps at SS, hold +2.8 ps at FF inside
 slice 1), as did every other project check: routed checks, Vt mix with
 no SLVT, floorplan and scan checks with the spare clusters, scan shift
 through all eight chains, the four-state reset simulation and the
-hand-off checks. The misses are listed in
-`signoff/pending`, and run 036's record gives the paths.
+hand-off checks. Run 037's record gives the paths and the figures
+against run 036.
 
 The top's global route stage writes the database before its incremental
 round ends, and a stage of its own (`flow/guides.tcl`) lays the detailed
@@ -69,7 +62,10 @@ router's guides with one full global route in a new process. `make
 signoff` prints every stage's SHA-256 (`build/signoff/stages.sha256`),
 and the GDS carries no date stamps. Run 034 built 671305e twice and got
 the same bytes at every stage but the top's placement, where
-`optimize_mirroring` mirrored one inverter either way.
+`optimize_mirroring` mirrored one inverter either way. Run 037 gave the
+same bytes as run 036 at every stage of the slice and at every stage of
+the top up to its routed database, the last one that its commit leaves
+unchanged.
 
 ## Release 1.2 (signed off, run 032a)
 
@@ -99,20 +95,20 @@ later, whose clock tree paths follow the tree (run 028b). Release 1.0
 **RTL freeze** is declared again at commit 158a0cc, which takes release
 1.2's abort into the RTL, the only RTL change since the first freeze at
 6bb7aba. Later RTL changes need a reason from a report, a review or a
-failing test. The figures below are release 2.0's, from run 036 (a clean
-build of a2f6068); the function rows are also measured by CI on the
+failing test. The figures below are release 2.0's, from run 037 (a clean
+build of 8dc8439); the function rows are also measured by CI on the
 current RTL.
 
-| target | limit | measured (run 036, commit a2f6068) | source |
+| target | limit | measured (run 037, commit 8dc8439) | source |
 |---|---|---|---|
-| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +49.7 ps; top +18.5 ps | sign-off |
+| core clock at SS, 0.63 V, 100 C: setup | >= 0 | slice +49.7 ps; top +18.4 ps | sign-off |
 | hold at FF, func and shift | >= 0 | slice +13.6 ps (func and shift); top +11.6 ps (func and shift) | sign-off |
-| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 37.8 ps; top 51.7 ps | sign-off |
-| port registers from the mean clock arrival | 55.6 ps | slice 31.6 ps; top 51.6 ps | sign-off |
-| top clock insertion (timing model, minimum to maximum clock tree path) | | 692 to 872 ps at SS, 533 to 689 at TT, 437 to 591 at FF | `make check-handoff` |
-| mean clock arrival at the top's registers | | 797 ps at SS, 614 at TT, 506 at FF | `make clock-report`, sign-off |
-| slew at SS | 320 ps | slice 307.9 ps; **top 369.5 ps at two pins of one net (missed)** | sign-off |
-| flat timing across both levels | >= 0 | setup +7.9 ps at SS, +220.7 ps at FF; hold +23.0 ps at SS, +2.8 ps at FF | `make flat-timing` |
+| clock-pin slew at TT (ASAP7 bar) | 60 ps | slice 37.8 ps; top 52.3 ps | sign-off |
+| port registers from the mean clock arrival, func | 55.6 ps | slice 31.6 ps; top 31.9 ps | sign-off |
+| top clock insertion (timing model, minimum to maximum clock tree path) | | 694 to 871 ps at SS, 533 to 690 at TT, 438 to 592 at FF | `make check-handoff` |
+| mean clock arrival at the top's registers | | 797 ps at SS, 614 at TT, 507 at FF | `make clock-report`, sign-off |
+| slew at SS | 320 ps | slice 307.9 ps; top 305.4 ps | sign-off |
+| flat timing across both levels | >= 0 | setup +14.2 ps at SS, +219.0 ps at FF; hold +30.4 ps at SS, +2.8 ps at FF | `make flat-timing` |
 | throughput | 1000 flits per kcycle at 32 lanes | 1000 | bench `workload` |
 | latency | 18 cycles | 17 | bench `workload` |
 | line and branch coverage | 90% | 100% and 100% at both levels | sign-off |
@@ -124,7 +120,7 @@ current RTL.
 | top cells of its own (estimate) | 12,000 | 35,332 | synthesis |
 | cells over both levels (estimate) | about 108,000 | 122,071 (sign-off's count of both levels) | sign-off |
 | SRAMs | 23 | 23 | synthesis |
-| spare cell clusters (17 cells each) | one per region | slice 44 (2.1% of its cell area); top 93 (2.4%) | `make check-floorplan` (runs 033 to 036) |
+| spare cell clusters (17 cells each) | one per region | slice 44 (2.1% of its cell area); top 93 (2.4%) | `make check-floorplan` (runs 033 to 037) |
 | slice die area (locked goal) | 18,900 to 19,300 um2 | 19,121 um2 (162.432 x 117.720 um) | sign-off |
 | top die area (locked goal) | 121,200 to 122,400 um2 | 121,774 um2 (780.300 x 156.060 um), 5:1 | sign-off |
 | slice utilization (routed) | 53% +-1 | 53.73% | sign-off |
@@ -134,36 +130,28 @@ current RTL.
 | DRC and LVS | clean | both clean | sign-off |
 | scan | 8 chains | 8 chains of 3,449 to 3,454 flops shifted through | `make scan-sim`, `make check-handoff` |
 | power (workload, TT) | | slice 31.5 mW; top 152.5 mW (estimate, typical-only SRAM models) | sign-off |
-| `make signoff` from a clean checkout | about 5 h | 4 h 0 min on 12 threads (run 036) | run 036 |
+| `make signoff` from a clean checkout | about 5 h | 3 h 42 min on 12 threads (run 037) | run 037 |
 
 Open items:
 
-- The top of release 2.0 fails `signoff` on slew at SS at two pins of
-  the scan enable net that the ECO's netlist step joins to the gates on
-  slice 3's scan inputs (369.5 ps against 320). The ECO's electrical
-  repair judges that new net on an estimate from placement; in run 035 it
-  had split the same net with a buffer, here not, and the cause of the
-  difference is not known. A fix must size or cut that net on its routed
-  wires, and a clean build must be run again.
 - The ingress port paths still reach the ECO with more hold delay than
-  they need (-51.5 ps of setup at SS at the ECO's start in run 036); the
-  ECO's port-path step brings them back, with 33 to 94 ps of hold left at
-  FF. The earlier stages' hold repairs do not yet aim at that balance.
-- Run 036 was a single build, so it does not show that the flow repeats
-  with the new hold repairs.
-- The top's placement stage does not repeat exactly: from the same
-  legalized database, `optimize_mirroring` mirrored one inverter either
-  way in runs by hand, on one thread as on seven. The next stage evened
-  it out in every build (run 034).
-- The flow's own ECO stage still routes the whole top again (68 min in
-  run 036): four ways of keeping the unchanged nets' wires (guides kept
+  they need (-51.5 ps of setup at SS at the ECO's start in runs 036 and
+  037); the ECO's port-path step brings them back, with 33 to 94 ps of
+  hold left at FF. The earlier stages' hold repairs do not yet aim at that
+  balance.
+- The top's placement stage did not repeat exactly in run 034: from the
+  same legalized database, `optimize_mirroring` mirrored one inverter
+  either way in runs by hand, on one thread as on seven. The next stage
+  evened it out in every build. Runs 036 and 037, on 12 threads, gave the
+  same bytes there.
+- The flow's own ECO stage still routes the whole top again (57 min in
+  run 037): four ways of keeping the unchanged nets' wires (guides kept
   or taken off, the incremental round started before or after the
   repairs) each ran the router's first pass on the slice to 850,000
   violations or more, and two ended in a segmentation fault (runs 024
   and 025).
 - Flat hold inside slice 1 (+2.8 ps at FF) passes with little margin, and
-  the top's port registers (51.6 ps from the mean against 55.6) and
-  clock-pin slew (51.7 ps against 60) are close to their limits.
+  the top's clock-pin slew (52.3 ps against 60) is close to its limit.
 - Release 1.2 builds only when its commit's top falls the released way at
   global route (run 032). Release 2.0's flow no longer keeps the
   incremental round's guides.
